@@ -213,7 +213,7 @@ limbs) on every lane at once, with the operands of the next product sent
 while the current one runs and ``m_axis_tready`` held high, the interval
 between the last result words of two consecutive products of any lane is at
 most 4,311 cycles of ``clk`` (0.95 limb products a cycle, 4,096 limb
-products each). The specification's ceiling is 4,320 cycles.
+products each), and never more than 4,320.
 
 Errors
 ------
@@ -295,7 +295,8 @@ Every other access returns ``OKAY``. Address bits 1:0 are ignored.
      - ``INT_ENABLE``
      - RW
      - 0
-     - [3:0] enable ``DONE`` of each lane, [8] enable ``ERROR``.
+     - [l] enables ``DONE`` of lane l, for l below ``LANES``. [8] enables
+       ``ERROR``.
    * - 0x014
      - ``ERROR``
      - W1C
@@ -349,8 +350,9 @@ Resets
 ------
 
 Both resets are asynchronous inputs. The tile synchronizes each of them to
-``clk`` with two flip-flops, so a reset acts two to three ``clk`` cycles after
-its input falls and ends two to three cycles after it rises. Hold each reset
+``clk`` with two flip-flops. Every port behind a reset stops taking transfers
+at most 6 ``clk`` cycles after the reset input falls, and can take them again
+at the earliest 2 ``clk`` cycles after it rises. Hold each reset
 low for at least 16 ``clk`` cycles, with ``clk`` running and ``lite_phase``
 alternating. This covers the synchronizer, the latch of each clock gate and
 at least two ``clk_lite`` edges. A reset may be asserted and released at any

@@ -1,0 +1,177 @@
+Dazaifu-MAC design review
+=========================
+
+Before design work started, the tile's architecture was reviewed by working
+concrete cases through it, in ordinary operation, at limits, on errors and
+mode changes, and against the area, timing, clock and power budgets. Every
+fault that could be shown with a failing case is listed below as R1 to R11.
+Each was fixed in the architecture before the RTL was written, and the last
+column names the testbench run, proof or sign-off check that must show the
+fix. C1 and C2 were found later by reading the design. The design as it
+stands is described in *Dazaifu-MAC specification*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 25 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With the bank read two cycles before compression and the write one
+       cycle after it, the column read was four columns ahead of the column
+       written, so both fell on one single-port bank. In row 1 of a 2,048-bit
+       product, cycle 75 reads column 9 and writes column 5, both in bank 1.
+       Three limb products fit in four cycles (0.75 a cycle, against 0.95).
+     - Serious
+     - The bank read R cycles before compression and the write W cycles
+       after it, with R + W + 1 not a multiple of 4 (R = 3, W = 1). An
+       assertion that no bank is read and written in one cycle.
+     - Bank-conflict assertion in ``mac_column_acc``, active in every
+       testbench run. Testbench run ``test=workload``,
+       ``FIGURE product_cycles`` at most 4,311.
+   * - R2
+     - A Booth tree's sum and carry words equal the product only modulo
+       2^64. For A = 3 and B = 3 they were 0xFFFF_FFFF_FFFF_FFF1 and 0x18,
+       the high halves put an extra 2^32 into column 1, and the result came
+       out as words 9 and 1 instead of 9 and 0. A = 0 with B = 0xFFFF_FFFF
+       fails the same way.
+     - Serious
+     - The multiplier ends in a 64-bit carry-propagate adder (four stages),
+       and the window adds the exact product by 3:2 compression.
+     - Proof ``formal/mac_mul32`` (smtbmc, z3). Testbench run
+       ``test=operands`` with 3 x 3, 0 x 0xFFFF_FFFF and all-ones 128-word
+       operands.
+   * - R3
+     - A lane gate opened only while its lane had work. After power-up or
+       scan shift, an idle lane with a random valid bit kept its state
+       through any reset, and the result arbiter sent a word that no operand
+       produced, which blocked every later result.
+     - Serious
+     - Each lane gate is also enabled while the main reset is asserted,
+       every test enable is ``scan_en``, and the minimum reset length counts
+       the gate's latch.
+     - Sign-off gate simulation of testbench run ``test=resets`` from random
+       and all-ones starts, with a minimum-length reset, then a one-word
+       product on each lane and no stray ``m_axis`` word.
+   * - R4
+     - The lite clock divider restarted on the edge after each lite reset
+       was released, on either parity of the main clock. In one outcome the
+       950 ps AXI4-Lite input budget missed the tile's lite edge by about
+       70 ps and every response missed the controller. Sixteen tiles would
+       each pick their own phase.
+     - Serious
+     - The phase comes in as ``lite_phase``, a main-clock input that the
+       gate's enable registers follow. No reset moves it, and the lite
+       registers reset at the lite rate.
+     - Testbench run ``test=resets``, releasing ``lite_aresetn`` in
+       consecutive main cycles, each with an access in the first cycle after
+       release, and checking that ``clk_lite`` keeps the phase that
+       ``lite_phase`` gives.
+   * - R5
+     - Sending A0, A1 and A2 to one lane before B0 filled both halves with
+       an A each. A2 then held ``s_axis_tready`` low, B0 could never arrive,
+       and the shared stream stopped for every lane. With product 1 running
+       from half 0, A3 could also overwrite A2 or the A1 still being read,
+       because the stream waited only when both halves of the lane were
+       taken.
+     - Serious
+     - No operand of product k+2 may be sent before both operands of
+       product k. An operand that breaks the rule is dropped and flagged
+       instead of stalling the stream. A word waits while the buffer that its
+       ``s_axis_tdest`` names (lane and operand) has no free half.
+     - Testbench run ``test=order``: A A B B, B A, A1 B1 A2 A3 B2 B3 with
+       three correct products, and one breaking order with traffic for
+       another lane queued behind, under the watchdog.
+   * - R6
+     - With three lanes, ``s_axis_tdest`` 6 or 7 named a lane that did not
+       exist and the words vanished. A 129-word operand wrapped its write
+       address onto word 0 of its own half, or onto the half that a running
+       product was reading.
+     - Moderate
+     - Such words are dropped up to ``s_axis_tlast``. An overlong operand
+       keeps its first 128 words, and its write address never leaves its
+       half. A sticky error register gives the cause and lane and can raise
+       ``irq``.
+     - Testbench run ``test=errors`` with a 130-word operand sent to a lane
+       that is computing, and the same run on the three-lane build with
+       ``s_axis_tdest`` 6 and 7, both mixed with normal traffic.
+   * - R7
+     - OpenSTA passes no edge through an ASAP7 clock gate whose enable is
+       held at 1. With ``scan_en`` held at 1 in the flow, no register behind
+       the lite gate or a lane gate had a clock, and shift paths went
+       unrepaired.
+     - Moderate
+     - The flow's SDC leaves ``scan_en`` and ``test_mode`` free, and only the
+       sign-off mode SDCs hold them. In each mode every port is constrained
+       against that mode's clock or held with a written reason.
+     - ``check_setup`` in the flow with no unclocked register. Sign-off
+       ``slack``, hold in shift at SS and FF.
+   * - R8
+     - The 2,800 SRAM inputs need about 90 ps of hold at the internal clock.
+       With the pins clocked one level early, each still needed about 48 ps
+       of added delay at FF, about 10,600 buffers (773 um2). With the scan
+       shift hold buffers the total reached about 10.7% of cell area, against
+       10%.
+     - Serious
+     - Registers that drive SRAM inputs are clocked on the falling edge of
+       ``clk_main`` beside the macro pins, which gives each input half a
+       cycle of hold margin. HB delay cells are allowed for the remaining
+       repair.
+     - The project's hold-buffer share after hold repair at FF (under 10%).
+       Sign-off ``slack``, hold in func at FF on every SRAM input.
+   * - R9
+     - A bank pair draws about 3.2 W/mm2. With one source point for each
+       bump at a 50 um pitch, a drop of 2.7% at 1.6 W/mm2 scales to about
+       4.5% there. The fallback of straps on lower layers broke the rule that
+       power uses M8 and M9.
+     - Moderate
+     - M8 and M9 straps are sized for the bank rows, each bump is modelled
+       as the points under its 16 um pad, and there are no lower-layer
+       straps.
+     - Sign-off ``ir`` with those sources and the stated macro power, under
+       3% on VDD and VSS.
+   * - R10
+     - ``s_axis_tready`` depended combinationally on ``s_axis_tdest``. An
+       input-to-output path has 909 - 360 - 380 - 30 = 139 ps at SS, and the
+       port buffers with a lane select already take about 132 ps before any
+       wire.
+     - Moderate
+     - A skid register behind every stream input, and no combinational path
+       from an input to an output.
+     - ``report_checks -from [all_inputs] -to [all_outputs]`` in the flow
+       finds no path. Sign-off ``slack`` and ``clocks`` on the port paths.
+   * - R11
+     - The SRAM timing views added the internal latency L to the setup
+       figure. The array captures L after the pin edge, so the setup figure
+       at the pin is 50 - L, not 50 + L.
+     - Minor
+     - The generated views take clock-to-output + L, setup - L and hold + L
+       (setup 10 ps and hold 90 ps for a 256x128), and stay typical-only
+       views.
+     - A check of the generated views against the kit's, which must fail on
+       a view built with setup + L.
+   * - C1
+     - With a single ``clk_main`` register between ``lite_phase`` and the
+       gate enable, the gate passes the main edge after each 550 MHz edge
+       (edges 1, 3, 5 instead of 0, 2, 4). AXI4-Lite outputs launched 909 ps
+       late miss the 1,000 ps output budget, which leaves only 818 ps
+       inside the tile, and the controller sees every handshake a cycle
+       late. Sign-off stays clean, because the port delays refer to
+       ``clk_lite`` itself.
+     - Serious
+     - Two registers between ``lite_phase`` and the gate enable.
+     - The testbench's check, in every run, that every AXI4-Lite output
+       changes only after an edge of the 550 MHz reference.
+   * - C2
+     - Shift-mode sign-off with ``scan_en`` held at 1 on the port stops
+       ``clk_scan`` at every clock gate, because OpenSTA passes no edge
+       through an ASAP7 gate whose SE is held at 1. Lane and AXI4-Lite
+       registers then have no clock in shift mode, and their scan paths go
+       unchecked.
+     - Serious
+     - The shift SDC holds scan enable at the SE pins of the scan flip-flops
+       and leaves the gates' test enables free.
+     - A check that every register has ``clk_scan`` in shift mode.

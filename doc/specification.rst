@@ -1,0 +1,768 @@
+Dazaifu-MAC specification
+=========================
+
+Dazaifu-MAC is the wide-integer multiply-accumulate tile of the public-key and
+homomorphic-encryption accelerator. It computes the full product of two
+unsigned operands of up to 8,192 bits, for Montgomery multiplication in RSA
+and ECC and for CRT reconstruction in homomorphic encryption. The tile has
+``LANES`` lanes, and each lane builds one product at a time from 32-bit limbs.
+It is built in ASAP7 for a 1.1 GHz clock and hardened flat as the level
+``dazaifu_mac``.
+
+You set the lane count with the parameter ``LANES``. Four lanes are planned,
+and three is the only other value, for use if synthesis shows that four do
+not fit. Throughput scales with the number of lanes. What you see at the
+ports and registers is given in *Dazaifu-MAC interface*. This document
+describes how the tile is built and derives its main sizes and margins.
+
+.. list-table:: Build figures
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value
+   * - ``LANES`` chosen at RTL freeze
+     - Not yet measured (4 planned)
+   * - Cells after synthesis
+     - Not yet measured (about 50,000 planned)
+   * - SRAM macros
+     - 24 for four lanes (16 ``fakeram_256x128``, 8 ``fakeram_256x64``)
+   * - Utilization of the routed design
+     - Not yet measured (target 54%)
+   * - Outline at RTL freeze
+     - Not yet measured (first estimate in `Floorplan`_)
+
+
+Hierarchy
+---------
+
+The flow finds macros and clock gates by their instance names, so the names
+below are fixed.
+
+.. list-table:: Tile
+   :header-rows: 1
+   :widths: 32 24 44
+
+   * - Instance
+     - Module
+     - Function
+   * - ``gen_lane[L].u_lane``
+     - ``mac_lane``
+     - One lane, L = 0 to ``LANES`` - 1
+   * - ``u_stream_in``
+     - ``mac_stream_in``
+     - Skid registers on the stream inputs, dispatch by ``s_axis_tdest``
+   * - ``u_result_arbiter``
+     - ``mac_result_arbiter``
+     - Round-robin output of whole results
+   * - ``u_regfile``
+     - ``mac_regfile``
+     - AXI4-Lite registers and ``irq``
+   * - ``u_main_reset_sync``, ``u_lite_reset_sync``
+     - ``mac_sync``
+     - Reset synchronizers
+   * - ``u_lite_gate``
+     - ``mac_clock_gate``
+     - Gate that makes ``clk_lite``
+
+.. list-table:: Lane
+   :header-rows: 1
+   :widths: 32 24 44
+
+   * - Instance
+     - Module
+     - Function
+   * - ``u_operand``
+     - ``mac_operand_buffer``
+     - A and B buffers, ``u_sram_a`` and ``u_sram_b`` (``mac_sram_256x64``)
+   * - ``u_sequencer``
+     - ``mac_sequencer``
+     - Schedule of limb pairs and bank slots
+   * - ``u_mul``
+     - ``mac_mul32``
+     - 32 x 32 multiplier
+   * - ``u_acc``
+     - ``mac_column_acc``
+     - Column accumulator with banks ``gen_bank[K].u_bank``
+       (``mac_sram_256x128``), K = 0 to 3
+   * - ``u_resolve``
+     - ``mac_carry_resolve``
+     - Carry resolution and result output registers
+   * - ``u_gate``
+     - ``mac_clock_gate``
+     - Lane clock gate
+
+Each SRAM wrapper names its macro ``u_macro``, and each clock-gate wrapper
+names its cell ``u_cell``. Bank 2 of lane 1, for example, is
+``gen_lane[1].u_lane.u_acc.gen_bank[2].u_bank.u_macro``. SRAMs, clock gates
+and synchronizers are instantiated only through these wrappers.
+
+
+Lane datapath
+-------------
+
+A lane computes the product by operand scanning. Row ``i`` takes limb
+``a[i]`` and walks ``b[0]`` to ``b[nb-1]``, so the product ``a[i] * b[j]``
+adds its low half to column ``i+j`` and its high half to column ``i+j+1``.
+Columns are 32 bits wide, and a product of ``na`` by ``nb`` limbs has
+``na+nb`` result limbs.
+
+Operand buffer
+~~~~~~~~~~~~~~
+
+The operand buffer contains one 256x64 SRAM for A and one for B. Entries 0
+to 127 form half 0 and entries 128 to 255 form half 1. A half holds one
+operand of up to 128 words (8,192 bits), two limbs to a word. Product ``k``
+uses half ``k mod 2`` of each buffer, so the stream fills one half while the
+lane reads the other. A lane needs one B word every two cycles and one A word
+every two rows, so a stream write to a buffer that the lane is reading waits
+at most one cycle. The operand buffer and its SRAMs run on the free-running
+``clk``.
+
+Multiplier
+~~~~~~~~~~
+
+``mac_mul32`` is a 32 x 32 unsigned multiplier with partial products, a
+compressor tree and four register stages. The last stage is a 64-bit
+carry-propagate adder, so the product leaves as one exact 64-bit word. A
+carry-save pair from the tree is exact only modulo 2^64, and splitting such a
+pair at bit 32 can add 2^64 to the result.
+
+Column accumulator
+~~~~~~~~~~~~~~~~~~
+
+The accumulator contains four 256x128 banks interleaved by column. Column
+``c`` lives in bank ``c mod 4`` at address ``{half, c / 4}``, which gives
+128 columns to each half of each bank. An entry holds the column's 64-bit sum
+word in bits 63:0 and its 64-bit carry word in bits 127:64.
+
+A column receives the low halves of the products with ``i+j = c`` and the
+high halves of those with ``i+j+1 = c``, at most 256 of each for 8,192-bit
+operands. Its 512 terms are each below 2^32, so its value stays below 2^41,
+and a 64-bit word has 23 bits to spare. The sum and carry words wrap modulo
+2^64, while their sum stays exact. No column resolves before the product is
+complete.
+
+The accumulator keeps a window of two columns in registers. In each cycle the
+product's low half is compressed into window column ``c`` and its high half
+into column ``c+1``, by a 3:2 compressor on each column's sum and carry
+words. Column ``c`` then leaves the window and is written back, and the next
+column enters it from its bank. The steady state is one bank read and one
+bank write a cycle. At the start and end of a row it peaks at two reads and
+two writes, which is 512 bits a cycle through the adders.
+
+A column is read from its bank R cycles before the compression that first
+needs it and written back W cycles after the compression that retires it.
+In any cycle the column being read is then R + W + 1 columns ahead of the
+column being written. If R + W + 1 were a multiple of 4, both accesses would
+fall on one single-port bank in every cycle and the lane would lose about a
+quarter of its throughput. The schedule uses R = 3 and W = 1, so the read
+always goes to the bank after the one being written. The sequencer inserts a
+bubble wherever a row boundary or carry resolution would still put two
+accesses on one bank, and ``mac_column_acc`` asserts that no bank is read and
+written in the same cycle.
+
+A column touched for the first time in a product is marked fresh (every
+column of row 0, and column ``i+nb`` of row ``i``). Its read data is replaced
+by zero, so the banks never have to be cleared.
+
+The accumulator is double-buffered by ``half``. Product ``k`` accumulates in
+one half while product ``k-1`` is resolved from the other. The next product
+starts in the cycle after the last row of the previous one, provided that its
+operands are loaded and the half it needs has been resolved.
+
+Carry resolution
+~~~~~~~~~~~~~~~~
+
+``mac_carry_resolve`` reads each finished column once and adds its sum word,
+its carry word and the incoming carry in one 64-bit three-input add. Bits
+31:0 are the result limb, and bits 63:32 are carried into the next column in
+the next cycle. Resolution handles one column a cycle. It takes any bank that
+the window leaves idle in a cycle and always yields to the window. Two limbs
+make one result word, which waits in the result output registers until the
+result arbiter takes it.
+
+Sequencer
+~~~~~~~~~
+
+``mac_sequencer`` is the one control-heavy unit of the lane. It performs the
+following duties:
+
+* starts a product when both operand halves are loaded and the accumulator
+  half is free, and latches the two lengths,
+* issues the operand reads and steps ``(i, j)`` over the rows,
+* owns every bank slot and gives idle slots to carry resolution,
+* marks fresh columns,
+* detects the read-after-write hazard between short rows and stalls,
+* hands the finished half to carry resolution and frees the operand halves
+  after their last read.
+
+
+Latency and throughput
+----------------------
+
+Cycle 0 is the cycle in which the B buffer captures its read address.
+
+.. list-table:: Schedule of one limb product
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Cycle
+     - Stage
+   * - 0
+     - Operand SRAM read
+   * - 1 to 2
+     - Operand transport to the lane, two registers in every lane so that all
+       lanes share one schedule
+   * - 3 to 6
+     - Multiplier stages, the last one the carry-propagate adder
+   * - 4
+     - Window read of the entering column captured by its bank (R = 3)
+   * - 7
+     - 3:2 compression into the window, result registered
+   * - 8
+     - Write-back of the retired column captured by its bank (W = 1)
+
+A limb product reaches its columns in cycle 7 and its bank in cycle 8, which
+meets the specification's limit of eight cycles from the operand read.
+Resolution carries into the next column in one cycle.
+
+A back-to-back 2,048-bit product has 64 rows of 64 limb products. With 64
+limbs a row, the two reads and two writes at a row boundary fall on four
+different banks, so no bubble is needed and the product takes 4,096 cycles
+plus the pipeline fill.
+
+.. list-table:: Throughput budget for 2,048-bit products
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Cycles
+   * - Limb products, 64 x 64
+     - 4,096
+   * - Longest interval for 0.95 limb products a cycle (4,096 / 0.95 = 4,311.6)
+     - 4,311
+   * - Allowance for fill and bubbles (4,311 - 4,096)
+     - 215
+   * - Specification's ceiling (0.948 limb products a cycle)
+     - 4,320
+   * - Measured (``FIGURE product_cycles``)
+     - Not yet measured
+
+The binding figure is 4,311 cycles, because 4,320 cycles gives only 0.948
+limb products a cycle. Rows shorter than about seven limbs stall on the
+read-after-write hazard between rows, so short operands run below one limb
+product a cycle.
+
+
+Interfaces
+----------
+
+The AXI4-Stream ports carry operands in and results out on ``clk_main``, and
+the AXI4-Lite port carries control and status on ``clk_lite``. Their
+behaviour is given in *Dazaifu-MAC interface*, and their edges and budgets in
+*Dazaifu-MAC integration notes*, section Ports and edges.
+
+Every stream input passes a skid register, and ``s_axis_tready`` comes from a
+register. No output depends combinationally on an input, because an
+input-to-output path would have only 909 - 360 - 380 - 30 = 139 ps at the
+slow corner, less than the port buffers and a lane select take before any
+wire.
+
+Signals between ``clk_main`` and ``clk_lite`` are timed as synchronous paths
+of one main period. A signal from the main domain to the lite domain must be
+a level or must hold for two main cycles, because the lite domain samples
+only every other main edge.
+
+
+Clocks and modes
+----------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 14 10 50 26
+
+   * - Clock
+     - Mode
+     - Source
+     - Period
+   * - ``clk_main``
+     - func
+     - Port ``clk``
+     - 909 ps
+   * - ``clk_lite``
+     - func
+     - Output of ``u_lite_gate``, edges 1, 2 and 5 of ``clk_main``
+     - 1,818 ps, high for 454.5 ps
+   * - ``clk_scan``
+     - shift
+     - Port ``clk``
+     - 10 ns
+
+``clk_lite`` is ``clk_main`` through an integrated clock gate that passes
+every other rising edge. The gate's enable is ``lite_phase`` registered twice
+on ``clk_main`` by two plain registers without reset. ``lite_phase`` is high
+in the main cycle before each rising edge of the chip's 550 MHz clock, so
+after two registers the enable is high in the cycle that ends with that edge,
+and ``clk_lite`` rises together with the 550 MHz clock. With one register
+the enable would be high one cycle early and the gate would pass the main
+edge after the 550 MHz edge, which puts every AXI4-Lite output 909 ps late at
+the controller. The phase comes from the chip's clock generator, so all
+sixteen tiles and the AXI4-Lite controller agree on it, and no reset moves
+it.
+
+The modes are ``func`` and ``shift``. The flow's own SDC leaves ``scan_en``
+and ``test_mode`` free, so that one repair covers both modes. OpenSTA passes
+no edge through an ASAP7 clock gate whose enable or test enable is held at 1,
+so holding them in the flow would leave the gated registers untimed. The
+sign-off SDCs hold the values below by case analysis.
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Mode
+     - Clocks
+     - Held by case analysis
+   * - func
+     - ``clk_main``, ``clk_lite``
+     - ``scan_en`` = 0 and ``test_mode`` = 0 at the ports, ``scan_in`` = 0,
+       since the chip drives the scan inputs low outside test. ``scan_out``
+       is then constant low.
+   * - shift
+     - ``clk_scan``
+     - ``test_mode`` = 1 at the port, and scan enable = 1 at the SE pins of
+       the scan flip-flops. The test enables of the clock gates stay free, so
+       that ``clk_scan`` reaches every register. Every other port has delays
+       against ``clk_scan``.
+
+
+Resets
+------
+
+``aresetn`` and ``lite_aresetn`` are asynchronous and active low. Each passes
+a two-flop synchronizer (``mac_sync``, plain flip-flops without reset that
+sample the raw level) clocked by ``clk_main``. Every other register resets
+synchronously from an active-high internal reset, and the lite registers
+take theirs at the lite rate, on ``clk_lite``. No register has an
+asynchronous reset, which the kit's scan flip-flops lack. Neither reset stops
+or moves ``clk_lite``.
+
+Each lane gate is enabled while the main reset is asserted, so a stopped lane
+still takes its reset. Without this, a lane that came up from power-on or
+scan shift with a random valid bit would keep its state through any reset
+and send a result word that no operand produced.
+
+A reset input must be held low for at least 16 ``clk`` cycles, with ``clk``
+running and ``lite_phase`` alternating. The figure adds the delays of the
+reset path to the time that the reset must be held, which errs on the long
+side.
+
+.. list-table:: Minimum reset length
+   :header-rows: 1
+   :widths: 44 12 44
+
+   * - Step
+     - Cycles
+     - Reason
+   * - Synchronizer
+     - 3
+     - Two flip-flops, and up to one cycle lost because the input is
+       asynchronous
+   * - Clock-gate latch
+     - 1
+     - A lane gate passes its first edge one cycle after the reset enables it
+   * - Registered reset copies
+     - 2
+     - Copies of the synchronized reset that limit its fanout
+   * - Two ``clk_lite`` edges
+     - 4
+     - The lite registers see one main edge in two
+   * - Margin
+     - 6
+     - Rounds the sum of 10 up to 16
+   * - Minimum length
+     - 16
+     -
+
+The outcome of each reset at the ports is given in *Dazaifu-MAC interface*,
+section Resets.
+
+
+Clock gates
+-----------
+
+.. list-table:: Clock gates
+   :header-rows: 1
+   :widths: 28 48 24
+
+   * - Instance
+     - Enable
+     - Test enable
+   * - ``u_lite_gate``
+     - ``lite_phase`` after two registers on ``clk_main``
+     - ``scan_en``
+   * - ``gen_lane[L].u_lane.u_gate``
+     - Lane has work, a bank access is pending in an SRAM input register,
+       or the main reset is asserted
+     - ``scan_en``
+
+Each wrapper contains the kit's latch-based integrated clock gate (pins
+``CLK``, ``ENA``, ``SE``, ``GCLK``). The lane datapath (sequencer, multiplier,
+accumulator with its banks, carry resolution and result output registers)
+runs on the lane gate's output. A lane gate stays enabled while an access
+waits in a falling-edge SRAM input register, because closing the gate would
+suppress the rising edge that performs the access. With ``scan_en`` as every
+gate's test enable, the registers behind the gates receive ``clk_scan`` in
+shift mode. No other clock gates are inferred.
+
+
+SRAMs
+-----
+
+Every register that drives an SRAM input (address, write data, write enable,
+chip enable) is clocked on the falling edge of the SRAM's clock and sits in
+the wrapper beside the macro pins. Each SRAM input then has half a cycle of
+hold margin and needs no hold buffer. The setup paths on either side of these
+registers are half a cycle long and contain only a register, a select and a
+short wire.
+
+.. list-table:: Half-cycle paths at a 256x128 input (909 ps clock)
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Path
+     - Edges
+     - Margin before register delays, wire and skew
+   * - Lane logic to SRAM input register, setup
+     - Rise to fall
+     - 454.5 - 30 = 424.5 ps, less the register's setup
+   * - SRAM input register to macro, setup
+     - Fall to rise
+     - 454.5 - 30 - 10 = 414.5 ps
+   * - SRAM input register to macro, hold
+     - Fall to previous rise
+     - 454.5 - 8 - 90 = 356.5 ps
+
+Without these registers the 2,800 SRAM inputs of four lanes (16 x 138 on
+the banks, 8 x 74 on the operand buffers) would each need about 90 ps of
+hold at the internal clock. That is about 10,000 hold buffers, near 9% of the
+cell area, against a limit of 10%.
+
+The macros clock their arrays a fixed internal latency L after the clock pin,
+40 ps for a 256x128 and 30 ps for a 256x64, which the kit's abstract views
+leave out. The timing views used by the flow and at sign-off are copies
+generated at build time, with clock-to-output + L, setup - L and hold + L.
+
+.. list-table:: SRAM timing views
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure (ps)
+     - Kit view
+     - 256x128, L = 40
+     - 256x64, L = 30
+   * - Clock to output
+     - 218
+     - 258
+     - 248
+   * - Setup
+     - 50
+     - 10
+     - 20
+   * - Hold
+     - 50
+     - 90
+     - 80
+
+The generated views remain single typical views, so the 10% derate for
+instances with only a typical view applies to them. Every timing figure that
+rests on them is an estimate.
+
+
+Floorplan
+---------
+
+The outline is a 1.5:1 rectangle with its long side east-west. It is sized
+at RTL freeze for 54% utilization, counting standard cells, taps and macros
+over the core area of the routed design. The first estimate is a core of
+320 by 213 um.
+
+.. list-table:: First estimate
+   :header-rows: 1
+   :widths: 56 44
+
+   * - Figure
+     - Value
+   * - Core, 320 x 213 um
+     - 68,160 um2
+   * - 16 banks of 16.72 x 84 um
+     - 22,472 um2
+   * - 8 operand SRAMs of 16.72 x 42 um
+     - 5,618 um2
+   * - Macro area
+     - 28,090 um2 (41% of the core)
+   * - Standard cells and taps at 54% (36,806 - 28,090)
+     - 8,716 um2, about 0.17 um2 for each of 50,000 cells
+   * - Middle band (213 - 2 x 84)
+     - 45 um, at least 30 um required
+   * - Outline at RTL freeze
+     - Not yet measured
+
+All macros sit in two rows, 84 um tall, one flush with the south core edge
+and one flush with the north core edge. The middle band between them carries
+the east-west buses, the multipliers and the sequencers. From west to east
+the core is divided into the operand slice and one slice for each lane. The
+ten macro columns take 167.2 um of the 320 um, and the five channels share
+the remaining 152.8 um.
+
+.. list-table:: Columns, west to east, for a 320 um core
+   :header-rows: 1
+   :widths: 18 14 44 24
+
+   * - Slice
+     - Width (um)
+     - Contents
+     - Channel (um)
+   * - Operand
+     - 66.24
+     - Two columns of four ``fakeram_256x64`` (two in each row), facing a
+       channel with the stream input, operand write and read arbitration,
+       result arbiter, register file and reset synchronizers
+     - 32.80
+   * - Lane 0 to 3
+     - 63.44 each
+     - Two columns of ``fakeram_256x128`` (one bank in each row of each
+       column), facing the lane channel with the window and carry
+       resolution
+     - 30.00
+
+The macro column west of a channel is placed ``MY`` (pins east), and the one
+east of it ``R0`` (pins west). No macro is flipped about the X axis, so bit
+``k`` of each of a lane's four banks lies at the same height in its row, and
+every clock pin lies near the top of its macro. Macro columns that meet back
+to back abut, and the outer columns are flush with the west and east core
+edges. No gap narrower than 14 um is left between a macro and another macro
+or the core edge. Operand read data travel east in the middle band to each
+lane, and result words travel west to the operand slice.
+
+.. list-table:: Pin edges
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Ports
+     - Position
+   * - ``s_axis_*``, ``m_axis_*`` (139 pins)
+     - West edge, within the middle band
+   * - ``s_axil_*``, ``irq``, ``lite_phase``, resets, ``scan_*``,
+       ``test_mode`` (128 pins)
+     - South edge, in the operand channel, since the south macro row covers
+       the rest of the edge
+   * - ``clk``
+     - North edge, at lane 3's channel, near the northeast corner
+
+The 139 stream pins get about 320 nm each over the 45 um middle band, and
+the 128 south pins about 256 nm each over the 32.8 um operand channel.
+
+
+Clock distribution
+------------------
+
+The tree is designed, not left to the tree builder. A trunk on M6 and M7 with
+double-width wires runs from ``clk`` down lane 3's channel to the middle band
+(about 106 um), west to the tile's centre (about 128 um), and from there
+along the middle band to a tap at every channel, the operand slice and each
+lane. Feeding the taps from the centre limits the difference in trunk length
+between any two taps to about 128 um, half of what a trunk running west from
+lane 3 would give, and the tap buffers balance the rest. A spine runs
+north and south from each tap, and the tree builder makes only the leaf
+clusters under the spines.
+
+An SRAM's arrival counts as its clock-pin arrival plus its internal latency
+L. SRAM clock pins are therefore attached one tree level above the registers
+beside them, so that the array edge and the neighbouring registers' edges
+line up.
+
+.. list-table:: Clock targets, at each corner
+   :header-rows: 1
+   :widths: 56 22 22
+
+   * - Figure
+     - Limit
+     - Measured
+   * - Insertion delay from ``clk``, ``clk_main``
+     - 350 ps
+     - Not yet measured
+   * - Insertion delay from ``clk``, ``clk_lite``
+     - 420 ps
+     - Not yet measured
+   * - Skew over registers and SRAM clock pins, with L
+     - 80 ps
+     - Not yet measured
+
+
+Power
+-----
+
+The power straps are on M8 (horizontal) and M9 (vertical). Below them there
+are only the followpins and the via stacks down to them and to the SRAMs' M4
+supply pins, so signals keep M2 to M7. Static drop is held within 3% of the
+supply on each rail.
+
+.. list-table:: Power figures
+   :header-rows: 1
+   :widths: 56 44
+
+   * - Figure
+     - Value
+   * - Each ``fakeram_256x128``
+     - 4.5 mW (72 mW for 16)
+   * - Each ``fakeram_256x64``
+     - 2.5 mW (20 mW for 8)
+   * - Bank density, 4.5 mW over 1,404 um2
+     - About 3.2 W/mm2
+   * - Tile average
+     - Near 2 W/mm2 (estimate)
+   * - Logic power from the workload run
+     - Not yet measured
+   * - Static drop, each rail
+     - Limit 3%, not yet measured
+
+A bank pair draws about 3.2 W/mm2, against a tile average near 2 W/mm2, so
+the straps are sized for the bank rows. The supply comes from the chip's bump
+array at a 50 um pitch for each rail. Each bump is modelled as the source
+points on the M9 straps under its 16 um pad, not as a single point, which
+would overstate the drop.
+
+
+Cell limits
+-----------
+
+.. list-table:: Cell limits
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Limit
+   * - Base threshold flavour
+     - LVT
+   * - SLVT cells
+     - At most 35% of cells
+   * - Hold buffers
+     - Under 10% of standard-cell area (macros, fill and taps excluded)
+
+Hold repair may use the HB delay cells, which the platform bars by default.
+
+
+Implementation flow
+-------------------
+
+Timing is repaired at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), with 5% OCV,
+30 ps of setup uncertainty and 8 ps of hold uncertainty. The clock is 909 ps
+from the first run.
+
+.. list-table:: Stages
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Stage
+     - Work
+   * - Synthesis
+     - OpenROAD-flow-scripts with Yosys and ABC, at the slow corner.
+       Flip-flops are mapped to cells that have a scan twin.
+   * - Floorplan
+     - Outline, macro rows and columns placed by query on instance names,
+       pins by edge.
+   * - Scan insertion
+     - DFFHQN swapped to SDFH by script, eight chains. A chain never ends on
+       a synchronizer's first stage.
+   * - Power grid
+     - M8 and M9 straps, followpins and via stacks.
+   * - Placement
+     - Global and detailed placement, timing repair at both corners.
+   * - Clock tree
+     - Trunk and taps placed by script, leaf clusters by the tree builder,
+       SRAM clock pins one level above their registers. The port budgets are
+       read again once the tree is built.
+   * - Routing
+     - Signals on M2 to M7, hold and antenna repair.
+   * - ECO
+     - Changes to the frozen database, as scripts on that database.
+   * - Fill and GDS
+     - Fill, GDS and the hand-off views.
+
+
+Verification
+------------
+
+The testbench is written from this specification and *Dazaifu-MAC
+interface*, checks every result word against the reference arithmetic, and
+ends each run with ``BENCH PASS`` or ``BENCH FAIL``. It also checks that
+every AXI4-Lite output changes only after a rising edge of its 550 MHz
+reference clock, from which it also derives ``lite_phase``.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Content
+   * - ``test=workload``
+     - Back-to-back 2,048-bit products on every lane. Prints
+       ``FIGURE product_cycles`` (the longest interval on any lane between
+       the last result words of two consecutive products) and
+       ``FIGURE limb_products_per_cycle`` (4,096 divided by that interval).
+       Gives the activity for power.
+   * - ``test=operands``
+     - 3 x 3, 0 x 0xFFFF_FFFF, all-ones 128-word operands, one-word
+       operands and short rows.
+   * - ``test=order``
+     - The orders A A B B, B A and A1 B1 A2 A3 B2 B3, and one order that
+       breaks the rule, with traffic for another lane queued behind.
+   * - ``test=errors``
+     - A 130-word operand to a lane that is computing, operands for a
+       disabled lane, mixed with normal traffic.
+   * - ``test=resets``
+     - Each reset alone and both together, at the minimum length, in
+       mid-traffic and in each cycle of a transfer between the clocks, with
+       an access in the first cycle after each reset ends.
+   * - ``test=registers``
+     - Register map, write strobes, W1C bits, ``SLVERR`` and ``irq``.
+
+Every run has a watchdog, and the bank-conflict assertion is active in all of
+them. Unknown lanes (``s_axis_tdest`` 6 and 7) exist only in the three-lane
+build, which is run with ``test=errors`` by its own script. The sign-off gate
+simulation repeats every run on the synthesized and the final netlist, from
+random and all-ones starts.
+
+.. list-table:: Other checks
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Check
+     - Content
+   * - Proof ``formal/mac_mul32``
+     - The multiplier's output equals the product, on smtbmc with z3
+   * - Mutants and coverage
+     - Sign-off mutants from the first passing testbench, coverage from RTL
+       freeze
+   * - Scan shift simulation
+     - A pattern shifted through every chain of the final netlist
+   * - Four-state simulation
+     - Icarus, no control output unknown after reset
+   * - Project targets
+     - Hold-buffer share, SLVT share, insertion delay, skew with L,
+       outline and utilization
+
+.. list-table:: Results
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Result
+     - Value
+   * - Testbench runs
+     - Not yet run
+   * - Proof ``formal/mac_mul32``
+     - Not yet run
+   * - Sign-off
+     - Not yet run
