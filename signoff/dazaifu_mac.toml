@@ -1,0 +1,36 @@
+# Dazaifu-MAC sign-off configuration
+include = "signoff/dazaifu_mac.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/1_synth.v"
+odb = "build/flow/final.odb"
+gds = "build/flow/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# SRAM views with the internal clock latency
+[[macro]]
+name = "fakeram_256x128"
+lib = { typical = "build/constraints/fakeram_256x128.lib" }
+
+[[macro]]
+name = "fakeram_256x64"
+lib = { typical = "build/constraints/fakeram_256x64.lib" }
+
+# Reset inputs
+# Give the resets their own entry in functional mode, since scan shift
+# bypasses nothing but holds them by the tester.
+[[crossing]]
+scheme = "synchroniser"
+from = ["aresetn", "lite_aresetn"]
+modes = ["func"]
+reason = "asynchronous reset inputs, each sampled by a two-flop synchronizer on clk_main"
