@@ -19,8 +19,8 @@ module mac_mul32 (
   logic [63:0] level1 [22];
   logic [63:0] level2 [15];
   logic [63:0] level3 [10];
+  logic [63:0] stage1_rows [10];
   logic [63:0] level4 [7];
-  logic [63:0] stage1_rows [7];
   logic [63:0] level5 [5];
   logic [63:0] level6 [4];
   logic [63:0] level7 [3];
@@ -61,24 +61,26 @@ module mac_mul32 (
     assign level3[2 * group + 1] = csa_carry(level2[3 * group], level2[3 * group + 1], level2[3 * group + 2]);
   end
 
-  // Compress 10 rows to 7
-  for (genvar group = 0; group < 3; group++) begin : gen_level4
-    assign level4[2 * group] = csa_sum(level3[3 * group], level3[3 * group + 1], level3[3 * group + 2]);
-    assign level4[2 * group + 1] = csa_carry(level3[3 * group], level3[3 * group + 1], level3[3 * group + 2]);
-  end
-  assign level4[6] = level3[9];
-
   // Register stage 1
   always_ff @(posedge clk) begin
-    stage1_rows <= level4;
+    for (int row = 0; row < 10; row++) begin
+      stage1_rows[row] <= level3[row];
+    end
   end
+
+  // Compress 10 rows to 7
+  for (genvar group = 0; group < 3; group++) begin : gen_level4
+    assign level4[2 * group] = csa_sum(stage1_rows[3 * group], stage1_rows[3 * group + 1], stage1_rows[3 * group + 2]);
+    assign level4[2 * group + 1] = csa_carry(stage1_rows[3 * group], stage1_rows[3 * group + 1], stage1_rows[3 * group + 2]);
+  end
+  assign level4[6] = stage1_rows[9];
 
   // Compress 7 rows to 5
   for (genvar group = 0; group < 2; group++) begin : gen_level5
-    assign level5[2 * group] = csa_sum(stage1_rows[3 * group], stage1_rows[3 * group + 1], stage1_rows[3 * group + 2]);
-    assign level5[2 * group + 1] = csa_carry(stage1_rows[3 * group], stage1_rows[3 * group + 1], stage1_rows[3 * group + 2]);
+    assign level5[2 * group] = csa_sum(level4[3 * group], level4[3 * group + 1], level4[3 * group + 2]);
+    assign level5[2 * group + 1] = csa_carry(level4[3 * group], level4[3 * group + 1], level4[3 * group + 2]);
   end
-  assign level5[4] = stage1_rows[6];
+  assign level5[4] = level4[6];
 
   // Compress 5 rows to 4
   assign level6[0] = csa_sum(level5[0], level5[1], level5[2]);
@@ -93,7 +95,9 @@ module mac_mul32 (
 
   // Register stage 2
   always_ff @(posedge clk) begin
-    stage2_rows <= level7;
+    for (int row = 0; row < 3; row++) begin
+      stage2_rows[row] <= level7[row];
+    end
   end
 
   // Compress 3 rows to 2
@@ -101,6 +105,9 @@ module mac_mul32 (
   assign level8[1] = csa_carry(stage2_rows[0], stage2_rows[1], stage2_rows[2]);
 
   // Form bit generate and propagate
+  // Add the last two rows in full before the product leaves. A carry-save
+  // pair equals the product only modulo 2^64, so a pair split at bit 32
+  // would put a stray carry into the upper limb.
   assign early_generate[0] = level8[0] & level8[1];
   assign early_propagate[0] = level8[0] ^ level8[1];
 
