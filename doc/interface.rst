@@ -8,9 +8,9 @@ time and holds the operands of the next one, so you can keep every lane busy.
 The AXI4-Lite port enables lanes, reports status and errors, counts products
 and drives the interrupt.
 
-The tile has ``LANES`` lanes (4 in this build; 3 is the only other supported
-value). This document gives everything that you can see at the ports and
-registers.
+The tile has ``LANES`` lanes, three in this build. Four is the only other
+supported value. This document gives everything that you can see at the ports
+and registers.
 
 Ports
 -----

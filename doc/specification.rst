@@ -21,17 +21,48 @@ describes how the tile is built and derives its main sizes and margins.
 
    * - Figure
      - Value
-   * - ``LANES`` chosen at RTL freeze
-     - Not yet measured (4 planned)
+   * - ``LANES``
+     - 3, chosen at the first synthesis (see `Lane count`_)
    * - Cells after synthesis
-     - Not yet measured (about 50,000 planned)
+     - 62,414 with three lanes, 82,866 with four (about 50,000 estimated)
    * - SRAM macros
-     - 24 for four lanes (16 ``fakeram_256x128``, 8 ``fakeram_256x64``)
+     - 18 for three lanes (12 ``fakeram_256x128``, 6 ``fakeram_256x64``)
    * - Utilization of the routed design
      - Not yet measured (target 54%)
    * - Outline at RTL freeze
      - Not yet measured (first estimate in `Floorplan`_)
 
+
+Lane count
+----------
+
+The lane count was set by the first synthesis of the full RTL (OpenROAD flow
+scripts, Yosys and ABC at the slow corner, LVT, RVT and SLVT cells). Both
+configurations were synthesized from the same sources, at commit
+``c767e48``.
+
+.. list-table:: First synthesis
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - ``LANES``
+     - Cells
+     - Cell and macro area
+     - Distance from 50,000 cells
+   * - 4
+     - 82,866
+     - 38,510 um2
+     - 32,866
+   * - 3
+     - 62,414
+     - 28,933 um2
+     - 12,414
+
+Three lanes come nearest the estimate of 50,000 cells, so ``LANES`` is 3. A
+lane is about 20,450 cells, of which the multiplier is about 6,500, and the
+shared logic is about 1,060 cells. Throughput scales with the lanes, and each
+lane keeps the figure of `Latency and throughput`_. The four-lane
+configuration stays supported and has its own testbench target.
 
 Hierarchy
 ---------

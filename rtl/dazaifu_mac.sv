@@ -1,7 +1,7 @@
 // Dazaifu-MAC tile
 
 module dazaifu_mac #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic        clk,
   input  logic        aresetn,
