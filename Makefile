@@ -1,0 +1,93 @@
+# Dazaifu-MAC build
+
+SHELL := /bin/bash
+NAME := dazaifu_mac
+CONFIG := signoff/$(NAME).toml
+SIGNOFF_JOBS ?= 6
+
+.PHONY: ci model bench four-lane proof views synth place picture signoff help
+.PHONY: ci-lock ci-model ci-function ci-four_lane ci-proof ci-views ci-sdc ci-flow ci-early ci-floorplan
+
+help:
+	@echo "make ci          checks of every landing (the README's test command)"
+	@echo "make model       reference model, its tests and the cycle budget"
+	@echo "make bench       testbench runs on the RTL"
+	@echo "make four-lane   the four-lane configuration"
+	@echo "make proof       multiplier proof"
+	@echo "make place       synthesis and the flow through detailed placement"
+	@echo "make signoff     every flow stage that exists, then the whole sign-off"
+
+ci:
+	scripts/ci.sh
+
+# Reference model
+model:
+	model/run.sh
+
+ci-model: model
+
+# Locked limits
+ci-lock:
+	signoff lock
+
+# Testbench, RTL checks and mutants under sign-off
+ci-function:
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+
+# Four-lane configuration
+four-lane:
+	tests/cases/four_lane_run.sh
+
+ci-four_lane: four-lane
+
+# Multiplier proof
+proof:
+	cd formal && sby -j 2 -f --prefix $(CURDIR)/build/proof/mul32 mul32.sby
+
+ci-proof: proof
+
+# SRAM timing views and their check
+views:
+	python3 scripts/sram_views.py
+	python3 scripts/check_sram_views.py
+
+ci-views:
+	tests/cases/sram_views_check.sh
+
+# Constraints read on a synthesized netlist
+ci-sdc:
+	SDC_NETLIST=build/flow/orfs/results/asap7/$(NAME)/base/1_2_yosys.v tests/cases/sdc_check.sh
+
+# Flow through placement
+# CI runs it through detailed placement, a minute past global placement.
+synth: views
+	tclsh flow/run.tcl -to synth
+
+place: views
+	tclsh flow/run.tcl -to detail_place
+
+ci-flow: views
+	tclsh flow/run.tcl -to detail_place
+
+# Constraints and taps on the placed database
+ci-early:
+	signoff run $(CONFIG) --early build/flow/detail_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
+
+# Floorplan and scan targets on the placed database
+ci-floorplan:
+	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+	tests/cases/check_floorplan_damaged.sh
+
+# Testbench runs on the RTL
+bench:
+	tb/run.sh
+
+# Placement picture
+picture:
+	openroad -no_init -exit flow/picture.tcl
+
+# Every stage that exists, then the whole sign-off
+# The flow ends at detailed placement so far, so the layout checks cannot
+# run yet and the verdict is FAIL until routing and GDS stages exist.
+signoff: place
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS)

@@ -1,0 +1,180 @@
+#!/usr/bin/env tclsh
+# Flow driver
+
+set flow_dir [file dirname [file normalize [info script]]]
+set repo [file dirname $flow_dir]
+set build_dir $repo/build/flow
+if {[info exists env(FLOW_BUILD_DIR)]} {
+  set build_dir [file normalize $env(FLOW_BUILD_DIR)]
+}
+set threads 8
+set stages {synth floorplan scan pdn global_place detail_place}
+
+proc usage {} {
+  puts stderr "usage: tclsh flow/run.tcl \[-to STAGE\] \[-force STAGE\] \[VAR=VALUE ...\]"
+  puts stderr "stages: $::stages"
+  exit 2
+}
+
+# Read the arguments
+# VAR=VALUE pairs go to the synthesis make as overrides of flow/config.mk.
+set last_stage [lindex $stages end]
+set forced ""
+set make_overrides {}
+for {set i 0} {$i < [llength $argv]} {incr i} {
+  set arg [lindex $argv $i]
+  switch -glob -- $arg {
+    -to {set last_stage [lindex $argv [incr i]]}
+    -force {set forced [lindex $argv [incr i]]}
+    *=* {lappend make_overrides $arg}
+    default usage
+  }
+}
+if {$last_stage ni $stages || ($forced ne "" && $forced ni $stages)} {
+  usage
+}
+
+file mkdir $build_dir/logs $build_dir/reports
+
+# Ask the synthesis make for its settings
+set orfs_make [list make -f $::env(FLOW_HOME)/Makefile DESIGN_CONFIG=$flow_dir/config.mk \
+  WORK_HOME=$build_dir/orfs NUM_CORES=$threads {*}$make_overrides]
+set names {VERILOG_FILES SDC_FILE LIB_FILES TECH_LEF SC_LEF ADDITIONAL_LEFS ADDITIONAL_LIBS RESULTS_DIR PLATFORM_DIR DONT_USE_CELLS}
+set settings [dict create]
+foreach line [split [exec {*}$orfs_make {*}[lmap name $names {string cat print- $name}] 2>@ stderr] \n] {
+  if {[regexp {^([A-Z_]+): ?(.*)$} $line -> name value] && $name in $names} {
+    dict set settings $name [string trim $value]
+  }
+}
+foreach file [concat [dict get $settings SDC_FILE] [dict get $settings ADDITIONAL_LIBS]] {
+  if {![file exists $file]} {
+    puts stderr "missing input $file"
+    exit 1
+  }
+}
+if {[llength [dict get $settings VERILOG_FILES]] == 0} {
+  puts stderr "no RTL sources"
+  exit 1
+}
+set orfs_netlist [dict get $settings RESULTS_DIR]/1_2_yosys.v
+set netlist $build_dir/synth.v
+
+# Hash files by content
+proc content_hash {files} {
+  if {[llength $files] == 0} {
+    return ""
+  }
+  return [exec sha256sum {*}$files]
+}
+
+# Stage inputs
+# A stage runs again when the content of any input changes: its own
+# scripts, the constraints where it reads them, the repository's timing
+# views, the settings passed to make, or the database of the stage before
+# it.
+proc stage_inputs {stage} {
+  global flow_dir settings make_overrides netlist
+  set inputs [list $stage $make_overrides [dict get $settings LIB_FILES] [dict get $settings DONT_USE_CELLS]]
+  lappend inputs [content_hash [dict get $settings ADDITIONAL_LIBS]]
+  if {$stage in {synth global_place detail_place}} {
+    set sdc [dict get $settings SDC_FILE]
+    lappend inputs [content_hash [list $sdc [file join [file dirname $sdc] flow_scan.sdc]]]
+  }
+  if {$stage eq "synth"} {
+    lappend inputs [content_hash [concat $flow_dir/config.mk [dict get $settings VERILOG_FILES]]]
+  } else {
+    lappend inputs [content_hash [list $flow_dir/setup.tcl $flow_dir/$stage.tcl]]
+  }
+  return [exec sha256sum << [join $inputs \n]]
+}
+
+# Read and write stamps
+proc read_stamp {stage} {
+  global build_dir
+  if {![file exists $build_dir/$stage.stamp]} {
+    return {"" ""}
+  }
+  set channel [open $build_dir/$stage.stamp]
+  set stamp [split [string trim [read $channel]] \n]
+  close $channel
+  return $stamp
+}
+
+proc write_stamp {stage inputs output} {
+  global build_dir
+  set channel [open $build_dir/$stage.stamp w]
+  puts $channel $inputs
+  puts $channel $output
+  close $channel
+}
+
+proc stage_output {stage} {
+  global build_dir netlist
+  if {$stage eq "synth"} {
+    return $netlist
+  }
+  return $build_dir/$stage.odb
+}
+
+# Quote words for the shell
+proc shell_words {words} {
+  return [join [lmap word $words {string cat ' [string map {' '\\''} $word] '}]]
+}
+
+# Run one command into a log
+proc run_logged {log command} {
+  set status [catch {exec bash -o pipefail -c "$command 2>&1 | tee $log" >@ stdout 2>@ stderr} message]
+  return $status
+}
+
+# Set the environment of the stages
+set env(FLOW_BUILD_DIR) $build_dir
+set env(FLOW_THREADS) $threads
+set env(FLOW_NETLIST) $netlist
+set env(FLOW_SDC) [dict get $settings SDC_FILE]
+set env(FLOW_LIB_FILES) [dict get $settings LIB_FILES]
+set env(FLOW_LEF_FILES) [concat [dict get $settings TECH_LEF] [dict get $settings SC_LEF] [dict get $settings ADDITIONAL_LEFS]]
+set env(PLATFORM_DIR) [dict get $settings PLATFORM_DIR]
+set env(FLOW_DONT_USE) [dict get $settings DONT_USE_CELLS]
+
+# Run the stages in order
+set upstream ""
+set started [clock seconds]
+foreach stage $stages {
+  set inputs [lindex [exec sha256sum << "[stage_inputs $stage]\n$upstream"] 0]
+  lassign [read_stamp $stage] old_inputs old_output
+  set output [stage_output $stage]
+  set current ""
+  if {[file exists $output]} {
+    set current [lindex [content_hash $output] 0]
+  }
+  if {$stage ne $forced && $inputs eq $old_inputs && $current ne "" && $current eq $old_output} {
+    puts "== $stage: up to date"
+    set upstream $current
+  } else {
+    puts "== $stage: running"
+    set begin [clock seconds]
+    file delete $build_dir/$stage.stamp $output
+    if {$stage eq "synth"} {
+      exec {*}$orfs_make clean_synth >@ stdout 2>@ stderr
+      set status [run_logged $build_dir/logs/synth.log "[shell_words $orfs_make] synth"]
+      if {$status == 0} {
+        file copy -force $orfs_netlist $netlist
+      }
+    } else {
+      set status [run_logged $build_dir/logs/$stage.log \
+        "openroad -no_init -no_splash -exit -threads $threads $flow_dir/$stage.tcl"]
+    }
+    if {$status != 0 || ![file exists $output]} {
+      puts stderr "== $stage: FAILED after [expr {[clock seconds] - $begin}] s (log: $build_dir/logs/$stage.log)"
+      exit 1
+    }
+    set upstream [lindex [content_hash $output] 0]
+    write_stamp $stage $inputs $upstream
+    puts "== $stage: done in [expr {[clock seconds] - $begin}] s"
+  }
+  if {$stage eq $last_stage} {
+    break
+  }
+}
+puts "== flow reached $last_stage in [expr {[clock seconds] - $started}] s"

@@ -1,0 +1,91 @@
+# Common stage setup
+
+set flow_dir [file dirname [file normalize [info script]]]
+set build_dir $::env(FLOW_BUILD_DIR)
+set platform_dir $::env(PLATFORM_DIR)
+set design dazaifu_mac
+
+set_thread_count $::env(FLOW_THREADS)
+
+# Read the timing views
+# The kit's combinational views carry timing groups on outputs, which
+# the timer reports for every flavour and ignores.
+proc read_libraries {} {
+  suppress_message STA 1212
+  foreach lib $::env(FLOW_LIB_FILES) {
+    read_liberty $lib
+  }
+}
+
+# Routing layers
+# Signals and clocks stay on M2 to M7, because M8 and M9 carry the power grid.
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Load the previous stage
+proc load_stage {stage} {
+  global build_dir
+  puts "load $stage"
+  read_db $build_dir/$stage.odb
+  read_libraries
+
+  # Let repair use only the cells that synthesis may use
+  set_dont_use $::env(FLOW_DONT_USE)
+}
+
+# Save this stage
+proc save_stage {stage} {
+  global build_dir
+  puts "save $stage"
+  write_db $build_dir/$stage.odb
+}
+
+# Connect the supply pins
+# Cells added by a stage need their supply pins tied before the stage saves.
+proc connect_supplies {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
+}
+
+# Read the flow constraints
+# Any timer warning while the SDC is read stops the stage, so that a
+# constraint that matches nothing is never skipped quietly.
+proc read_constraints {} {
+  global platform_dir signal_layers clock_layers
+  puts "read constraints $::env(FLOW_SDC)"
+  utl::teeStringBegin
+  read_sdc $::env(FLOW_SDC)
+  read_sdc [file join [file dirname $::env(FLOW_SDC)] flow_scan.sdc]
+  set messages [utl::teeStringEnd]
+  set problems [regexp -all -inline -line {^\[(?:WARNING|ERROR) STA-.*$} $messages]
+  if {[llength $problems] > 0} {
+    error "the SDC has [llength $problems] problems:\n[join $problems \n]"
+  }
+
+  # Set wire parasitics
+  # The platform has no values for M8 and M9, so they get those of the
+  # extraction rules to let the grid analysis run.
+  source $platform_dir/setRC.tcl
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+# Report timing to files
+proc report_stage_timing {stage} {
+  global build_dir
+  set prefix $build_dir/reports/$stage
+  file mkdir [file dirname $prefix]
+  estimate_parasitics -placement
+  report_worst_slack -max -digits 1 > $prefix.wns.txt
+  report_tns -digits 1 > $prefix.tns.txt
+  report_worst_slack -min -digits 1 > $prefix.hold.txt
+  report_checks -path_delay max -group_path_count 20 -sort_by_slack \
+    -fields {slew cap input_pins fanout} -digits 1 > $prefix.paths.txt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $prefix.drv.txt
+  puts "$stage timing"
+  report_worst_slack -max -digits 1
+  report_tns -digits 1
+  report_worst_slack -min -digits 1
+}

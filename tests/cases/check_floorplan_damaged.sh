@@ -1,0 +1,80 @@
+#!/usr/bin/env bash
+# Floorplan check on damaged copies
+set -uo pipefail
+cd "$(dirname "$0")/../.."
+
+placed=${1:-build/flow/detail_place.odb}
+work=$(mktemp -d /tmp/check_floorplan.XXXXXX)
+passed=0
+failed=0
+
+if [ ! -f "$placed" ]; then
+    echo "missing placed database $placed"
+    exit 1
+fi
+
+# Write a damaged copy of the placed database
+damage() {
+    local name=$1 edit=$2
+    cat > "$work/$name.tcl" <<TCL
+read_db $placed
+set block [ord::get_db_block]
+$edit
+write_db $work/$name.odb
+TCL
+    if ! openroad -no_init -exit "$work/$name.tcl" > "$work/$name.damage.log" 2>&1; then
+        echo "could not damage the copy: $(grep -m1 ERROR "$work/$name.damage.log")"
+    fi
+}
+
+# Run the checker and compare its verdict and its failing item
+expect() {
+    local name=$1 database=$2 verdict=$3 item=$4
+    CHECK_DATABASE=$database openroad -no_init -exit scripts/check_floorplan.tcl > "$work/$name.log" 2>&1
+    local status=$?
+    if [ "$verdict" = pass ] && [ $status -eq 0 ]; then
+        echo "ok    $name: the checker passes"
+        passed=$((passed + 1))
+    elif [ "$verdict" = fail ] && [ $status -ne 0 ] && grep -q "^FAIL  $item:" "$work/$name.log"; then
+        echo "ok    $name: the checker fails on $item"
+        passed=$((passed + 1))
+    else
+        echo "FAIL  $name: expected $verdict${item:+ on $item}, exit $status"
+        grep "^FAIL" "$work/$name.log" | head -5
+        failed=$((failed + 1))
+    fi
+}
+
+# Find the first bank macro
+first_bank='foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+    break
+  }
+}
+$inst setPlacementStatus PLACED'
+
+echo "checking the placed database as built"
+expect as-built "$placed" pass ""
+
+echo "moving a bank macro 5 um east"
+damage moved "$first_bank
+lassign [\$inst getLocation] x y
+\$inst setLocation [expr {\$x + 5 * [\$block getDbUnitsPerMicron]}] \$y"
+expect moved "$work/moved.odb" fail gaps
+
+echo "flipping a bank macro about the X axis"
+damage flipped "$first_bank
+\$inst setOrient MX"
+expect flipped "$work/flipped.odb" fail orientation
+
+echo "moving the clock pin to the south edge"
+damage clock-pin 'set box [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
+set bpin [lindex [[$block findBTerm clk] getBPins] 0]
+set layer [$box getTechLayer]
+odb::dbBox_destroy $box
+odb::dbBox_create $bpin $layer 30000 0 30064 512'
+expect clock-pin "$work/clock-pin.odb" fail pins
+
+[ $failed -eq 0 ] && rm -rf "$work"
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
