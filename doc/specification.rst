@@ -516,8 +516,14 @@ Floorplan
 
 The outline is a 1.5:1 rectangle with its long side east-west. It is sized
 at RTL freeze for 54% utilization, counting standard cells, taps and macros
-over the core area of the routed design. The first estimate is a core of
-320 by 213 um.
+over the core area of the routed design. The first estimate, made for four
+lanes, is a core of 320 by 213 um. The trial placement keeps that core with
+three lanes, which gives 45% utilization after placement (commit
+``b4b0897``), and the outline is derived again for three lanes at RTL freeze.
+With three lanes there are 12 banks and 6 operand SRAMs (21,067 um2), the
+operand slice holds the A and B buffers of lanes 0 and 1 in the south row and
+those of lane 2 in the north row, and the last lane's channel takes the
+``clk`` pin. The table below is the four-lane estimate.
 
 .. list-table:: First estimate
    :header-rows: 1
@@ -590,7 +596,8 @@ lane, and result words travel west to the operand slice.
      - South edge, in the operand channel, since the south macro row covers
        the rest of the edge
    * - ``clk``
-     - North edge, at lane 3's channel, near the northeast corner
+     - North edge, at the channel of the last lane, near the northeast
+       corner
 
 The 139 stream pins get about 320 nm each over the 45 um middle band, and
 the 128 south pins about 256 nm each over the 32.8 um operand channel.
