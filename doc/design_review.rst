@@ -42,7 +42,7 @@ stands is described in *Dazaifu-MAC specification*.
      - The multiplier ends in a 64-bit carry-propagate adder (four stages),
        and the window adds the exact product by 3:2 compression.
      - Proof ``formal/mac_mul32`` (smtbmc, z3). Testbench run
-       ``test=operands`` with 3 x 3, 0 x 0xFFFF_FFFF and all-ones 128-word
+       ``test=sizes`` with 3 x 3, 0 x 0xFFFF_FFFF and all-ones 128-word
        operands.
    * - R3
      - A lane gate opened only while its lane had work. After power-up or
@@ -82,7 +82,7 @@ stands is described in *Dazaifu-MAC specification*.
        product k. An operand that breaks the rule is dropped and flagged
        instead of stalling the stream. A word waits while the buffer that its
        ``s_axis_tdest`` names (lane and operand) has no free half.
-     - Testbench run ``test=order``: A A B B, B A, A1 B1 A2 A3 B2 B3 with
+     - Testbench run ``test=orders``: A A B B, B A, A1 B1 A2 A3 B2 B3 with
        three correct products, and one breaking order with traffic for
        another lane queued behind, under the watchdog.
    * - R6
@@ -95,9 +95,10 @@ stands is described in *Dazaifu-MAC specification*.
        keeps its first 128 words, and its write address never leaves its
        half. A sticky error register gives the cause and lane and can raise
        ``irq``.
-     - Testbench run ``test=errors`` with a 130-word operand sent to a lane
-       that is computing, and the same run on the three-lane build with
-       ``s_axis_tdest`` 6 and 7, both mixed with normal traffic.
+     - Testbench run ``test=orders`` with a 130-word operand sent to a lane
+       that is computing, and run ``test=unknown_lane`` with
+       ``s_axis_tdest`` 6 and 7 on the three-lane build, both mixed with
+       normal traffic.
    * - R7
      - OpenSTA passes no edge through an ASAP7 clock gate whose enable is
        held at 1. With ``scan_en`` held at 1 in the flow, no register behind
@@ -174,4 +175,7 @@ stands is described in *Dazaifu-MAC specification*.
      - Serious
      - The shift SDC holds scan enable at the SE pins of the scan flip-flops
        and leaves the gates' test enables free.
-     - A check that every register has ``clk_scan`` in shift mode.
+     - ``tests/cases/sdc_check.sh`` (run in CI) finds ``clk_scan`` at every
+       register and SRAM clock pin in shift mode, and shows those behind the
+       clock gates losing it when the port is held at 1. Sign-off
+       ``constrained`` in shift mode.

@@ -751,25 +751,40 @@ reference clock, from which it also derives ``lite_phase``.
        the last result words of two consecutive products) and
        ``FIGURE limb_products_per_cycle`` (4,096 divided by that interval).
        Gives the activity for power.
-   * - ``test=operands``
-     - 3 x 3, 0 x 0xFFFF_FFFF, all-ones 128-word operands, one-word
-       operands and short rows.
-   * - ``test=order``
-     - The orders A A B B, B A and A1 B1 A2 A3 B2 B3, and one order that
-       breaks the rule, with traffic for another lane queued behind.
-   * - ``test=errors``
-     - A 130-word operand to a lane that is computing, operands for a
-       disabled lane, mixed with normal traffic.
-   * - ``test=resets``
-     - Each reset alone and both together, at the minimum length, in
-       mid-traffic and in each cycle of a transfer between the clocks, with
-       an access in the first cycle after each reset ends.
+   * - ``test=sizes``
+     - 1 x 1 to 128 x 128 words, unequal lengths, all-ones and zero limbs,
+       3 x 3 and 0 x 0xFFFF_FFFF, then random lengths on every lane.
+   * - ``test=short``
+     - Every pair of lengths from 1 to 8 words, and long A against short B,
+       which hit the read-after-write hazard between rows.
+   * - ``test=orders``
+     - The orders A A B B, B A and A1 B1 A2 A3 B2 B3, orders that break the
+       rule, overlong operands, disabled and re-enabled lanes, with traffic
+       for other lanes queued behind.
+   * - ``test=stalls``
+     - Random and long holds on ``m_axis_tready``.
+   * - ``test=resets``, ``test=reset_sweep``
+     - Each reset alone and both together, at the minimum length and at
+       random lengths, in mid-traffic, with a stream word and a register
+       access in the first cycle after each reset ends. ``lite_aresetn`` is
+       released in consecutive main cycles with the ``clk_lite`` phase
+       checked each time. The sweep asserts ``aresetn`` at 200 points
+       within products.
+   * - ``test=crossings``
+     - Resets in each cycle around a last result word, a ``LANE_ENABLE``
+       write and an error event.
    * - ``test=registers``
-     - Register map, write strobes, W1C bits, ``SLVERR`` and ``irq``.
+     - Register map, write strobes, W1C bits, ``SLVERR``, a read and a write
+       on one edge, and ``irq``.
+   * - ``test=random``
+     - Mixed random episodes, with two seeds.
+   * - ``test=unknown_lane``
+     - Operands with ``s_axis_tdest`` 6 and 7, which name lane 3, mixed with
+       normal traffic.
 
 Every run has a watchdog, and the bank-conflict assertion is active in all of
-them. Unknown lanes (``s_axis_tdest`` 6 and 7) exist only in the three-lane
-build, which is run with ``test=errors`` by its own script. The sign-off gate
+them. The four-lane configuration has its own script,
+``tests/cases/four_lane_run.sh``, with five of these runs. The sign-off gate
 simulation repeats every run on the synthesized and the final netlist, from
 random and all-ones starts.
 
