@@ -52,6 +52,14 @@ detailed placement. No run has reached routing, so no DRC count exists yet.
      - 15.1
      - 0
      - 30,502
+   * - CI run of commit b4b0897
+     - 3
+     - detail_place
+     - 10.5
+     - 0.0
+     - 19.7
+     - 0
+     - 30,498
 
 Area is the design area after global placement, standard cells and macros
 together. The records below give the cause and the fix behind each change.
@@ -61,8 +69,12 @@ together. The records below give the cause and the fix behind each change.
 * Power grid over the macro rows: why the M8 straps cover only the macro
   rows.
 
-The picture ``placement.png`` shows the last run after detailed placement,
-without the supply nets.
+The picture ``placement.png`` shows the run before the CI run after
+detailed placement, without the supply nets. The CI run rebuilt the same
+scripts from a clean checkout. Its slack is 17.8 ps below that of the run
+before it. The scripts of the earlier run were still being edited and were
+not committed in that state, so the cause of the difference was not
+isolated. The README quotes the CI run.
 
 Synthesis
 ---------

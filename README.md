@@ -21,11 +21,11 @@ so it is an estimate. The design is not signed off.
 | Main clock | 909 ps (1.1 GHz) | every stage run at 909 ps | `constraints/flow.sdc`, b4b0897 |
 | Back-to-back 2,048-bit products, worst lane | at most 4,320 cycles (4,311 for 0.95) | 4,096 cycles | `signoff` bench, run test=workload, 365672a |
 | Limb products per cycle | at least 0.95 | 1.000 | same run |
-| Cells after synthesis | about 50,000 (ceiling 100,000) | 62,236 with `LANES` = 3 (82,866 with 4) | flow `synth`, b4b0897 |
-| Placed setup slack at SS, ideal clocks | not worse than -45 ps at this stage | +28.3 ps, TNS 0 | flow `detail_place`, b4b0897 |
-| Placed hold slack at SS, ideal clocks | 0 or more | +15.1 ps | same run |
-| Global-route overflow after placement | 0 | 0 | same run |
-| SLVT share of cells | at most 35% | 5.6% (3,451 of 61,994) | same run |
+| Cells after synthesis | about 50,000 (ceiling 100,000) | 62,236 with `LANES` = 3 (82,866 with 4) | CI run of b4b0897, flow `synth` |
+| Placed setup slack at SS, ideal clocks | not worse than -45 ps at this stage | +10.5 ps, TNS 0 | CI run of b4b0897, flow `detail_place` |
+| Placed hold slack at SS, ideal clocks | 0 or more | +19.7 ps | same run |
+| Global-route overflow after placement | 0 | 0 | CI run of b4b0897, trial global route |
+| SLVT share of cells | at most 35% | 5.6% (3,451 of 61,957) | same run |
 | Utilization | 54% on the routed design | 45% after placement, on the trial core of 320 x 213 um | same run |
 | Mutants caught | 85% of 30, 70% of 20 in control | 100% (30 of 30), 90% (18 of 20) | `signoff` mutants, 365672a |
 | Clock skew, SRAM latency counted | at most 80 ps | not yet measured (no clock tree) | |
