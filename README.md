@@ -57,11 +57,11 @@ The test command is:
 
     make ci
 
-It installs nothing by itself beyond `.ci/run`'s Debian packages and runs the
+`.ci/run` installs the Debian packages that it needs and then runs it. It runs the
 checks of every landing: the locked limits, the reference model and its tests,
 `signoff run --only lock,design,bench,mutants`, the four-lane testbench, the
 multiplier proof, the SRAM view check, the constraints on the synthesized
-netlist, the flow through global placement, `signoff run --early` on the
+netlist, the flow through detailed placement, `signoff run --early` on the
 placed database and the floorplan check.
 
 | Target | What it does |
