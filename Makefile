@@ -77,6 +77,7 @@ ci-early:
 ci-floorplan:
 	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 	tests/cases/check_floorplan_damaged.sh
+	tests/cases/flow_constraint_checks.sh
 
 # Testbench runs on the RTL
 bench:

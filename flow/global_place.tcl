@@ -6,21 +6,14 @@ load_stage pdn
 read_constraints
 set block [ord::get_db_block]
 
-# Check the constraints
-# Every endpoint must be constrained and every register clocked before
-# placement spends any effort, so any finding of check_setup stops here.
-utl::teeStringBegin
-check_setup -verbose
-set findings [string trim [utl::teeStringEnd]]
-if {$findings ne ""} {
-  error "check_setup is not clean"
-}
-puts "check_setup is clean"
+# Check the constraints before placement spends any effort
+check_constraints
 
 # Hide the scan enable from the placer
-# Its 14,000 loads would dominate every timing-driven pass, and the
-# placer's own repair would string them into a chain of buffers. The
-# exception and the mark last only until the tree below is built.
+# It has a load on every flop, which would dominate every timing-driven
+# pass, and the placer's own repair would string them into a chain of
+# buffers. The exception and the mark last only until the tree below is
+# built.
 set scan_enable [[$block findBTerm scan_en] getNet]
 set_dont_touch [get_nets [$scan_enable getName]]
 set_false_path -from [get_ports scan_en]

@@ -56,6 +56,8 @@ proc read_constraints {} {
   puts "read constraints $::env(FLOW_SDC)"
   utl::teeStringBegin
   read_sdc $::env(FLOW_SDC)
+  # The scan enable budget comes from its own file, which no sign-off mode
+  # reads.
   read_sdc [file join [file dirname $::env(FLOW_SDC)] flow_scan.sdc]
   set messages [utl::teeStringEnd]
   set problems [regexp -all -inline -line {^\[(?:WARNING|ERROR) STA-.*$} $messages]
@@ -70,6 +72,19 @@ proc read_constraints {} {
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
   set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+# Check the constraints
+# Every endpoint must be constrained and every register clocked, so any
+# finding of check_setup stops the stage.
+proc check_constraints {} {
+  utl::teeStringBegin
+  check_setup -verbose
+  set findings [string trim [utl::teeStringEnd]]
+  if {$findings ne ""} {
+    error "check_setup is not clean"
+  }
+  puts "check_setup is clean"
 }
 
 # Report timing to files

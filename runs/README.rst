@@ -52,7 +52,7 @@ detailed placement. No run has reached routing, so no DRC count exists yet.
      - 15.1
      - 0
      - 30,502
-   * - CI run of commit b4b0897
+   * - North operand macros flush (CI run of commit b4b0897)
      - 3
      - detail_place
      - 10.5
@@ -65,16 +65,57 @@ Area is the design area after global placement, standard cells and macros
 together. The records below give the cause and the fix behind each change.
 
 * Scan enable tree: why the flow builds its own buffer tree for
-  ``scan_en`` (the first three rows).
+  ``scan_en`` (the first four rows).
 * Power grid over the macro rows: why the M8 straps cover only the macro
   rows.
+* Supply pins of added cells: why the placement stages tie supplies again
+  before they save.
 
-The picture ``placement.png`` shows the run before the CI run after
-detailed placement, without the supply nets. The CI run rebuilt the same
-scripts from a clean checkout. Its slack is 17.8 ps below that of the run
-before it. The scripts of the earlier run were still being edited and were
-not committed in that state, so the cause of the difference was not
-isolated. The README quotes the CI run.
+The last two rows differ by one change to the floorplan. The operand
+macros of the third lane moved from the bottom to the top of the north
+macro row, so that the north row stays flush with the core edge with three
+lanes. Two runs with otherwise the same scripts gave 28.3 ps before the
+change and 10.5 ps after it, the second one also from a clean checkout in
+CI. The worst path became the shared lane reset to lane 0's bank enables
+(see below).
+
+The picture ``placement.png`` shows the last run after detailed placement,
+without the supply nets.
+
+Last run
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value
+   * - Core
+     - 320.112 x 213.840 um, 68,453 um2
+   * - Utilization (cells, taps and macros)
+     - 44.6%
+   * - Standard cells
+     - 61,957, of which 3,451 SLVT (5.6%), no RVT
+   * - Scan flops
+     - 11,016 (8,928 SDFH, 2,088 SDFL), not stitched
+   * - Worst setup slack, TNS
+     - 10.5 ps, 0 ps
+   * - Worst hold slack (ideal clocks)
+     - 19.7 ps
+   * - Trial global route
+     - no overflow, 13.1% of resources used
+   * - Run time on 8 threads
+     - synthesis 100 s, floorplan 8 s, scan 6 s, power grid 165 s,
+       global placement 332 s, detailed placement 69 s
+
+Every path within 100 ps of failing ends at a falling-edge SRAM input
+register, which has half a main period. The six worst start at one lane
+reset register that synthesis shares between all three lanes, so the
+reset of lane 0's banks crosses the tile from lane 2 (one AND gate and
+three buffers). The next ones are the accumulator's write and read
+selects (``write_low``, ``read_high``) to the 128 write-data and address
+registers of a bank, four to six cells deep.
 
 Synthesis
 ---------
