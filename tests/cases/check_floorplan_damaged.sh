@@ -75,6 +75,51 @@ odb::dbBox_destroy $box
 odb::dbBox_create $bpin $layer 30000 0 30064 512'
 expect clock-pin "$work/clock-pin.odb" fail pins
 
+echo "cutting the test_mode gate out of scan_out[3]"
+damage ungated 'set gate [$block findInst scan_out_gate_3]
+set chain_end [[$gate findITerm A] getNet]
+set output [[$gate findITerm Y] getNet]
+[$gate findITerm Y] disconnect
+foreach iterm [$output getITerms] {
+  $iterm disconnect
+  $iterm connect $chain_end
+}'
+expect ungated "$work/ungated.odb" fail chain-ends
+
+echo "moving 200 flops from chain 0 to chain 1"
+damage unbalanced 'proc chain_flops {port} {
+  global block
+  set flops {}
+  set net [[$block findBTerm $port] getNet]
+  while {1} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq ""} {
+      return $flops
+    }
+    lappend flops $next
+    set net [[$next findITerm QN] getNet]
+  }
+}
+set first [chain_flops "scan_in\[0\]"]
+set second [chain_flops "scan_in\[1\]"]
+set cut_from [lindex $first 99]
+set cut_to [lindex $first 300]
+set after [lindex $first 301]
+set insert_after [lindex $second 99]
+set insert_before [lindex $second 100]
+[$after findITerm SI] disconnect
+[$after findITerm SI] connect [[$cut_from findITerm QN] getNet]
+[[lindex $first 100] findITerm SI] disconnect
+[[lindex $first 100] findITerm SI] connect [[$insert_after findITerm QN] getNet]
+[$insert_before findITerm SI] disconnect
+[$insert_before findITerm SI] connect [[$cut_to findITerm QN] getNet]'
+expect unbalanced "$work/unbalanced.odb" fail chains
+
 [ $failed -eq 0 ] && rm -rf "$work"
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
