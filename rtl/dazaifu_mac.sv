@@ -144,10 +144,12 @@ module dazaifu_mac #(
   // Build the lanes
   // Each lane takes the main reset through a register of its own, because
   // the reset reaches thousands of flops across the tile. The lanes therefore
-  // enter and leave reset one clk cycle after the stream ports.
+  // enter and leave reset one clk cycle after the stream ports. The keep
+  // attribute stops synthesis from merging the equal registers into one.
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
     logic lane_reset;
 
+    (* keep *)
     always_ff @(posedge clk) begin
       lane_reset <= main_reset;
     end
