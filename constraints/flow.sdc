@@ -75,9 +75,11 @@ set_input_delay {*}$main_edge -min 0 $scan_controls
 
 # Time the scan chains on clk_main
 # The zero min delays give the chain ends the hold checks of shift sign-off,
-# so hold repair there carries over. The stream budgets are far tighter than
-# the 3 ns in 10 ns of shift, so setup carries over too.
-set_input_delay {*}$main_edge -max 360 [get_ports scan_in*]
+# so hold repair there carries over. The zero max delays leave the route
+# between a pin and its chain end the whole main cycle, or half of it for a
+# chain that starts on a falling-edge flop. Shift sign-off gives the same
+# routes 7 ns of its 10 ns, and in functional mode the chains are constant.
+set_input_delay {*}$main_edge -max 0 [get_ports scan_in*]
 set_input_delay {*}$main_edge -min 0 [get_ports scan_in*]
-set_output_delay {*}$main_edge -max 380 [get_ports scan_out*]
+set_output_delay {*}$main_edge -max 0 [get_ports scan_out*]
 set_output_delay {*}$main_edge -min 0 [get_ports scan_out*]

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-load_stage global_place
+load_stage stitch
 read_constraints
 
 # Legalize the cells

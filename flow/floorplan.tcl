@@ -13,13 +13,13 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Size the core
-# The core is the first estimate of 320 by 213 um (1.5:1, long side
-# east-west) until the outline is fixed. Its height is rounded to 2.16 um,
-# a whole number of rows and of M4 tracks, so that macros flush with the
-# south and north edges keep their pins on track. Its width is rounded to
-# 0.432 um, a whole number of sites and of M5 tracks.
-set core_width_target 320.0
-set core_height_target 213.0
+# The core is 1.5:1, long side east-west, and holds the three-lane design
+# at 54% once routed (see the specification, Floorplan). Its height is a
+# whole number of 2.16 um, of rows and of M4 tracks, so that macros flush
+# with the south and north edges keep their pins on track. Its width is a
+# whole number of 0.432 um, of sites and of M5 tracks.
+set core_width_target 297.6
+set core_height_target 198.7
 set margin 2.16
 set core_width [expr {ceil($core_width_target / 0.432) * 0.432}]
 set core_height [expr {ceil($core_height_target / 2.16) * 2.16}]

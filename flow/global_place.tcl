@@ -18,12 +18,118 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 set_dont_touch [get_nets [$scan_enable getName]]
 set_false_path -from [get_ports scan_en]
 
+# Find the lanes' cells
+# Registers, clock gates and SRAMs carry their lane in their names, and the
+# operand buffers belong to the operand slice. Synthesis leaves the logic
+# between them unnamed, so each such cell goes with the registers that it
+# feeds: to a lane if it feeds only that lane, else to the operand slice.
+set lanes 0
+while {[$block findInst "gen_lane\\\[$lanes\\\].u_lane.u_gate.u_cell"] ne "NULL"} {
+  incr lanes
+}
+proc owner_of {name} {
+  if {[regexp {^gen_lane\\\[(\d+)\\\]\.(.*)$} $name -> lane rest] && ![string match u_lane.u_operand.* $rest]} {
+    return $lane
+  }
+  return top
+}
+set owner [dict create]
+set reached [dict create]
+set stack {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ni {CORE BLOCK}} {
+    continue
+  }
+  set name [$inst getName]
+  set sequential [expr {[$master isBlock] || [$master isSequential] || [string match ICG* [$master getName]]}]
+  if {!$sequential} {
+    continue
+  }
+  set lane [owner_of $name]
+  dict set owner $inst $lane
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      lappend stack [list [$iterm getNet] $lane]
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] eq "OUTPUT" && [$bterm getNet] ne "NULL"} {
+    lappend stack [list [$bterm getNet] top]
+  }
+}
+
+# Walk every fan-in cone back to the registers
+# Clock, scan enable and reset nets are left out, because their few
+# drivers have thousands of loads.
+set walked [dict create]
+for {set next 0} {$next < [llength $stack]} {incr next} {
+  lassign [lindex $stack $next] net lane
+  if {[dict exists $walked $net $lane] || [llength [$net getITerms]] > 64} {
+    continue
+  }
+  dict set walked $net $lane 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[dict exists $owner $inst] || [dict exists $reached $inst $lane]} {
+      continue
+    }
+    dict set reached $inst $lane 1
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "SIGNAL"} {
+        lappend stack [list [$input getNet] $lane]
+      }
+    }
+  }
+}
+dict for {inst lanes_fed} $reached {
+  set fed [dict keys $lanes_fed]
+  dict set owner $inst [expr {[llength $fed] == 1 ? [lindex $fed 0] : "top"}]
+}
+
+# Keep each lane's logic in its own region
+# A lane's datapath runs on its own gated clock, so its registers must lie
+# near its channel for the tree under the lane gate to stay short. The
+# region is the lane's channel over the full core height, and other cells
+# keep out of it during global placement. It holds no macro, because the
+# placer takes a region's bounding box as free area. The regions are removed again before legalization, so
+# that repair and clock buffers can go anywhere.
+set core [$block getCoreArea]
+set groups {}
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  set west [[$block findInst "gen_lane\\\[$lane\\\].u_lane.u_acc.gen_bank\\\[0\\\].u_bank.u_macro"] getBBox]
+  set east [[$block findInst "gen_lane\\\[$lane\\\].u_lane.u_acc.gen_bank\\\[1\\\].u_bank.u_macro"] getBBox]
+  set region [odb::dbRegion_create $block lane_$lane]
+  odb::dbBox_create $region [$west xMax] [$core yMin] [$east xMin] [$core yMax]
+  lappend groups [odb::dbGroup_create $region lane_$lane]
+}
+set members [lrepeat $lanes 0]
+dict for {inst lane} $owner {
+  if {$lane ne "top" && ![[$inst getMaster] isBlock]} {
+    [lindex $groups $lane] addInst $inst
+    lset members $lane [expr {[lindex $members $lane] + 1}]
+  }
+}
+puts "lane regions hold [join $members {, }] cells"
+
 # Place the cells
-# The target density keeps the logic of each lane packed in its channel
-# and in the middle band next to it.
+# The timer's buffering during timing-driven placement is not kept, because
+# its buffers belong to no lane region, cannot spread there and stop the
+# placer (GPL-0305). Only its net weights are used.
 set start [clock seconds]
-global_placement -timing_driven -routability_driven -density 0.60
+global_placement -timing_driven -keep_resize_below_overflow 0 -routability_driven -density 0.60
 puts "cells placed in [expr {[clock seconds] - $start}] s"
+
+# Remove the lane regions
+foreach group $groups {
+  set region [$group getRegion]
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+}
 
 # Spread the tie cells
 # Synthesis ties every constant to one cell per value, so each load gets
@@ -72,7 +178,7 @@ proc buffer_level {net limit cell prefix} {
   set index 0
   foreach cluster $clusters {
     set name ${prefix}_[incr index]
-    set buffer [odb::dbInst_create $block $master $name]
+    set buffer [odb::dbInst_create $block $master ${name}_buffer]
     set output [odb::dbNet_create $block $name]
     foreach load $cluster {
       [lindex $load 0] connect $output

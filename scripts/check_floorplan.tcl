@@ -323,6 +323,7 @@ report scan-enable [expr {$bad_enable == 0 && $open_inputs == 0}] \
 # A chain runs from a scan_in port through SI and QN to a scan_out port.
 # Before stitching, each SI takes its own flop's QN, and no chain exists.
 set lengths {}
+set bad_ends {}
 set self_loops 0
 foreach flop $scan_flops {
   if {[net_source [[$flop findITerm SI] getNet]] eq "[$flop getName]/QN"} {
@@ -339,23 +340,75 @@ if {$self_loops == [llength $scan_flops]} {
     set length 0
     set net [$bterm getNet]
     set visited [dict create]
+    set last ""
+    set end_net "NULL"
     while {$net ne "NULL" && ![dict exists $visited $net]} {
       dict set visited $net 1
       set next "NULL"
       foreach iterm [net_loads $net] {
         if {[[$iterm getMTerm] getName] eq "SI" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
           incr length
-          set next [[[$iterm getInst] findITerm QN] getNet]
+          set last [$iterm getInst]
+          set next [[$last findITerm QN] getNet]
           break
         }
+      }
+      if {$next eq "NULL"} {
+        set end_net $net
       }
       set net $next
     }
     lappend lengths $length
+
+    # Follow the chain end to its scan output
+    # The last flop must reach scan_out of the same index through an AND
+    # gate with test_mode, and must not be a synchronizer's first stage.
+    set index [string map {scan_in scan_out} [$bterm getName]]
+    set gated 0
+    foreach iterm [net_loads $end_net] {
+      set gate [$iterm getInst]
+      if {![string match AND2* [[$gate getMaster] getName]]} {
+        continue
+      }
+      set other [expr {[[$iterm getMTerm] getName] eq "A" ? "B" : "A"}]
+      if {[net_source [[$gate findITerm $other] getNet]] ne "test_mode"} {
+        continue
+      }
+      set output [[$gate findITerm Y] getNet]
+      while {$output ne "NULL"} {
+        set reached ""
+        foreach port [$output getBTerms] {
+          set reached [$port getName]
+        }
+        if {$reached ne ""} {
+          break
+        }
+        set output [lindex [lmap load [$output getITerms] {
+          if {![$load isInputSignal] || ![regexp {^(BUF|HB)} [[[$load getInst] getMaster] getName]]} continue
+          [[$load getInst] findITerm Y] getNet
+        }] 0]
+        if {$output eq ""} {
+          set output "NULL"
+        }
+      }
+      if {$reached eq $index} {
+        set gated 1
+      }
+    }
+    if {!$gated} {
+      lappend bad_ends "[$bterm getName] ends without a test_mode gate to $index"
+    }
+    if {$last ne "" && [string match *stage1* [$last getName]] && [string match *sync* [$last getName]]} {
+      lappend bad_ends "[$bterm getName] ends on [$last getName]"
+    }
   }
   set total [expr [join [concat 0 $lengths] +]]
-  report chains [expr {$total == [llength $scan_flops] && [llength $lengths] == 8}] \
-    "[llength $lengths] chains of lengths [join $lengths {, }], $total of [llength $scan_flops] flops"
+  set shortest [expr {[llength $lengths] ? [tcl::mathfunc::min {*}$lengths] : 0}]
+  set longest [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] : 0}]
+  report chains [expr {$total == [llength $scan_flops] && [llength $lengths] == 8 && $longest <= 1.1 * $shortest}] \
+    "[llength $lengths] chains of lengths [join $lengths {, }], $total of [llength $scan_flops] flops, within 10%: [expr {$longest <= 1.1 * $shortest ? "yes" : "no"}]"
+  report chain-ends [expr {[llength $bad_ends] == 0}] \
+    [expr {[llength $bad_ends] == 0 ? "every chain ends through a test_mode gate on its scan output, none on a synchronizer's first stage" : [join $bad_ends "; "]}]
 }
 
 # Check the supply pins
