@@ -5,8 +5,8 @@ NAME := dazaifu_mac
 CONFIG := signoff/$(NAME).toml
 SIGNOFF_JOBS ?= 6
 
-.PHONY: ci model bench four-lane proof views synth place picture signoff help
-.PHONY: ci-lock ci-model ci-function ci-four_lane ci-proof ci-views ci-sdc ci-flow ci-early ci-floorplan
+.PHONY: ci model bench four-lane proof views synth place layout gds bumps checks netsim handoff picture signoff help
+.PHONY: ci-lock ci-model ci-function ci-four_lane ci-proof ci-views ci-sdc ci-flow ci-early ci-floorplan ci-netsim
 
 help:
 	@echo "make ci          checks of every landing (the README's test command)"
@@ -15,7 +15,11 @@ help:
 	@echo "make four-lane   the four-lane configuration"
 	@echo "make proof       multiplier proof"
 	@echo "make place       synthesis and the flow through detailed placement"
-	@echo "make signoff     every flow stage that exists, then the whole sign-off"
+	@echo "make layout      the whole flow to the final database and GDS"
+	@echo "make checks      the project's own timing and area checks on the final database"
+	@echo "make netsim      four-state and scan shift simulations of the final netlist"
+	@echo "make handoff     LEF, Liberty, netlist, SPEF and SDC for integration"
+	@echo "make signoff     the layout from a clean checkout, the sign-off run and the own checks"
 
 ci:
 	scripts/ci.sh
@@ -32,7 +36,7 @@ ci-lock:
 
 # Testbench, RTL checks and mutants under sign-off
 ci-function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/function
 
 # Four-lane configuration
 four-lane:
@@ -79,6 +83,34 @@ ci-floorplan:
 	tests/cases/check_floorplan_damaged.sh
 	tests/cases/flow_constraint_checks.sh
 
+# Netlist simulations on the synthesized netlist and a small chain
+ci-netsim:
+	scripts/four_state_sim.sh build/flow/synth.v
+	tests/cases/scan_shift_damaged.sh
+
+# Whole flow to the final database and GDS
+layout: views
+	tclsh flow/run.tcl -to final
+
+gds:
+	flow/gds.sh build/flow/final.odb build/flow/final.gds
+
+# Bump sources of the drop analysis, written from the final database
+bumps:
+	openroad -no_init -no_splash -exit scripts/bump_sources.tcl
+
+# Own checks of the final database and netlist
+checks:
+	scripts/run_checks.sh -j 4
+
+netsim:
+	scripts/four_state_sim.sh build/flow/final.v
+	scripts/scan_shift_sim.sh build/flow/final.v
+
+# Hand-off views
+handoff:
+	openroad -no_init -no_splash -exit -threads 4 flow/handoff.tcl
+
 # Testbench runs on the RTL
 bench:
 	tb/run.sh
@@ -87,8 +119,8 @@ bench:
 picture:
 	openroad -no_init -exit flow/picture.tcl
 
-# Every stage that exists, then the whole sign-off
-# The flow ends at detailed placement so far, so the layout checks cannot
-# run yet and the verdict is FAIL until routing and GDS stages exist.
-signoff: place
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS)
+# Whole sign-off
+# The layout is rebuilt where its inputs changed, then the sign-off command
+# runs beside the project's own checks.
+signoff:
+	SIGNOFF_JOBS=$(SIGNOFF_JOBS) scripts/signoff.sh

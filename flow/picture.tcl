@@ -1,10 +1,10 @@
-# Placement picture
+# Layout picture
 
-set database build/flow/detail_place.odb
-set picture runs/placement.png
+set database [expr {[info exists ::env(PICTURE_ODB)] ? $::env(PICTURE_ODB) : "build/flow/detail_place.odb"}]
+set picture [expr {[info exists ::env(PICTURE_PNG)] ? $::env(PICTURE_PNG) : "runs/placement.png"}]
 puts "drawing $database into $picture"
 read_db $database
 
-# Hide the supply nets so that the cells show
+# Hide the supply nets so that the cells and signal wires show
 save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} $picture
 puts "picture written"

@@ -8,7 +8,7 @@ if {[info exists env(FLOW_BUILD_DIR)]} {
   set build_dir [file normalize $env(FLOW_BUILD_DIR)]
 }
 set threads 8
-set stages {synth floorplan scan pdn global_place detail_place}
+set stages {synth floorplan scan pdn global_place stitch detail_place cts global_route fill detail_route final}
 
 proc usage {} {
   puts stderr "usage: tclsh flow/run.tcl \[-to STAGE\] \[-force STAGE\] \[VAR=VALUE ...\]"
@@ -39,7 +39,7 @@ file mkdir $build_dir/logs $build_dir/reports
 # Ask the synthesis make for its settings
 set orfs_make [list make -f $::env(FLOW_HOME)/Makefile DESIGN_CONFIG=$flow_dir/config.mk \
   WORK_HOME=$build_dir/orfs NUM_CORES=$threads {*}$make_overrides]
-set names {VERILOG_FILES SDC_FILE LIB_FILES TECH_LEF SC_LEF ADDITIONAL_LEFS ADDITIONAL_LIBS RESULTS_DIR PLATFORM_DIR DONT_USE_CELLS}
+set names {VERILOG_FILES SDC_FILE LIB_FILES BC_NLDM_LIB_FILES TECH_LEF SC_LEF ADDITIONAL_LEFS ADDITIONAL_LIBS RESULTS_DIR PLATFORM_DIR DONT_USE_CELLS}
 set settings [dict create]
 foreach line [split [exec {*}$orfs_make {*}[lmap name $names {string cat print- $name}] 2>@ stderr] \n] {
   if {[regexp {^([A-Z_]+): ?(.*)$} $line -> name value] && $name in $names} {
@@ -75,8 +75,11 @@ proc content_hash {files} {
 proc stage_inputs {stage} {
   global flow_dir settings make_overrides netlist
   set inputs [list $stage $make_overrides [dict get $settings LIB_FILES] [dict get $settings DONT_USE_CELLS]]
+  if {$stage ni {synth floorplan scan pdn global_place stitch detail_place}} {
+    lappend inputs [dict get $settings BC_NLDM_LIB_FILES]
+  }
   lappend inputs [content_hash [dict get $settings ADDITIONAL_LIBS]]
-  if {$stage in {synth global_place detail_place}} {
+  if {$stage ni {floorplan scan pdn stitch}} {
     set sdc [dict get $settings SDC_FILE]
     lappend inputs [content_hash [list $sdc [file join [file dirname $sdc] flow_scan.sdc]]]
   }
@@ -84,6 +87,9 @@ proc stage_inputs {stage} {
     lappend inputs [content_hash [concat $flow_dir/config.mk [dict get $settings VERILOG_FILES]]]
   } else {
     lappend inputs [content_hash [list $flow_dir/setup.tcl $flow_dir/$stage.tcl]]
+    if {$stage eq "final"} {
+      lappend inputs [content_hash [list $flow_dir/gds.sh [file dirname $flow_dir]/scripts/check_gds.py]]
+    }
   }
   return [exec sha256sum << [join $inputs \n]]
 }
@@ -133,6 +139,7 @@ set env(FLOW_THREADS) $threads
 set env(FLOW_NETLIST) $netlist
 set env(FLOW_SDC) [dict get $settings SDC_FILE]
 set env(FLOW_LIB_FILES) [dict get $settings LIB_FILES]
+set env(FLOW_FAST_LIB_FILES) [concat [dict get $settings BC_NLDM_LIB_FILES] [dict get $settings ADDITIONAL_LIBS]]
 set env(FLOW_LEF_FILES) [concat [dict get $settings TECH_LEF] [dict get $settings SC_LEF] [dict get $settings ADDITIONAL_LEFS]]
 set env(PLATFORM_DIR) [dict get $settings PLATFORM_DIR]
 set env(FLOW_DONT_USE) [dict get $settings DONT_USE_CELLS]

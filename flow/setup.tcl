@@ -22,12 +22,30 @@ proc read_libraries {} {
 set signal_layers M2-M7
 set clock_layers M4-M7
 
+# Read the slow and fast timing views
+# From the clock tree on, setup is repaired at SS and hold at FF in one
+# session. The SRAM views are typical only and serve both corners.
+proc read_corner_libraries {} {
+  suppress_message STA 1212
+  define_corners slow fast
+  foreach lib $::env(FLOW_LIB_FILES) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FLOW_FAST_LIB_FILES) {
+    read_liberty -corner fast $lib
+  }
+}
+
 # Load the previous stage
-proc load_stage {stage} {
+proc load_stage {stage {corners slow}} {
   global build_dir
   puts "load $stage"
   read_db $build_dir/$stage.odb
-  read_libraries
+  if {$corners eq "slow"} {
+    read_libraries
+  } else {
+    read_corner_libraries
+  }
 
   # Let repair use only the cells that synthesis may use
   set_dont_use $::env(FLOW_DONT_USE)
@@ -71,6 +89,11 @@ proc read_constraints {} {
   source $platform_dir/setRC.tcl
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
+
+  # Estimate clock wires on the trunk layers
+  # The trunk and spines run on M6 and M7, where the platform's default
+  # clock estimate of 51 ohm/um is four times too high.
+  set_wire_rc -clock -layers {M6 M7}
   set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 

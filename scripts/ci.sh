@@ -46,7 +46,7 @@ wait "$flow_pid"
 record flow $? $((SECONDS - flow_started))
 
 # Judge the placed database
-for name in sdc early floorplan; do
+for name in sdc early floorplan netsim; do
     step "$name"
 done
 

@@ -1,5 +1,5 @@
 # Dazaifu-MAC sign-off configuration
-include = "signoff/dazaifu_mac.limits.toml"
+include = ["signoff/dazaifu_mac.limits.toml", "signoff/dazaifu_mac.power.toml"]
 design = "design.json"
 patience = 4
 
@@ -34,3 +34,13 @@ scheme = "synchroniser"
 from = ["aresetn", "lite_aresetn"]
 modes = ["func"]
 reason = "asynchronous reset inputs, each sampled by a two-flop synchronizer on clk_main"
+
+# Scan added by the flow
+# The RTL has the scan ports, but the chains and the AND gates on scan_out
+# are stitched into the placed design. In functional mode the tester holds
+# scan_en and test_mode low.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains and the scan output gates are stitched by the flow after placement"

@@ -1,0 +1,383 @@
+# Clock tree
+
+source [file join [file dirname [info script]] setup.tcl]
+
+load_stage detail_place both
+read_constraints
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set db [ord::get_db]
+
+# Find the channels and the middle band
+# Every region has its tap at the centre of its channel, halfway up the
+# middle band.
+proc macro_box {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    error "no macro $name"
+  }
+  return [$inst getBBox]
+}
+set west [macro_box {gen_lane\[0\].u_lane.u_operand.u_sram_a.u_macro}]
+set east [macro_box {gen_lane\[0\].u_lane.u_operand.u_sram_b.u_macro}]
+set tap_x [list [expr {([$west xMax] + [$east xMin]) / 2}]]
+set lanes 0
+while {[$block findInst "gen_lane\\\[$lanes\\\].u_lane.u_gate.u_cell"] ne "NULL"} {
+  set west [macro_box "gen_lane\\\[$lanes\\\].u_lane.u_acc.gen_bank\\\[0\\\].u_bank.u_macro"]
+  set east [macro_box "gen_lane\\\[$lanes\\\].u_lane.u_acc.gen_bank\\\[1\\\].u_bank.u_macro"]
+  lappend tap_x [expr {([$west xMax] + [$east xMin]) / 2}]
+  incr lanes
+}
+set south [macro_box {gen_lane\[0\].u_lane.u_acc.gen_bank\[0\].u_bank.u_macro}]
+set north [macro_box {gen_lane\[0\].u_lane.u_acc.gen_bank\[2\].u_bank.u_macro}]
+set band_y [expr {([$south yMax] + [$north yMin]) / 2}]
+puts "[llength $tap_x] taps at x [lmap x $tap_x {expr {$x / double($dbu)}}], band at y [expr {$band_y / double($dbu)}]"
+if {[llength $tap_x] != 4} {
+  error "the trunk is drawn for four taps"
+}
+
+# Place a clock cell
+# Cells are centred on the point and legalized later.
+proc place_cell {inst x y} {
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+# Create a clock buffer driving a new net
+proc clock_buffer {name cell input x y} {
+  set buffer [odb::dbInst_create $::block [$::db findMaster $cell] ${name}_buffer]
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  place_cell $buffer $x $y
+  return $net
+}
+
+# Collect the clock sinks
+# Sinks are sorted by the net that feeds them now: the free clock, the lite
+# clock and each lane clock. SRAM clock pins are set aside and join the
+# tree after it is built, one level above the registers beside them.
+set clock_net [[$block findBTerm clk] getNet]
+set lite_gate [$block findInst u_lite_gate.u_cell]
+set lane_gates {}
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  lappend lane_gates [$block findInst "gen_lane\\\[$lane\\\].u_lane.u_gate.u_cell"]
+}
+set gates [concat [list $lite_gate] $lane_gates]
+set domains [list free $clock_net lite [[$lite_gate findITerm GCLK] getNet]]
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  lappend domains lane$lane [[[lindex $lane_gates $lane] findITerm GCLK] getNet]
+}
+set sinks [dict create]
+set srams {}
+dict for {domain net} $domains {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      lappend srams [list $iterm $domain]
+      $iterm disconnect
+    } elseif {$inst ni $gates} {
+      lassign [$iterm getAvgXY] found x y
+      dict lappend sinks $domain [list $iterm $x $y]
+    }
+  }
+}
+dict for {domain list} $sinks {
+  puts "$domain: [llength $list] register clock pins"
+}
+puts "[llength $srams] SRAM clock pins set aside"
+
+# Build the trunk
+# The root sits under the clock pin and drives the trunk down the channel
+# to the middle band and west to the centre buffer, which drives the band
+# to every tap. Trunk cells are SLVT, so that the insertion delay from the
+# corner stays within its limit.
+set clock_pin [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set pin_x [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2}]
+set core [$block getCoreArea]
+set root [clock_buffer clock_root BUFx24_ASAP7_75t_SL $clock_net $pin_x [expr {[$core yMax] - 2 * $dbu}]]
+set centre_x [expr {([lindex $tap_x 0] + [lindex $tap_x end]) / 2}]
+set band [clock_buffer clock_band BUFx24_ASAP7_75t_SL $root $centre_x $band_y]
+set trunk_nets [list $root $band]
+
+# Move the clock gates to their taps
+# The lite gate serves the operand slice and each lane gate its own lane.
+# Each is upsized and made SLVT to drive its two spines.
+set gate_nets [dict create]
+set region_of [dict create lite 0]
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  dict set region_of lane$lane [expr {$lane + 1}]
+}
+set gate_master [$db findMaster ICGx4_ASAP7_75t_SL]
+foreach gate $gates domain [dict keys [dict remove $domains free]] {
+  set region [dict get $region_of $domain]
+  $gate swapMaster $gate_master
+  [$gate findITerm CLK] disconnect
+  [$gate findITerm CLK] connect $band
+  place_cell $gate [expr {[lindex $tap_x $region] + 3 * $dbu}] $band_y
+  dict set gate_nets $domain [[$gate findITerm GCLK] getNet]
+}
+
+# Split the free registers among the taps
+# Each free register joins the tap nearest to it along the band, and every
+# tap with free registers gets a buffer for them, so that gated and free
+# registers sit the same number of cells below the band.
+set domain_sinks [dict remove $sinks free]
+foreach sink [dict get $sinks free] {
+  set x [lindex $sink 1]
+  set nearest 0
+  for {set region 1} {$region < 4} {incr region} {
+    if {abs($x - [lindex $tap_x $region]) < abs($x - [lindex $tap_x $nearest])} {
+      set nearest $region
+    }
+  }
+  dict lappend domain_sinks free$nearest $sink
+}
+for {set region 0} {$region < 4} {incr region} {
+  if {[dict exists $domain_sinks free$region]} {
+    dict set gate_nets free$region [clock_buffer clock_free_$region BUFx4_ASAP7_75t_SL \
+      $band [expr {[lindex $tap_x $region] - 3 * $dbu}] $band_y]
+  }
+}
+
+# Build the spines
+# Every gate and free buffer drives one spine north and one south of the
+# band's centre line, where it has registers, and each spine net takes the
+# registers on its side.
+set spine_nets {}
+set spine_of [dict create]
+dict for {domain list} $domain_sinks {
+  set net [dict get $gate_nets $domain]
+  set driver [lindex [lmap iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set iterm
+  }] 0]
+  lassign [$driver getAvgXY] found driver_x driver_y
+  foreach sink $list {
+    lassign $sink iterm x y
+    set side [expr {$y >= $band_y ? "north" : "south"}]
+    if {![dict exists $spine_of $domain $side]} {
+      set offset [expr {$side eq "north" ? 2 : -2}]
+      set spine [clock_buffer clock_spine_${domain}_$side BUFx12f_ASAP7_75t_SL $net \
+        $driver_x [expr {$driver_y + $offset * $dbu}]]
+      lappend spine_nets $spine
+      dict set spine_of $domain $side $spine
+    }
+    $iterm disconnect
+    $iterm connect [dict get $spine_of $domain $side]
+  }
+}
+foreach net [dict values $gate_nets] {
+  if {[llength [$net getITerms]] < 2} {
+    error "clock net [$net getName] drives nothing"
+  }
+}
+puts "[llength $spine_nets] spines"
+
+# Give the trunk wide wires
+# Double width and spacing on M6 and M7 halve the trunk's resistance and
+# shield it from coupling.
+create_ndr -name clock_trunk -width {M6:M7 0.064} -spacing {M6:M7 0.064}
+foreach net [concat $trunk_nets [dict values $gate_nets]] {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+# Build the leaf clusters under the spines
+# Only the spine nets are given, so the trunk above them stays as drawn. The
+# rules above are the trunk's own, so the tree builder adds none.
+set start [clock seconds]
+clock_tree_synthesis \
+  -clk_nets [lmap net $spine_nets {$net getName}] \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+  -root_buf BUFx12f_ASAP7_75t_SL \
+  -sink_clustering_enable \
+  -sink_clustering_size 20 \
+  -sink_clustering_max_diameter 40 \
+  -balance_levels \
+  -apply_ndr none \
+  -dont_use_dummy_load
+puts "leaf clusters built in [expr {[clock seconds] - $start}] s"
+
+# Hang the SRAM clock pins on the tree
+# Each SRAM clock pin joins the net that feeds the leaf buffer nearest to it
+# within its own domain, one level above the registers beside it. Its
+# internal latency of 30 or 40 ps then lands near their arrival.
+proc leaf_buffers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    set below [leaf_buffers $output]
+    if {[llength $below] == 0} {
+      lappend found $inst
+    } else {
+      lappend found {*}$below
+    }
+  }
+  return $found
+}
+foreach entry $srams {
+  lassign $entry iterm domain
+  lassign [$iterm getAvgXY] found x y
+  set candidates {}
+  if {$domain eq "free"} {
+    dict for {name net} $gate_nets {
+      if {[string match free* $name]} {
+        lappend candidates {*}[leaf_buffers $net]
+      }
+    }
+  } else {
+    set candidates [leaf_buffers [dict get $gate_nets $domain]]
+  }
+  set best ""
+  set best_distance 0
+  foreach buffer $candidates {
+    lassign [[$buffer findITerm A] getAvgXY] found bx by
+    set distance [expr {abs($bx - $x) + abs($by - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $buffer
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no leaf buffer for [[$iterm getInst] getName]"
+  }
+  $iterm connect [[$best findITerm A] getNet]
+  puts [format "%s on %s, %.1f um away" [[$iterm getInst] getName] [[[$best findITerm A] getNet] getName] \
+    [expr {$best_distance / double($dbu)}]]
+}
+
+# Legalize the tree
+connect_supplies
+detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Read the mean arrival under each spine at SS
+# The mean counts every register clock pin below the spine, with an SRAM's
+# internal latency added to its pin.
+proc clock_arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set paths [$vertex path_iterator rise max]
+  set latest 0.0
+  while {[$paths has_next]} {
+    set latest [expr {max($latest, [[$paths next] arrival])}]
+  }
+  $paths finish
+  return [expr {$latest * 1e12}]
+}
+proc spine_sinks {net} {
+  set found {}
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match BUF* [get_property $cell ref_name]]} {
+      set output [get_pins -of_objects $cell -filter "direction == output"]
+      lappend found {*}[spine_sinks [get_nets -of_objects $output]]
+    } else {
+      lappend found $pin
+    }
+  }
+  return $found
+}
+proc spine_arrivals {} {
+  global spine_nets
+  set means [dict create]
+  foreach net $spine_nets {
+    set total 0.0
+    set count 0
+    foreach pin [spine_sinks [get_nets [$net getName]]] {
+      set arrival [clock_arrival $pin]
+      switch [get_property [get_cells -of_objects $pin] ref_name] {
+        fakeram_256x128 {set arrival [expr {$arrival + 40}]}
+        fakeram_256x64 {set arrival [expr {$arrival + 30}]}
+      }
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+    dict set means $net [expr {$total / $count}]
+  }
+  return $means
+}
+
+# Balance the spines
+# Each spine whose registers see the clock more than one buffer delay
+# (20 ps) before the latest spine's gets a delay buffer ahead of its
+# driver, round by round, because the tree builder balances each spine on
+# its own only.
+set delay_master [$db findMaster BUFx2_ASAP7_75t_L]
+for {set round 1} {$round <= 6} {incr round} {
+  report_worst_slack -max > /dev/null
+  set means [spine_arrivals]
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  set added 0
+  dict for {net mean} $means {
+    if {$latest - $mean <= 20.0} {
+      continue
+    }
+    set driver [lindex [lmap iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      $iterm getInst
+    }] 0]
+    set input [$driver findITerm A]
+    set name "[$net getName]_delay_$round"
+    set buffer [odb::dbInst_create $block $delay_master ${name}_buffer]
+    set delayed [odb::dbNet_create $block $name]
+    $delayed setSigType CLOCK
+    [$buffer findITerm A] connect [$input getNet]
+    $input disconnect
+    $input connect $delayed
+    [$buffer findITerm Y] connect $delayed
+    lassign [$driver getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr added
+  }
+  puts [format "balance round %d: spine means %.1f to %.1f ps, %d delay buffers added" \
+    $round [tcl::mathfunc::min {*}[dict values $means]] $latest $added]
+  if {$added == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+connect_supplies
+detailed_placement
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency
+report_stage_timing cts_tree
+write_db $build_dir/cts_tree.odb
+
+# Time the ports against the tree
+# The port budgets count from the mean arrival at the registers, which the
+# constraints read again now that the tree is built.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# Repair setup and hold
+# Setup is repaired at SS and hold at FF. The HB delay cells, which the
+# platform bars, are freed for hold.
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 50
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+set_dont_use $::env(FLOW_DONT_USE)
+detailed_placement
+check_placement -verbose
+connect_supplies
+save_stage cts
+
+report_clock_skew
+report_stage_timing cts
+report_design_area
