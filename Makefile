@@ -115,9 +115,10 @@ handoff:
 bench:
 	tb/run.sh
 
-# Placement picture
+# Placement and routed pictures
 picture:
-	openroad -no_init -exit flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
+	PICTURE_ODB=build/flow/final.odb PICTURE_PNG=runs/routed.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
 
 # Whole sign-off
 # The layout is rebuilt where its inputs changed, then the sign-off command

@@ -13,13 +13,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails on M1 and M2 take via stacks from M9 straps 1.6 um wide at a 10.8 um
 # pitch, with VDD and VSS interleaved, so that each net covers 15% of M9.
 # The cut pitch of the stacks keeps their V6 cuts 45 nm apart, which
-# pdngen's default arrays break.
+# pdngen's default arrays break. Each stack is two cuts wide, because a
+# stack as wide as the strap puts a pad on every layer at every rail and
+# closes M3 under the strap to signals.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.078 -max_columns 2
 
 # Build the grid over the SRAMs
 # M8 straps of the same size lie over the macro rows only. Over the rails a

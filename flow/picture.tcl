@@ -6,5 +6,5 @@ puts "drawing $database into $picture"
 read_db $database
 
 # Hide the supply nets so that the cells and signal wires show
-save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} $picture
+save_image -resolution 0.45 -display_option {Nets/Power false} -display_option {Nets/Ground false} $picture
 puts "picture written"
