@@ -118,7 +118,7 @@ bench:
 # Placement and routed pictures
 picture:
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
-	PICTURE_ODB=build/flow/final.odb PICTURE_PNG=runs/routed.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
+	PICTURE_ODB=build/flow/final.odb PICTURE_PNG=runs/routed.png PICTURE_RESOLUTION=0.45 QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
 
 # Whole sign-off
 # The layout is rebuilt where its inputs changed, then the sign-off command

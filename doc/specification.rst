@@ -515,45 +515,45 @@ Floorplan
 ---------
 
 The outline is a 1.5:1 rectangle with its long side east-west. It is sized
-at RTL freeze for 54% utilization, counting standard cells, taps and macros
-over the core area of the routed design. The first estimate, made for four
-lanes, is a core of 320 by 213 um. The trial placement keeps that core with
-three lanes, which gives 45% utilization after placement (commit
-``b4b0897``), and the outline is derived again for three lanes at RTL freeze.
-With three lanes there are 12 banks and 6 operand SRAMs (21,067 um2), the
-operand slice holds the A and B buffers of lanes 0 and 1 in the south row and
-those of lane 2 in the north row, and the last lane's channel takes the
-``clk`` pin. The table below is the four-lane estimate.
+for 54% utilization, counting standard cells, taps and macros over the core
+area of the routed design. The first estimate, made for four lanes, was a
+core of 320 by 213 um. With three lanes there are 12 banks and 6 operand
+SRAMs (21,067 um2), and the trial placement on that core reached 45% after
+placement (commit ``b4b0897``). The standard cells and taps of that
+placement (9,431 um2), with 15% added for the tree, hold buffers and repair,
+give a core of 59,100 um2 at 54%, which is the present core.
 
-.. list-table:: First estimate
+.. list-table:: Three-lane outline
    :header-rows: 1
    :widths: 56 44
 
    * - Figure
      - Value
-   * - Core, 320 x 213 um
-     - 68,160 um2
-   * - 16 banks of 16.72 x 84 um
-     - 22,472 um2
-   * - 8 operand SRAMs of 16.72 x 42 um
-     - 5,618 um2
+   * - Core, 689 sites by 92 rows
+     - 297.648 x 198.72 um (59,149 um2)
+   * - Die, with 2.16 um on every side
+     - 301.968 x 203.04 um (61,312 um2)
+   * - 12 banks of 16.72 x 84 um
+     - 16,854 um2
+   * - 6 operand SRAMs of 16.72 x 42 um
+     - 4,213 um2
    * - Macro area
-     - 28,090 um2 (41% of the core)
-   * - Standard cells and taps at 54% (36,806 - 28,090)
-     - 8,716 um2, about 0.17 um2 for each of 50,000 cells
-   * - Middle band (213 - 2 x 84)
-     - 45 um, at least 30 um required
+     - 21,067 um2 (36% of the core)
+   * - Middle band (198.72 - 2 x 84)
+     - 30.72 um, at least 30 um required
+   * - Operand channel, lane channels
+     - 43.36 um, 40.176 um
    * - Outline at RTL freeze
-     - Not yet measured
+     - See `RTL freeze`_
 
 All macros sit in two rows, 84 um tall, one flush with the south core edge
 and one flush with the north core edge. The middle band between them carries
 the east-west buses, the multipliers and the sequencers. From west to east
 the core is divided into the operand slice and one slice for each lane. The
-ten macro columns take 167.2 um of the 320 um, and the five channels share
-the remaining 152.8 um.
+eight macro columns take 133.76 um of the 297.648 um, and the four channels
+share the rest.
 
-.. list-table:: Columns, west to east, for a 320 um core
+.. list-table:: Columns, west to east, for the 297.648 um core
    :header-rows: 1
    :widths: 18 14 44 24
 
@@ -562,17 +562,18 @@ the remaining 152.8 um.
      - Contents
      - Channel (um)
    * - Operand
-     - 66.24
-     - Two columns of four ``fakeram_256x64`` (two in each row), facing a
-       channel with the stream input, operand write and read arbitration,
-       result arbiter, register file and reset synchronizers
-     - 32.80
-   * - Lane 0 to 3
-     - 63.44 each
+     - 76.80
+     - Two columns of three ``fakeram_256x64`` (lanes 0 and 1 in the south
+       row, lane 2 in the north row), facing a channel with the stream input,
+       operand write and read arbitration, result arbiter, register file and
+       reset synchronizers
+     - 43.36
+   * - Lane 0 to 2
+     - 73.616 each
      - Two columns of ``fakeram_256x128`` (one bank in each row of each
-       column), facing the lane channel with the window and carry
-       resolution
-     - 30.00
+       column), facing the lane channel, which holds every register of the
+       lane
+     - 40.176
 
 The macro column west of a channel is placed ``MY`` (pins east), and the one
 east of it ``R0`` (pins west). No macro is flipped about the X axis, so bit
@@ -599,27 +600,44 @@ lane, and result words travel west to the operand slice.
      - North edge, at the channel of the last lane, near the northeast
        corner
 
-The 139 stream pins get about 320 nm each over the 45 um middle band, and
-the 128 south pins about 256 nm each over the 32.8 um operand channel.
+The 139 stream pins get about 190 nm each over the 26.7 um of the middle
+band left clear of the macro rows, and the 128 south pins about 310 nm each
+over the 39.4 um of the operand channel.
 
 
 Clock distribution
 ------------------
 
-The tree is designed, not left to the tree builder. A trunk on M6 and M7 with
-double-width wires runs from ``clk`` down lane 3's channel to the middle band
-(about 106 um), west to the tile's centre (about 128 um), and from there
-along the middle band to a tap at every channel, the operand slice and each
-lane. Feeding the taps from the centre limits the difference in trunk length
-between any two taps to about 128 um, half of what a trunk running west from
-lane 3 would give, and the tap buffers balance the rest. A spine runs
-north and south from each tap, and the tree builder makes only the leaf
-clusters under the spines.
+The tree is designed, not left to the tree builder. The flow's tree stage
+builds it in this order:
+
+#. The root buffer (BUFx24, SLVT) sits under the ``clk`` pin at the north
+   edge above lane 2's channel. It drives the trunk down the channel to the
+   middle band and west to the band buffer at the tile's centre.
+#. The band buffer (BUFx24, SLVT) drives the middle band from the centre to
+   a tap at every channel, the operand slice and each lane. Feeding the taps
+   from the centre halves the difference in trunk length between the taps.
+#. At each tap sit the channel's clock gate (the lite gate in the operand
+   slice, the lane gate in a lane, each upsized to ICGx4 in SLVT) and a
+   buffer for the free-running registers nearest that tap. Gated and free
+   registers are therefore the same number of cells below the band.
+#. Each gate and free buffer drives a spine north and a spine south of the
+   band's centre line, and the tree builder makes only the leaf clusters
+   under the spines.
+#. Each SRAM clock pin hangs on the net that feeds the leaf buffer nearest
+   to it in its own domain, one level above the registers beside it.
+#. A spine whose registers see the clock more than one buffer delay (20 ps)
+   before the latest spine's gets a delay buffer ahead of it, round by
+   round, because the tree builder balances each spine on its own.
+
+The trunk and the gate outputs carry double width and spacing on M6 and M7,
+and the clock wire estimate is that of M6 and M7 (12 ohm/um) in place of the
+platform's default of 51 ohm/um. Every lane's registers lie in its own
+channel (see *Implementation flow*), so no leaf tree spans more than one
+channel.
 
 An SRAM's arrival counts as its clock-pin arrival plus its internal latency
-L. SRAM clock pins are therefore attached one tree level above the registers
-beside them, so that the array edge and the neighbouring registers' edges
-line up.
+L, 40 ps for a ``fakeram_256x128`` and 30 ps for a ``fakeram_256x64``.
 
 .. list-table:: Clock targets, at each corner
    :header-rows: 1
@@ -628,15 +646,15 @@ line up.
    * - Figure
      - Limit
      - Measured
-   * - Insertion delay from ``clk``, ``clk_main``
+   * - Insertion delay from ``clk``, ``clk_main``, SS
      - 350 ps
-     - Not yet measured
-   * - Insertion delay from ``clk``, ``clk_lite``
+     - See README
+   * - Insertion delay from ``clk``, ``clk_lite``, SS
      - 420 ps
-     - Not yet measured
+     - See README
    * - Skew over registers and SRAM clock pins, with L
      - 80 ps
-     - Not yet measured
+     - See README
 
 
 Power
@@ -705,29 +723,44 @@ from the first run.
 
    * - Stage
      - Work
-   * - Synthesis
+   * - ``synth``
      - OpenROAD-flow-scripts with Yosys and ABC, at the slow corner.
        Flip-flops are mapped to cells that have a scan twin.
-   * - Floorplan
+   * - ``floorplan``
      - Outline, macro rows and columns placed by query on instance names,
-       pins by edge.
-   * - Scan insertion
-     - DFFHQN swapped to SDFH by script, eight chains. A chain never ends on
-       a synchronizer's first stage.
-   * - Power grid
+       pins by edge, taps.
+   * - ``scan``
+     - DFFHQN swapped to SDFH and DFFLQN to SDFL by script.
+   * - ``pdn``
      - M8 and M9 straps, followpins and via stacks.
-   * - Placement
-     - Global and detailed placement, timing repair at both corners.
-   * - Clock tree
-     - Trunk and taps placed by script, leaf clusters by the tree builder,
-       SRAM clock pins one level above their registers. The port budgets are
-       read again once the tree is built.
-   * - Routing
-     - Signals on M2 to M7, hold and antenna repair.
-   * - ECO
-     - Changes to the frozen database, as scripts on that database.
-   * - Fill and GDS
-     - Fill, GDS and the hand-off views.
+   * - ``global_place``
+     - Global placement with each lane's cells held in its channel, the
+       scan enable tree by location, port buffers and slew repair.
+   * - ``stitch``
+     - Eight chains by location, falling-edge flops first in each, a
+       synchronizer's second stage right after its first, and an AND gate
+       with ``test_mode`` on each ``scan_out``.
+   * - ``detail_place``
+     - Legalization and a trial global route for congestion.
+   * - ``cts``
+     - The designed tree of *Clock distribution*, the constraints read again
+       with the tree built, setup repair at SS and hold repair at FF with
+       the HB delay cells allowed.
+   * - ``global_route``
+     - Global routing on M2 to M7, then repair with routed parasitics.
+   * - ``fill``
+     - Decap and filler cells in both flavours, before detailed routing.
+   * - ``detail_route``
+     - Detailed routing and the antenna check.
+   * - ``final``
+     - Database, DEF, netlist, extracted SPEF and the merged GDS.
+
+Each stage saves its database in ``build/flow/`` and runs again only when the
+content of one of its inputs changes. A lane's cells are the registers,
+gate and banks named for that lane, and every unnamed cell whose fan-out
+reaches only them. Global placement keeps them in the lane's channel over the
+full core height, and the region is removed before legalization, so that
+repair and clock buffers can go anywhere.
 
 
 Verification

@@ -1,0 +1,93 @@
+Clock tree
+==========
+
+The tree stage builds the trunk, the taps and the spines by script and
+leaves only the leaf clusters to the tree builder (see the specification,
+Clock distribution). Three runs decided its present form. Arrivals below are
+at SS from placement parasitics with the M6 and M7 clock wire estimate,
+before timing repair.
+
+First tree
+----------
+
+The first trunk had five buffer levels in LVT: a root under the pin, a
+repeater where the trunk turns into the band, a centre buffer, two branch
+buffers and four tap buffers, with the gates and free-clock buffers below
+the taps::
+
+    clock_root_buffer/Y            30.8 ps
+    clock_trunk_turn_buffer/Y      74.5 ps
+    clock_trunk_centre_buffer/Y   128.4 ps
+    clock_branch_west_buffer/Y    172.4 ps
+    clock_tap_0_buffer/Y          198.4 ps
+    gen_lane[2].u_lane.u_gate.u_cell/GCLK   292.2 ps
+    clock_spine_lane2_north_buffer/Y        373.0 ps
+
+    report_clock_skew: clk_main latency 168.02 .. 872.16, skew 704.15
+
+The trunk alone took 200 ps of the 350 ps budget, and the leaf trees under
+the lane gates spanned the tile because the lanes' registers did (see
+``lane_regions.rst``). The stage also stopped twice on its way there: the
+tree builder wanted a dummy load cell that has no LEF
+(``CTS-0118 ... CKINVDCx6p67_ASAP7_75t_L``), so it now runs with
+``-dont_use_dummy_load``, and a tap with no free registers left its free
+buffer driving nothing.
+
+Second tree
+-----------
+
+The trunk lost the turn repeater, the branch buffers and the tap buffers:
+the root drives the trunk to the band buffer at the centre, which drives the
+band to the gates and free-clock buffers at every tap. Trunk cells, gates,
+spines and leaf buffers are SLVT, and the gates are upsized to ICGx4. With
+every lane in its channel the arrivals became::
+
+    clock_band_buffer/Y                      118.5 ps
+    gen_lane[0].u_lane.u_gate.u_cell/GCLK    173.4 ps
+    clock_free_0_buffer/Y                    192.9 ps
+    spine clock_spine_free2_south   n    94  min 238.8  max 248.7
+    spine clock_spine_lane2_north   n  1861  min 295.3  max 336.9
+    spine clock_spine_free0_north   n   349  min 297.2  max 373.7
+
+Small spines arrived 100 ps before the large ones, because the tree
+builder balances each spine on its own.
+
+Balanced spines
+---------------
+
+A spine whose mean arrival lies more than a buffer delay before the latest
+spine's now gets a BUFx2 ahead of it, round by round. A first version with
+a 12 ps threshold overshot and raised the latest spine from 340 to 369 ps in
+six rounds; with 20 ps the latest stays put::
+
+    balance round 1: spine means 240.0 to 340.4 ps, 12 delay buffers added
+    balance round 4: spine means 299.3 to 340.4 ps, 3 delay buffers added
+    balance round 6: spine means 322.8 to 340.4 ps, 0 delay buffers added
+
+.. list-table:: Own clock check on the tree stage's database, placement parasitics with the M6 and M7 clock estimate
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - Skew, SRAM latency counted (limit 80 ps)
+     - 99.9 ps
+     - 91.7 ps
+     - 85.8 ps
+   * - Insertion, ``clk_main`` (limit 350 ps at SS)
+     - 378.6 ps
+     -
+     -
+   * - Insertion, ``clk_lite`` (limit 420 ps at SS)
+     - 304.2 ps
+     -
+     -
+
+The latest sinks are the falling-edge input registers of lane 2's operand
+SRAMs, at the north end of the operand slice, under the free-clock spine
+that starts in the band. The figures of the routed design, from extracted
+parasitics, are in the README. What is left to try: spine buffers at the
+centre of their registers rather than at the tap, and finer spines in the
+operand slice.

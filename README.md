@@ -36,20 +36,23 @@ so it is an estimate. The design is not signed off.
 
 ## What is open
 
-* The flow ends at detailed placement. Scan chains are swapped but not
-  stitched, and the clock tree, routing, fill, GDS and the complete sign-off
-  run are not built yet, so every layout, clock and power figure above is
-  still open.
-* The outline is the first estimate (core 320 x 213 um), sized for four
-  lanes. It is derived again for three lanes at RTL freeze.
-* Coverage is not yet run in CI.
-* Two control mutants survive: a start delayed by one cycle at a product
-  boundary (4,097 cycles in place of 4,096, still within the limit) and a
-  read-after-write hazard term whose removal no run distinguishes. Both
-  are listed for a better test.
+* The first full pass reached detailed routing and the GDS (see the table),
+  but the complete `signoff run` on the routed design has not run yet, so
+  no check that reads the layout, the extracted timing or the GDS has a
+  verdict. `signoff/pending` lists what is known to miss.
+* Clock skew and insertion delay miss their limits on the tree stage's
+  database (`runs/clock_tree.rst`). The latest registers are the operand
+  SRAMs' input registers at the north end of the operand slice.
+* The outline was sized before the first routed run and has not yet been
+  derived from it, so RTL freeze is not declared.
+* One control mutant survives: a read-after-write hazard term that is
+  redundant, so no run can distinguish it. The surviving mutant of a start
+  one cycle late is now caught by the exact interval check.
 * The RTL assertions are armed by the internal reset being low, so a
   simulation from a random start state that has not applied a reset yet
   can fire them. The testbench runs start from the simulator's reset state.
+* CI takes about 30 minutes, over the 20-minute aim, mostly the flow's
+  synthesis, grid and placement.
 
 ## Using the repository
 
@@ -59,10 +62,12 @@ The test command is:
 
 `.ci/run` installs the Debian packages that it needs and then runs it. It runs the
 checks of every landing: the locked limits, the reference model and its tests,
-`signoff run --only lock,design,bench,mutants`, the four-lane testbench, the
-multiplier proof, the SRAM view check, the constraints on the synthesized
-netlist, the flow through detailed placement, `signoff run --early` on the
-placed database and the floorplan check.
+`signoff run --only lock,design,bench,mutants,coverage`, the four-lane
+testbench, the multiplier proof, the SRAM view check, the constraints on the
+synthesized netlist, the flow through detailed placement, `signoff run
+--early` on the placed database, the floorplan and scan chain check, the
+four-state simulation of the synthesized netlist and the scan shift
+simulation of a small stitched netlist.
 
 | Target | What it does |
 |---|---|
@@ -72,14 +77,19 @@ placed database and the floorplan check.
 | `make proof` | the multiplier proof (sby, smtbmc with z3) |
 | `make views` | SRAM timing views with internal latency, and their check |
 | `make place` | synthesis and the flow stages through detailed placement |
-| `make signoff` | every stage from a clean checkout, then the whole sign-off |
+| `make layout` | every flow stage to the final database, netlist, SPEF and GDS |
+| `make checks` | the own checks of clock tree, hold buffers, cells and input-to-output paths |
+| `make netsim` | the four-state and scan shift simulations of the final netlist |
+| `make handoff` | LEF, Liberty for each corner, netlists, SPEF and SDCs in `build/handoff/` |
+| `make bumps` | the bump sources of the drop analysis, written from the final database |
+| `make signoff` | the layout where its inputs changed, `signoff run`, the own checks and simulations, and the tests that show each own check failing |
 
 ## Tools
 
 The project needs these tools on the path: `signoff` (the project's sign-off,
 configured in `signoff/`), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`,
 with its ASAP7 platform), Yosys with `read_slang`, Verilator 5, Icarus Verilog,
-SymbiYosys with z3, Python 3 and Tcl. Only SIGNOFF PASS from `signoff` counts
+SymbiYosys with z3, KLayout with its Python module, Python 3 and Tcl. Only SIGNOFF PASS from `signoff` counts
 as signed off.
 
 ## Layout of the repository
