@@ -28,9 +28,9 @@ describes how the tile is built and derives its main sizes and margins.
    * - SRAM macros
      - 18 for three lanes (12 ``fakeram_256x128``, 6 ``fakeram_256x64``)
    * - Utilization of the routed design
-     - Not yet measured (target 54%)
+     - 52.2% in the first full pass (target 54%, see `RTL freeze`_)
    * - Outline at RTL freeze
-     - Not yet measured (first estimate in `Floorplan`_)
+     - Core 297.648 x 198.72 um, die 301.968 x 203.04 um (61,312 um2)
 
 
 Lane count
@@ -604,6 +604,25 @@ The 139 stream pins get about 190 nm each over the 26.7 um of the middle
 band left clear of the macro rows, and the 128 south pins about 310 nm each
 over the 39.4 um of the operand channel.
 
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``f951da0``, the last change to ``rtl/``, after
+the first full pass of the flow to GDS. That pass called for no further RTL
+change. A later change to the RTL needs a reason from a report, a review or a
+failing test.
+
+The outline is fixed at the core of the first pass, 297.648 x 198.72 um
+(59,149 um2), in a die of 301.968 x 203.04 um (``die_area_um2`` 61,312,
+held by a goal of the sign-off configuration). It is the smallest 1.5:1 core
+whose middle band keeps the required 30 um between two macro rows of 84 um
+(198 um of height, rounded up to whole rows). The routed design of the first
+pass fills 30,883 um2 of it, which is 52.2% utilization. The 54% target
+would need a core of 57,191 um2, 195.3 um tall at 1.5:1, which leaves a
+middle band of 27.3 um. The two requirements cannot both hold with three
+lanes, so the band is kept and the utilization stays 1.8 points under its
+target, a miss that the sign-off list carries.
 
 Clock distribution
 ------------------

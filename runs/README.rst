@@ -2,15 +2,18 @@ Flow runs
 =========
 
 Each row below is a run of the flow on the full design, with the stage that
-it reached and its figures. Timing is placed timing at SS (0.63 V, 100 C)
-with ideal clocks, the flow constraints, 5% OCV derates and 30 ps of setup
-uncertainty. The SRAM views are typical only, so every figure that crosses
-an SRAM is an estimate. Overflow is that of a trial global route after
-detailed placement. No run has reached routing, so no DRC count exists yet.
+it reached and its figures. Timing is at SS (0.63 V, 100 C) with the flow
+constraints, 5% OCV derates and 30 ps of setup uncertainty. Up to detailed
+placement the clocks are ideal and the parasitics estimated from placement.
+From the tree stage on the clocks are propagated, and the last stage reads
+extracted parasitics with SS and FF loaded in one session. The SRAM views
+are typical only, so every figure that crosses an SRAM is an estimate.
+Overflow is that of a trial global route after detailed placement, or of
+the global route itself. DRC is the detailed router's count of markers.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 8 12 10 12 10 10 12
+   :widths: 30 6 14 10 9 8 8 8 7
 
    * - Run
      - Lanes
@@ -19,6 +22,7 @@ detailed placement. No run has reached routing, so no DRC count exists yet.
      - TNS (ns)
      - Hold (ps)
      - Overflow
+     - DRC
      - Area (um2)
    * - Placer's repair alone
      - 4
@@ -26,6 +30,7 @@ detailed placement. No run has reached routing, so no DRC count exists yet.
      - -2,638.0
      - -13,304.2
      - 21.5
+     - not run
      - not run
      - 40,487
    * - Scan enable ideal
@@ -35,6 +40,7 @@ detailed placement. No run has reached routing, so no DRC count exists yet.
      - -16,129.0
      - 12.7
      - not run
+     - not run
      - 40,601
    * - Scan enable tree
      - 3
@@ -42,6 +48,7 @@ detailed placement. No run has reached routing, so no DRC count exists yet.
      - -102.6
      - -99.9
      - 15.1
+     - not run
      - not run
      - 30,502
    * - 7 ns scan enable budget
@@ -51,6 +58,7 @@ detailed placement. No run has reached routing, so no DRC count exists yet.
      - 0.0
      - 15.1
      - 0
+     - not run
      - 30,502
    * - North operand macros flush (CI run of commit b4b0897)
      - 3
@@ -59,10 +67,102 @@ detailed placement. No run has reached routing, so no DRC count exists yet.
      - 0.0
      - 19.7
      - 0
+     - not run
      - 30,498
+   * - Three-lane core, chains stitched (scan_chains.rst)
+     - 3
+     - detail_place
+     - -259.2
+     - -1.0
+     - 14.2
+     - not run
+     - not run
+     - 30,477
+   * - Zero scan port budgets
+     - 3
+     - detail_place
+     - 81.7
+     - 0.0
+     - 14.2
+     - 0
+     - not run
+     - 30,477
+   * - First tree, five trunk levels (clock_tree.rst)
+     - 3
+     - cts, tree only
+     - -255.8
+     - -41.8
+     - -438.7
+     - not run
+     - not run
+     - not kept
+   * - Lane registers in regions (lane_regions.rst)
+     - 3
+     - global_place, stopped
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not kept
+   * - Lane cells by neighbours, timing-driven
+     - 3
+     - global_place, GPL-0305
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not kept
+   * - Lane cells by neighbours, no timing
+     - 3
+     - detail_place
+     - -623.3
+     - not kept
+     - not kept
+     - not run
+     - not run
+     - 30,664
+   * - Lane cells by fan-in, regions over the banks
+     - 3
+     - detail_place, GRT-0228
+     - -251.7
+     - -8.6
+     - 15.9
+     - stopped
+     - not run
+     - not kept
+   * - Lane channels as regions
+     - 3
+     - cts
+     - 11.2 (-75.7 placed)
+     - 0.0
+     - 10.0
+     - 0
+     - not run
+     - 30,866
+   * - Strap-wide via stacks (pdn_stacks.rst)
+     - 3
+     - detail_route, stopped
+     - 12.1 (global route)
+     - 0.0
+     - 8.0
+     - 0
+     - 1,923 after 12 rounds
+     - 30,883
+   * - Two-cut via stacks, 20 router rounds
+     - 3
+     - final
+     - -0.7 (extracted)
+     - -0.0007
+     - 1.1
+     - 0
+     - 2
+     - 30,883
 
-Area is the design area after global placement, standard cells and macros
-together. The records below give the cause and the fix behind each change.
+Area is the design area, standard cells, taps and macros together, at the
+last stage that the run reached. The records below give the cause and the
+fix behind each change.
 
 * Scan enable tree: why the flow builds its own buffer tree for
   ``scan_en`` (the first four rows).
@@ -70,17 +170,21 @@ together. The records below give the cause and the fix behind each change.
   rows.
 * Supply pins of added cells: why the placement stages tie supplies again
   before they save.
+* Scan chains: how the chains are stitched, and the scan port budgets.
+* Lane regions: why each lane's cells are held in its channel during
+  global placement.
+* Clock tree: the three versions of the tree.
+* Grid via stacks: why the stacks under the straps are two cuts wide.
+* Sign-off, first complete run: every check's verdict on the last run.
 
-The last two rows differ by one change to the floorplan. The operand
-macros of the third lane moved from the bottom to the top of the north
-macro row, so that the north row stays flush with the core edge with three
-lanes. Two runs with otherwise the same scripts gave 28.3 ps before the
-change and 10.5 ps after it, the second one also from a clean checkout in
-CI. The worst path became the shared lane reset to lane 0's bank enables
-(see below).
+Runs of the same scripts do not repeat exactly when another run shares the
+machine: the timing-driven placer of the last run gave -169.2 ps after
+detailed placement where the run before it gave -75.7 ps, and the tree
+stage's repair closed both.
 
-The picture ``placement.png`` shows the last run after detailed placement,
-without the supply nets.
+The pictures show the last run after detailed placement
+(``placement.png``) and after detailed routing (``routed.png``), without
+the supply nets.
 
 Last run
 --------
@@ -92,30 +196,38 @@ Last run
    * - Figure
      - Value
    * - Core
-     - 320.112 x 213.840 um, 68,453 um2
-   * - Utilization (cells, taps and macros)
-     - 44.6%
-   * - Standard cells
-     - 61,957, of which 3,451 SLVT (5.6%), no RVT
+     - 297.648 x 198.720 um, 59,149 um2
+   * - Utilization (cells, taps and macros), routed
+     - 52.2% (30,883 um2)
+   * - Standard cells, taps and fill aside
+     - 65,543, of which 5,244 SLVT (8.0%), no RVT
    * - Scan flops
-     - 11,016 (8,928 SDFH, 2,088 SDFL), not stitched
-   * - Worst setup slack, TNS
-     - 10.5 ps, 0 ps
-   * - Worst hold slack (ideal clocks)
-     - 19.7 ps
-   * - Trial global route
-     - no overflow, 13.1% of resources used
+     - 11,018 in eight chains of 1,376 to 1,378
+   * - Hold buffers
+     - 989 (100.9 um2, 1.05% of standard-cell area)
+   * - Setup slack, TNS, extracted, flow
+     - -0.7 ps, -0.7 ps
+   * - Hold slack, extracted, flow
+     - +1.1 ps
+   * - Global route
+     - no overflow, 16.0% of resources used
+   * - Detailed route
+     - 2 markers after 20 rounds (M4 spacing at two operand SRAM pins)
    * - Run time on 8 threads
-     - synthesis 100 s, floorplan 8 s, scan 6 s, power grid 165 s,
-       global placement 332 s, detailed placement 69 s
+     - synthesis 104 s, floorplan 7 s, scan 5 s, power grid 127 s, global
+       placement 1,032 s, stitch 11 s, detailed placement 71 s, tree 242 s,
+       global route 412 s, fill 10 s, detailed route 1,794 s, final 142 s
 
-Every path within 100 ps of failing ends at a falling-edge SRAM input
-register, which has half a main period. The six worst start at one lane
-reset register that synthesis shares between all three lanes, so the
-reset of lane 0's banks crosses the tile from lane 2 (one AND gate and
-three buffers). The next ones are the accumulator's write and read
-selects (``write_low``, ``read_high``) to the 128 write-data and address
-registers of a bank, four to six cells deep.
+The two router markers lie where a lane 1 operand SRAM's read-data pin at
+the bottom of its macro meets the top of lane 0's macro below it, which
+abuts it::
+
+    violation type: Metal Spacing
+        srcs: inst:gen_lane\[0\].u_lane.u_operand.u_sram_a.u_macro net:gen_lane\[1\].u_lane.read_a_data\[0\]
+        bbox = (18.8560, 44.1600) - (18.8800, 44.2080) on Layer M4
+
+The sign-off run on this layout and the own checks are summarized in the
+README, and ``signoff/pending`` lists each miss with its figure.
 
 Synthesis
 ---------

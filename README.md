@@ -7,52 +7,70 @@ up to 8,192 bits from 32-bit limbs, with its own operand buffer, pipelined
 32 x 32 multiplier, banked column accumulator and carry resolution. Operands
 and results move on 64-bit AXI4-Stream, control on 32-bit AXI4-Lite.
 
-![Placed tile](runs/placement.png)
+![Routed tile](runs/routed.png)
 
 ## Targets and measured figures
 
 Figures come from the runs named in the last column. `runs/README.rst` has
 the table of flow runs and a record of each run that decided something.
-Every timing figure that crosses an SRAM rests on typical-only SRAM views,
-so it is an estimate. The design is not signed off.
+"Layout run" is the flow run of commit 15f851e (`make layout`, the last row
+of that table), and "sign-off run" is `signoff run` of the same commit on it. Every timing
+figure that crosses an SRAM rests on typical-only SRAM views, so it is an
+estimate. The design is not signed off: `signoff/pending` lists each miss.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Main clock | 909 ps (1.1 GHz) | every stage run at 909 ps | `constraints/flow.sdc`, b4b0897 |
-| Back-to-back 2,048-bit products, worst lane | at most 4,320 cycles (4,311 for 0.95) | 4,096 cycles | `signoff` bench, run test=workload, 365672a |
+| Main clock | 909 ps (1.1 GHz) | every stage run at 909 ps | `constraints/flow.sdc` |
+| Back-to-back 2,048-bit products, worst lane | at most 4,320 cycles (4,311 for 0.95) | 4,096 cycles, checked exactly | sign-off run, bench test=workload |
 | Limb products per cycle | at least 0.95 | 1.000 | same run |
-| Cells after synthesis | about 50,000 (ceiling 100,000) | 62,236 with `LANES` = 3 (82,866 with 4) | CI run of b4b0897, flow `synth` |
-| Placed setup slack at SS, ideal clocks | not worse than -45 ps at this stage | +10.5 ps, TNS 0 | CI run of b4b0897, flow `detail_place` |
-| Placed hold slack at SS, ideal clocks | 0 or more | +19.7 ps | same run |
-| Global-route overflow after placement | 0 | 0 | CI run of b4b0897, trial global route |
-| SLVT share of cells | at most 35% | 5.6% (3,451 of 61,957) | same run |
-| Utilization | 54% on the routed design | 45% after placement, on the trial core of 320 x 213 um | same run |
-| Mutants caught | 85% of 30, 70% of 20 in control | 100% (30 of 30), 90% (18 of 20) | `signoff` mutants, 365672a |
-| Clock skew, SRAM latency counted | at most 80 ps | not yet measured (no clock tree) | |
-| Insertion delay | at most 350 ps, 420 ps for `clk_lite` | not yet measured (no clock tree) | |
-| Hold buffers | under 10% of cell area | not yet measured (no hold repair) | |
-| Static IR drop | within 3% per rail | not yet measured (no routed design) | |
-| DRC and LVS | clean | not yet run (no routing or GDS) | |
+| Cells after synthesis | about 50,000 (ceiling 100,000) | 62,236 with `LANES` = 3 (82,866 with 4) | sign-off run, size |
+| Setup slack, SS, extracted | 0 or more | -0.7 ps (1 of 24,117 endpoints) | sign-off run, slack |
+| Hold slack, FF, extracted | 0 or more | met in func; -32 ps in shift on `lite_aresetn` | sign-off run, slack |
+| Clock skew, SRAM latency counted | at most 80 ps | 98.0 ps SS, 89.8 ps TT, 88.3 ps FF | own check on the layout run, extracted |
+| Insertion delay | at most 350 ps, 420 ps for `clk_lite` (SS) | 408.7 ps, 329.4 ps for `clk_lite` | same |
+| Hold buffers | under 10% of cell area | 1.05% (989 buffers) | same |
+| SLVT share of cells | at most 35% | 8.0% (5,244 of 65,543) | same |
+| Utilization, routed | 54% | 52.2% (see the specification, RTL freeze) | same |
+| Outline | 1.5:1, fixed at RTL freeze | core 297.648 x 198.72 um, die 301.968 x 203.04 um | RTL freeze at f951da0 |
+| Global-route overflow | 0 | 0 | layout run |
+| Router markers | 0 | 2 (M4 spacing at two SRAM pins) | sign-off run, routing |
+| Static IR drop | within 3% per rail | 84% VDD, 93% VSS at two operand SRAMs | sign-off run, ir |
+| LVS | clean | passes | sign-off run, lvs |
+| Equivalence, RTL match, crossings | pass | pass | sign-off run |
+| Gate-level bench, coverage | pass, 90% | pass, 100% lines and branches | sign-off run |
+| Mutants caught | 85% of 30, 70% of 20 in control | 100% (30 of 30), 95% (19 of 20) | sign-off run, mutants |
+| Four-state simulation after reset | no unknown control output | none | own simulation of the layout run's netlist |
+| Input-to-output paths | none | none | own check on the layout run |
 
 ## What is open
 
-* The first full pass reached detailed routing and the GDS (see the table),
-  but the complete `signoff run` on the routed design has not run yet, so
-  no check that reads the layout, the extracted timing or the GDS has a
-  verdict. `signoff/pending` lists what is known to miss.
-* Clock skew and insertion delay miss their limits on the tree stage's
-  database (`runs/clock_tree.rst`). The latest registers are the operand
-  SRAMs' input registers at the north end of the operand slice.
-* The outline was sized before the first routed run and has not yet been
-  derived from it, so RTL freeze is not declared.
+* The first complete `signoff run` on the routed design (record in
+  `runs/signoff_first.rst`) passed 21 checks and failed structure, routing,
+  ir, drc, slack, clocks, electrical and record. Structure is fixed in the
+  configuration, and a run with `--record` followed. `signoff/pending`
+  lists every miss with its figure.
+* Static IR drop is 84% on VDD and 93% on VSS at lane 0's operand SRAMs:
+  the supply path into the SRAMs' M4 pins does not yet carry their current.
+* DRC finds 5,499 V8 spacing and 97 M7 width markers in the grid's stacks
+  under the M9 straps, and the router leaves 2 M4 spacing markers at two
+  abutting operand SRAMs.
+* Clock skew (98 ps at SS) and insertion delay (409 ps at SS) miss their
+  limits (`runs/clock_tree.rst`). The latest registers are SRAM input
+  registers at the far ends of the channels.
+* Slew is repaired before detailed routing only, so 293 pins exceed 320 ps
+  at SS after extraction. The scan inputs have no port buffer, and the
+  reset synchronizer's first stage misses hold by 32 ps in `shift`.
+* Utilization is 52.2%, not 54%, because the smallest 1.5:1 core with the
+  30 um middle band is the present one (see the specification, RTL freeze).
 * One control mutant survives: a read-after-write hazard term that is
-  redundant, so no run can distinguish it. The surviving mutant of a start
-  one cycle late is now caught by the exact interval check.
+  redundant, so no run can distinguish it.
 * The RTL assertions are armed by the internal reset being low, so a
   simulation from a random start state that has not applied a reset yet
   can fire them. The testbench runs start from the simulator's reset state.
 * CI takes about 30 minutes, over the 20-minute aim, mostly the flow's
-  synthesis, grid and placement.
+  synthesis, grid and placement, with its lane ownership walk.
+* The hand-off views and the tests that show each own check failing on the
+  routed database have been run only on the placed database so far.
 
 ## Using the repository
 
