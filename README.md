@@ -41,6 +41,7 @@ estimate. The design is not signed off: `signoff/pending` lists each miss.
 | Mutants caught | 85% of 30, 70% of 20 in control | 100% (30 of 30), 95% (19 of 20) | sign-off run, mutants |
 | Four-state simulation after reset | no unknown control output | none | own simulation of the layout run's netlist |
 | Input-to-output paths | none | none | own check on the layout run |
+| Scan shift through all eight chains | every bit back at `scan_out` | 2,850 bits a chain, no mismatch; chains of 1,376 to 1,378 flops | own simulation of the layout run's netlist (625 s) |
 
 ## What is open
 
