@@ -146,3 +146,17 @@ The failures, with the tool's own lines:
 Figures of the run: power 168.96 mW on the workload, wire length
 650,950 um, 62,401 cells after synthesis, cell area 9,605.3 um2, die
 61,312 um2, core 59,149 um2.
+
+Recorded run
+------------
+
+A second run with ``--record`` on the same layout, after the six ports were
+listed under ``[[allow]]``, wrote ``runs/signoff.csv``. Structure passed,
+and the verdict was::
+
+    SIGNOFF FAIL dazaifu_mac (not signed off): 22 passed; failed: drc; open:
+    routing, ir, slack, clocks, electrical; not applicable: frozen, antenna,
+    rebuilt, levels, faults, record
+
+The DRC rows were added to ``signoff/pending`` while that run was under way,
+so with them the same results read as SIGNOFF OPEN.
