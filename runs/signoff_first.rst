@@ -159,4 +159,5 @@ and the verdict was::
     rebuilt, levels, faults, record
 
 The DRC rows were added to ``signoff/pending`` while that run was under way,
-so with them the same results read as SIGNOFF OPEN.
+so it still counted drc as failed. No run has been made since with the rows
+in place.
