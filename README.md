@@ -70,8 +70,11 @@ estimate. The design is not signed off: `signoff/pending` lists each miss.
   can fire them. The testbench runs start from the simulator's reset state.
 * CI takes about 30 minutes, over the 20-minute aim, mostly the flow's
   synthesis, grid and placement, with its lane ownership walk.
-* The hand-off views and the tests that show each own check failing on the
-  routed database have been run only on the placed database so far.
+* The hand-off views were written from the routed database of the layout
+  run (`make handoff`, 2 minutes). The tests that show each own check
+  failing have run on the placed database only, not yet on the routed one,
+  and `make signoff` has not yet run end to end from a clean checkout: its
+  parts ran one by one on the layout run.
 
 ## Using the repository
 
