@@ -71,7 +71,7 @@ estimate. The design is not signed off: `signoff/pending` lists each miss.
 * CI takes about 30 minutes, over the 20-minute aim, mostly the flow's
   synthesis, grid and placement, with its lane ownership walk.
 * The hand-off views were written from the routed database of the layout
-  run (`make handoff`, 2 minutes). The tests that show each own check
+  run (`make handoff`). The tests that show each own check
   failing have run on the placed database only, not yet on the routed one,
   and `make signoff` has not yet run end to end from a clean checkout: its
   parts ran one by one on the layout run.
