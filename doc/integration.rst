@@ -203,10 +203,17 @@ leave room.
 
 The tile's static drop is held within 3% on each rail, measured from the
 bumps. Its analysis assumes bumps at a 50 um pitch for each rail, each a
-16 um pad over the M9 straps. The drop in the chip's grid, bumps and package
-adds to the tile's, so the chip's own share of the drop budget lies outside
-these 3%. If the chip's bump array does not line up with the tile as
-modelled, run the tile's drop analysis again with the real bump positions.
+16 um pad over the M9 straps, the VDD and VSS arrays offset from each other
+by 25 um in x and y, and the whole array centred on the tile: with the die's
+lower left corner at (0, 0), the first VDD bump lies at (13.48, 14.02) um
+and the first VSS bump at (38.48, 39.02) um. ``make bumps`` writes the
+points that the analysis uses (``signoff/dazaifu_mac.power.toml``). The
+drop in the chip's grid, bumps and package adds to the tile's, so the
+chip's own share of the drop budget lies outside these 3%. If the chip's
+bump array does not line up with the tile as modelled, run the tile's drop
+analysis again with the real bump positions. The drop is worst at the
+SRAMs in the corners, and in the grid trials (the power grid record in
+``runs/``) an array 11 um further north-east raised it by about a third.
 
 .. list-table::
    :header-rows: 1

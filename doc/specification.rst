@@ -684,6 +684,24 @@ are only the followpins and the via stacks down to them and to the SRAMs' M4
 supply pins, so signals keep M2 to M7. Static drop is held within 3% of the
 supply on each rail.
 
+As built (``flow/pdn.tcl``, record in ``runs/power_grid_m8.rst``):
+
+- M9 straps 1.6 um wide, VDD and VSS alternating every 2.7 um, over the
+  whole core.
+- M8 straps 0.4 um wide, VDD and VSS alternating every 1.35 um, across the
+  whole core, each centred on a rail of its own net, so that it covers no
+  rail of the other net. They are drawn by the stage's script after
+  pdngen, which cannot place a strap parallel to the rails without taking
+  the rails beside it for blocked. Two rows of V8 cuts join each M8 strap
+  to every M9 strap of its net that it crosses.
+- Via stacks two cuts wide from every M9 strap to every rail of its net,
+  and stacks at most four cuts wide from every M9 strap to the SRAMs' M4
+  supply pins, except where an M8 strap of the other net passes over the
+  pin. All cuts stand 114 nm apart.
+- The bumps are modelled on a 50 um array for each rail, the VDD and VSS
+  arrays offset by 25 um in x and y and centred together on the die (first
+  VDD bump at 13.48, 14.02 um, first VSS bump at 38.48, 39.02 um).
+
 .. list-table:: Power figures
    :header-rows: 1
    :widths: 56 44
