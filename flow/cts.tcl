@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] setup.tcl]
 
 load_stage detail_place both
 read_constraints
+set half_period [expr {[get_property [get_clocks clk_main] period] / 2.0}]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set db [ord::get_db]
@@ -94,16 +95,19 @@ puts "[llength $srams] SRAM clock pins set aside"
 
 # Build the trunk
 # The root sits under the clock pin and drives the trunk down the channel
-# to the middle band and west to the centre buffer, which drives the band
-# to every tap. Trunk cells are SLVT, so that the insertion delay from the
-# corner stays within its limit.
+# to a repeater where it turns into the middle band, which drives it west
+# to the centre buffer, which drives the band to every tap. Unrepeated, the
+# 210 um from the corner to the centre reached the centre buffer with a
+# 209 ps slew in the first layout run. Trunk cells are SLVT, so that the
+# insertion delay from the corner stays within its limit.
 set clock_pin [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set pin_x [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2}]
 set core [$block getCoreArea]
 set root [clock_buffer clock_root BUFx24_ASAP7_75t_SL $clock_net $pin_x [expr {[$core yMax] - 2 * $dbu}]]
+set turn [clock_buffer clock_turn BUFx24_ASAP7_75t_SL $root $pin_x [expr {$band_y + 4 * $dbu}]]
 set centre_x [expr {([lindex $tap_x 0] + [lindex $tap_x end]) / 2}]
-set band [clock_buffer clock_band BUFx24_ASAP7_75t_SL $root $centre_x $band_y]
-set trunk_nets [list $root $band]
+set band [clock_buffer clock_band BUFx24_ASAP7_75t_SL $turn $centre_x $band_y]
+set trunk_nets [list $root $turn $band]
 
 # Move the clock gates to their taps
 # The lite gate serves the operand slice and each lane gate its own lane.
@@ -148,9 +152,15 @@ for {set region 0} {$region < 4} {incr region} {
 # Build the spines
 # Every gate and free buffer drives one spine north and one south of the
 # band's centre line, where it has registers, and each spine net takes the
-# registers on its side.
+# registers on its side. The falling-edge registers (the SRAM input
+# registers) get spines of their own: a buffer passes a falling edge about
+# 30 ps later than a rising one at SS, so on shared leaves they arrived
+# that much after their neighbours in the first layout run. On their own
+# spines they get their own trees, which the balancing below times on the
+# falling edge.
 set spine_nets {}
 set spine_of [dict create]
+set falling_spines {}
 dict for {domain list} $domain_sinks {
   set net [dict get $gate_nets $domain]
   set driver [lindex [lmap iterm [$net getITerms] {
@@ -161,12 +171,18 @@ dict for {domain list} $domain_sinks {
   foreach sink $list {
     lassign $sink iterm x y
     set side [expr {$y >= $band_y ? "north" : "south"}]
+    if {[string match SDFL* [[[$iterm getInst] getMaster] getName]]} {
+      append side _fall
+    }
     if {![dict exists $spine_of $domain $side]} {
-      set offset [expr {$side eq "north" ? 2 : -2}]
+      set offset [expr {[string match north* $side] ? 2 : -2}]
       set spine [clock_buffer clock_spine_${domain}_$side BUFx12f_ASAP7_75t_SL $net \
         $driver_x [expr {$driver_y + $offset * $dbu}]]
       lappend spine_nets $spine
       dict set spine_of $domain $side $spine
+      if {[string match *_fall $side]} {
+        lappend falling_spines [$spine getName]
+      }
     }
     $iterm disconnect
     $iterm connect [dict get $spine_of $domain $side]
@@ -206,7 +222,9 @@ puts "leaf clusters built in [expr {[clock seconds] - $start}] s"
 # Hang the SRAM clock pins on the tree
 # Each SRAM clock pin joins the net that feeds the leaf buffer nearest to it
 # within its own domain, one level above the registers beside it. Its
-# internal latency of 30 or 40 ps then lands near their arrival.
+# internal latency of 30 or 40 ps then lands near their arrival. The
+# falling-edge spines' leaves are left out, because an SRAM captures on the
+# rising edge.
 proc leaf_buffers {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -244,6 +262,9 @@ foreach entry $srams {
   set best ""
   set best_distance 0
   foreach buffer $candidates {
+    if {[string match *_fall [$buffer getName]]} {
+      continue
+    }
     lassign [[$buffer findITerm A] getAvgXY] found bx by
     set distance [expr {abs($bx - $x) + abs($by - $y)}]
     if {$best eq "" || $distance < $best_distance} {
@@ -268,15 +289,19 @@ estimate_parasitics -placement
 # Read the mean arrival under each spine at SS
 # The mean counts every register clock pin below the spine, with an SRAM's
 # internal latency added to its pin.
-proc clock_arrival {pin} {
+proc clock_arrival {pin edge} {
   set vertex [lindex [$pin vertices] 0]
-  set paths [$vertex path_iterator rise max]
+  set paths [$vertex path_iterator $edge max]
   set latest 0.0
   while {[$paths has_next]} {
     set latest [expr {max($latest, [[$paths next] arrival])}]
   }
   $paths finish
-  return [expr {$latest * 1e12}]
+  set latest [expr {$latest * 1e12}]
+  if {$edge eq "fall"} {
+    set latest [expr {$latest - $::half_period}]
+  }
+  return $latest
 }
 proc spine_sinks {net} {
   set found {}
@@ -292,13 +317,14 @@ proc spine_sinks {net} {
   return $found
 }
 proc spine_arrivals {} {
-  global spine_nets
+  global spine_nets falling_spines
   set means [dict create]
   foreach net $spine_nets {
     set total 0.0
     set count 0
+    set edge [expr {[$net getName] in $falling_spines ? "fall" : "rise"}]
     foreach pin [spine_sinks [get_nets [$net getName]]] {
-      set arrival [clock_arrival $pin]
+      set arrival [clock_arrival $pin [expr {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]] ? "rise" : $edge}]]
       switch [get_property [get_cells -of_objects $pin] ref_name] {
         fakeram_256x128 {set arrival [expr {$arrival + 40}]}
         fakeram_256x64 {set arrival [expr {$arrival + 30}]}
@@ -351,6 +377,94 @@ for {set round 1} {$round <= 6} {incr round} {
   }
   estimate_parasitics -placement
 }
+
+# Give each SRAM clock pin a buffer of its own at its best tap
+# Beside an SRAM the registers are its falling-edge input registers, so
+# the rising-edge leaf nearest to it can lie far off, and its pin arrived up
+# to 45 ps after the registers' mean once the falling-edge spines stood
+# apart; hung straight on a tree net, its 25 fF pin at the end of a long
+# branch came 40 to 60 ps later than estimated. Each SRAM clock pin now
+# gets a BUFx4 beside the pin, driven from the output of the tree buffer
+# within 60 um, above the leaves and on a rising-edge spine of its own
+# domain, whose arrival plus the buffer's delay and the SRAM's internal
+# latency comes nearest the mean arrival at the registers.
+proc tree_buffers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    foreach load [$output getITerms] {
+      if {[$load isInputSignal] && [string match BUF* [[[$load getInst] getMaster] getName]]} {
+        lappend found $inst {*}[tree_buffers $output]
+        break
+      }
+    }
+  }
+  return $found
+}
+report_worst_slack -max > /dev/null
+set total 0.0
+set count 0
+foreach net $spine_nets {
+  set edge [expr {[$net getName] in $falling_spines ? "fall" : "rise"}]
+  foreach pin [spine_sinks [get_nets [$net getName]]] {
+    if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set total [expr {$total + [clock_arrival $pin $edge]}]
+    incr count
+  }
+}
+set target [expr {$total / $count}]
+set sram_buffer_delay 18.0
+set sram_index 0
+puts [format "mean register arrival %.1f ps over %d registers" $target $count]
+foreach entry $srams {
+  lassign $entry iterm domain
+  lassign [$iterm getAvgXY] found x y
+  set latency [expr {[[[$iterm getInst] getMaster] getName] eq "fakeram_256x128" ? 40.0 : 30.0}]
+  set candidates {}
+  dict for {name net} $gate_nets {
+    if {$name eq $domain || ($domain eq "free" && [string match free* $name])} {
+      foreach spine [$net getITerms] {
+        if {![$spine isInputSignal]} continue
+        set top [$spine getInst]
+        if {[regexp {_fall_} [$top getName]]} continue
+        lappend candidates $top {*}[tree_buffers [[$top findITerm Y] getNet]]
+      }
+    }
+  }
+  set best ""
+  set best_error 0
+  foreach buffer $candidates {
+    lassign [[$buffer findITerm Y] getAvgXY] found bx by
+    if {abs($bx - $x) + abs($by - $y) > 60 * $dbu} {
+      continue
+    }
+    set arrival [clock_arrival [get_pins [string map {\\ {}} [$buffer getName]]/Y] rise]
+    set error [expr {abs($arrival + $sram_buffer_delay + $latency - $target)}]
+    if {$best eq "" || $error < $best_error} {
+      set best $buffer
+      set best_error $error
+    }
+  }
+  if {$best eq ""} {
+    error "no tree buffer within 60 um of [[$iterm getInst] getName]"
+  }
+  incr sram_index
+  set net [clock_buffer clock_sram_$sram_index BUFx4_ASAP7_75t_SL [[$best findITerm Y] getNet] $x $y]
+  $iterm disconnect
+  $iterm connect $net
+  puts [format "%s on %s through clock_sram_%d_buffer, %.1f ps from the mean" [[$iterm getInst] getName] \
+    [[[$best findITerm Y] getNet] getName] $sram_index $best_error]
+}
+estimate_parasitics -placement
 connect_supplies
 detailed_placement
 estimate_parasitics -placement

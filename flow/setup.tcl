@@ -90,10 +90,13 @@ proc read_constraints {} {
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
 
-  # Estimate clock wires on the trunk layers
-  # The trunk and spines run on M6 and M7, where the platform's default
-  # clock estimate of 51 ohm/um is four times too high.
-  set_wire_rc -clock -layers {M6 M7}
+  # Estimate clock wires on the layers that they are routed on
+  # The global router puts clock nets on M4 and M5 for the trunk and on M2
+  # to M4 for the branches and leaves, whatever the clock layer range says,
+  # so the estimate is that of M3 and M4. The first layout run estimated
+  # M6 and M7, and its routed branches arrived up to 60 ps after that
+  # estimate, unevenly enough to undo the balancing of the spines.
+  set_wire_rc -clock -layers {M3 M4}
   set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 
