@@ -54,15 +54,16 @@ set_output_delay {*}$lite_edge -max 1000 $lite_outputs
 set_output_delay {*}$lite_edge -min 0 $lite_outputs
 
 # Bound the asynchronous resets
-# Both resets are asynchronous and enter two-flop synchronizers. The zero
-# input delay only marks the ports as timed. The max delay bounds each path to
-# its synchronizer to one main period, so that a release reaches the first
-# stage within one cycle of the pin, and hold is cut because a synchronizer
-# does not need it.
+# Both resets are asynchronous and enter two-flop synchronizers. The max
+# delay bounds each path to its synchronizer to one main period, so that a
+# release reaches the first stage within one cycle of the pin. A
+# synchronizer needs no hold, but shift sign-off times the resets as
+# ordinary inputs with a zero min delay against the same tree, so the zero
+# min delay here lets hold repair cover those paths too.
 set reset_ports [get_ports {aresetn lite_aresetn}]
-set_input_delay {*}$main_edge 0 $reset_ports
+set_input_delay {*}$main_edge -max 0 $reset_ports
+set_input_delay {*}$main_edge -min 0 $reset_ports
 set_max_delay -ignore_clock_latency 909 -from $reset_ports
-set_false_path -hold -from $reset_ports
 
 # Time the scan controls on clk_main
 # scan_en and test_mode stay free here, since OpenSTA passes no edge through

@@ -18,7 +18,7 @@ global_route -congestion_report_file $build_dir/reports/global_route.congestion.
 # Long routes that the placement estimate missed get their slew and setup
 # repaired, then hold at FF again, and the moved cells are routed anew.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/global_route.congestion.rpt

@@ -111,6 +111,7 @@ if {$test_mode eq "NULL"} {
   [$block findBTerm test_mode] connect $test_mode
 }
 set and_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 
 # Stitch every chain
 # Each flop's scan input takes the inverted output of the flop before it, so
@@ -123,7 +124,20 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set scan_in [odb::dbNet_create $block "scan_in\[$chain\]"]
     [$block findBTerm "scan_in\[$chain\]"] connect $scan_in
   }
-  set previous $scan_in
+
+  # Buffer the scan input
+  # The ports were buffered before the chains existed, so each scan input
+  # gets its port buffer here, beside its pin.
+  set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+  set buffered [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  [$buffer findITerm A] connect $scan_in
+  [$buffer findITerm Y] connect $buffered
+  set pin_box [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {max([$core xMin], min([$core xMax] - [$buffer_master getWidth], [$pin_box xMin]))}]
+  $buffer setLocation $x [$core yMin]
+  $buffer setPlacementStatus PLACED
+  set previous $buffered
   foreach inst $order {
     set scan_input [$inst findITerm SI]
     $scan_input disconnect
