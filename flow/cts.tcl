@@ -385,9 +385,10 @@ for {set round 1} {$round <= 6} {incr round} {
 # apart; hung straight on a tree net, its 25 fF pin at the end of a long
 # branch came 40 to 60 ps later than estimated. Each SRAM clock pin now
 # gets a BUFx4 beside the pin, driven from the output of the tree buffer
-# within 60 um, above the leaves and on a rising-edge spine of its own
-# domain, whose arrival plus the buffer's delay and the SRAM's internal
-# latency comes nearest the mean arrival at the registers.
+# within 60 um (or the nearest one, if none is that close), above the
+# leaves and on a rising-edge spine of its own domain, whose arrival plus
+# the buffer's delay and the SRAM's internal latency comes nearest the mean
+# arrival at the registers.
 proc tree_buffers {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -440,11 +441,24 @@ foreach entry $srams {
       }
     }
   }
+  set reach [expr {60 * $dbu}]
+  set nearest_distance ""
+  foreach buffer $candidates {
+    lassign [[$buffer findITerm Y] getAvgXY] found bx by
+    set distance [expr {abs($bx - $x) + abs($by - $y)}]
+    if {$nearest_distance eq "" || $distance < $nearest_distance} {
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest_distance ne "" && $nearest_distance > $reach} {
+    puts [format "%s: nearest tree buffer %.1f um away" [[$iterm getInst] getName] [expr {$nearest_distance / double($dbu)}]]
+    set reach $nearest_distance
+  }
   set best ""
   set best_error 0
   foreach buffer $candidates {
     lassign [[$buffer findITerm Y] getAvgXY] found bx by
-    if {abs($bx - $x) + abs($by - $y) > 60 * $dbu} {
+    if {abs($bx - $x) + abs($by - $y) > $reach} {
       continue
     }
     set arrival [clock_arrival [get_pins [string map {\\ {}} [$buffer getName]]/Y] rise]
@@ -455,7 +469,7 @@ foreach entry $srams {
     }
   }
   if {$best eq ""} {
-    error "no tree buffer within 60 um of [[$iterm getInst] getName]"
+    error "no tree buffer for [[$iterm getInst] getName]"
   }
   incr sram_index
   set net [clock_buffer clock_sram_$sram_index BUFx4_ASAP7_75t_SL [[$best findITerm Y] getNet] $x $y]

@@ -93,10 +93,17 @@ damage unbalanced 'proc chain_flops {port} {
   set net [[$block findBTerm $port] getNet]
   while {1} {
     set next ""
+    set buffer ""
     foreach iterm [$net getITerms] {
       if {[[$iterm getMTerm] getName] eq "SI"} {
         set next [$iterm getInst]
+      } elseif {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set buffer [$iterm getInst]
       }
+    }
+    if {$next eq "" && $buffer ne "" && [llength $flops] == 0} {
+      set net [[$buffer findITerm Y] getNet]
+      continue
     }
     if {$next eq ""} {
       return $flops
