@@ -130,7 +130,8 @@ foreach gate $gates domain [dict keys [dict remove $domains free]] {
 # Split the free registers among the taps
 # Each free register joins the tap nearest to it along the band, and every
 # tap with free registers gets a buffer for them, so that gated and free
-# registers sit the same number of cells below the band.
+# registers sit the same number of cells below the band. The buffer is a
+# BUFx12f: a BUFx4 took 50 ps from a 102 ps input slew in the first layout.
 set domain_sinks [dict remove $sinks free]
 foreach sink [dict get $sinks free] {
   set x [lindex $sink 1]
@@ -144,7 +145,7 @@ foreach sink [dict get $sinks free] {
 }
 for {set region 0} {$region < 4} {incr region} {
   if {[dict exists $domain_sinks free$region]} {
-    dict set gate_nets free$region [clock_buffer clock_free_$region BUFx4_ASAP7_75t_SL \
+    dict set gate_nets free$region [clock_buffer clock_free_$region BUFx12f_ASAP7_75t_SL \
       $band [expr {[lindex $tap_x $region] - 3 * $dbu}] $band_y]
   }
 }
@@ -339,17 +340,19 @@ proc spine_arrivals {} {
 
 # Balance the spines
 # Each spine whose registers see the clock more than one buffer delay
-# (20 ps) before the latest spine's gets a delay buffer ahead of its
-# driver, round by round, because the tree builder balances each spine on
-# its own only.
+# (26 ps) before the latest spine's gets a delay buffer ahead of its
+# driver, round by round (at most ten), because the tree builder balances
+# each spine on its own only. With a 20 ps threshold, on the M3 and M4
+# estimate, each round overshot by a few ps and the latest spine crept up
+# by 21 ps in six rounds.
 set delay_master [$db findMaster BUFx2_ASAP7_75t_L]
-for {set round 1} {$round <= 6} {incr round} {
+for {set round 1} {$round <= 10} {incr round} {
   report_worst_slack -max > /dev/null
   set means [spine_arrivals]
   set latest [tcl::mathfunc::max {*}[dict values $means]]
   set added 0
   dict for {net mean} $means {
-    if {$latest - $mean <= 20.0} {
+    if {$latest - $mean <= 26.0} {
       continue
     }
     set driver [lindex [lmap iterm [$net getITerms] {
@@ -378,13 +381,74 @@ for {set round 1} {$round <= 6} {incr round} {
   estimate_parasitics -placement
 }
 
+# Raise the early leaves
+# Within a spine the tree builder's leaves spread by up to 70 ps, and in the
+# first layout run with these spines four stream input registers, on the
+# earliest leaves, arrived 46 ps before the mean (the port skew limit is
+# 45 ps). Each leaf buffer whose registers arrive more than 25 ps before the
+# mean of all registers gets a delay buffer ahead of it, in two rounds.
+proc register_edge {pin} {
+  return [expr {[string match SDFL* [get_property [get_cells -of_objects $pin] ref_name]] ? "fall" : "rise"}]
+}
+for {set round 1} {$round <= 2} {incr round} {
+  report_worst_slack -max > /dev/null
+  set leaves [dict create]
+  set total 0.0
+  set count 0
+  foreach net $spine_nets {
+    foreach pin [spine_sinks [get_nets [$net getName]]] {
+      set cell [get_cells -of_objects $pin]
+      if {[string match fakeram* [get_property $cell ref_name]]} {
+        continue
+      }
+      set arrival [clock_arrival $pin [register_edge $pin]]
+      set total [expr {$total + $arrival}]
+      incr count
+      set leaf [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]]
+      if {![dict exists $leaves $leaf] || [dict get $leaves $leaf] < $arrival} {
+        dict set leaves $leaf $arrival
+      }
+    }
+  }
+  set mean [expr {$total / $count}]
+  set added 0
+  dict for {leaf arrival} $leaves {
+    if {$arrival >= $mean - 25.0} {
+      continue
+    }
+    set driver [$block findInst $leaf]
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set input [$driver findITerm A]
+    set name "[[[$driver findITerm Y] getNet] getName]_early_$round"
+    set buffer [odb::dbInst_create $block $delay_master ${name}_buffer]
+    set delayed [odb::dbNet_create $block $name]
+    $delayed setSigType CLOCK
+    [$buffer findITerm A] connect [$input getNet]
+    $input disconnect
+    $input connect $delayed
+    [$buffer findITerm Y] connect $delayed
+    lassign [$driver getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr added
+  }
+  puts [format "early leaf round %d: register mean %.1f ps, %d delay buffers added" $round $mean $added]
+  if {$added == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+
 # Give each SRAM clock pin a buffer of its own at its best tap
 # Beside an SRAM the registers are its falling-edge input registers, so
 # the rising-edge leaf nearest to it can lie far off, and its pin arrived up
 # to 45 ps after the registers' mean once the falling-edge spines stood
 # apart; hung straight on a tree net, its 25 fF pin at the end of a long
-# branch came 40 to 60 ps later than estimated. Each SRAM clock pin now
-# gets a BUFx4 beside the pin, driven from the output of the tree buffer
+# branch came 40 to 60 ps later than estimated, and behind a BUFx4 it
+# still came 55 ps after that buffer's input. Each SRAM clock pin now
+# gets a BUFx12f beside the pin, driven from the output of the tree buffer
 # within 60 um (or the nearest one, if none is that close), above the
 # leaves and on a rising-edge spine of its own domain, whose arrival plus
 # the buffer's delay and the SRAM's internal latency comes nearest the mean
@@ -423,8 +487,9 @@ foreach net $spine_nets {
   }
 }
 set target [expr {$total / $count}]
-set sram_buffer_delay 18.0
+set sram_buffer_delay 25.0
 set sram_index 0
+set sram_taps {}
 puts [format "mean register arrival %.1f ps over %d registers" $target $count]
 foreach entry $srams {
   lassign $entry iterm domain
@@ -472,13 +537,63 @@ foreach entry $srams {
     error "no tree buffer for [[$iterm getInst] getName]"
   }
   incr sram_index
-  set net [clock_buffer clock_sram_$sram_index BUFx4_ASAP7_75t_SL [[$best findITerm Y] getNet] $x $y]
+  set net [clock_buffer clock_sram_$sram_index BUFx12f_ASAP7_75t_SL [[$best findITerm Y] getNet] $x $y]
   $iterm disconnect
   $iterm connect $net
+  lappend sram_taps [list $iterm [lsort -unique $candidates] $reach $latency [$net getName]]
   puts [format "%s on %s through clock_sram_%d_buffer, %.1f ps from the mean" [[$iterm getInst] getName] \
     [[[$best findITerm Y] getNet] getName] $sram_index $best_error]
 }
 estimate_parasitics -placement
+
+# Correct the SRAM taps on the timed tree
+# The first choice assumes a buffer delay. Twice, each SRAM's arrival plus
+# its latency is timed with its buffer in place, and its buffer moves to the
+# tap, within 100 um, whose arrival is off by as much the other way.
+for {set round 1} {$round <= 2} {incr round} {
+  report_worst_slack -max > /dev/null
+  set moved 0
+  set worst 0.0
+  foreach entry $sram_taps {
+    lassign $entry iterm candidates reach latency net_name
+    set sram_pin [get_pins -of_objects [get_nets $net_name] -filter "direction == input"]
+    set buffer [lindex [lmap it [[$block findNet $net_name] getITerms] {
+      if {![$it isOutputSignal]} continue
+      $it getInst
+    }] 0]
+    set tap_net [[$buffer findITerm A] getNet]
+    set tap_driver [lindex [lmap it [$tap_net getITerms] {
+      if {![$it isOutputSignal]} continue
+      $it getInst
+    }] 0]
+    set error [expr {[clock_arrival $sram_pin rise] + $latency - $target}]
+    set worst [expr {max($worst, abs($error))}]
+    set wanted [expr {[clock_arrival [get_pins [string map {\\ {}} [$tap_driver getName]]/Y] rise] - $error}]
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    set best_miss 0
+    foreach candidate $candidates {
+      lassign [[$candidate findITerm Y] getAvgXY] found bx by
+      if {abs($bx - $x) + abs($by - $y) > max($reach, 100 * $dbu)} {
+        continue
+      }
+      set miss [expr {abs([clock_arrival [get_pins [string map {\\ {}} [$candidate getName]]/Y] rise] - $wanted)}]
+      if {$best eq "" || $miss < $best_miss} {
+        set best $candidate
+        set best_miss $miss
+      }
+    }
+    if {$best ne "" && $best ne $tap_driver} {
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect [[$best findITerm Y] getNet]
+      incr moved
+    }
+    puts [format "  %s %+.1f ps from the mean, now on %s" [[$iterm getInst] getName] $error \
+      [[[$buffer findITerm A] getNet] getName]]
+  }
+  puts [format "SRAM tap round %d: worst SRAM %.1f ps from the mean, %d buffers moved" $round $worst $moved]
+  estimate_parasitics -placement
+}
 connect_supplies
 detailed_placement
 estimate_parasitics -placement

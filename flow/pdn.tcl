@@ -102,31 +102,41 @@ proc m8_vias {net} {
 
 # Clear the straps' paths
 # Over the SRAMs the supply pins alternate every 0.384 um, so a strap passes
-# over pins of the other net. A stack of the other net whose M8 pad would
-# lie within 40 nm of a strap gives way: its vias and pads are removed. The
-# rails' stacks pass the straps and are kept.
+# over pins of both nets. A stack of the other net whose M8 pad would lie
+# within 40 nm of a strap gives way, and so does a stack of the strap's own
+# net whose pad reaches into the strap or comes within 40 nm of it without
+# lying wholly inside it: the deck wants 40 nm between M8 edges and no M8
+# step shorter than 40 nm, and the first layout with these straps broke
+# both there. Such a stack loses its vias and pads. The rails' stacks pass
+# the straps or lie wholly inside them, and are kept.
 set keep_out [expr {$strap_width / 2 + round(0.04 * $dbu)}]
+set half_strap [expr {$strap_width / 2}]
 set removed 0
-foreach {net_name other_name} {VDD VSS VSS VDD} {
-  set other [$block findNet $other_name]
-  set centres [dict get $strap_centres $net_name]
+foreach stack_net_name {VDD VSS} {
+  set stack_net [$block findNet $stack_net_name]
   set doomed [dict create]
-  set first [lindex $centres 0]
-  foreach entry [m8_vias $other] {
+  foreach entry [m8_vias $stack_net] {
     lassign $entry box x y low high
-    set nearest [expr {round(double($low + $high) / 2 - $first) / $strap_pitch}]
-    foreach index [list [expr {$nearest - 1}] $nearest [expr {$nearest + 1}]] {
-      if {$index < 0 || $index >= [llength $centres]} {
-        continue
-      }
-      set centre [lindex $centres $index]
-      if {$high > $centre - $keep_out && $low < $centre + $keep_out} {
+    foreach net_name {VDD VSS} {
+      set centres [dict get $strap_centres $net_name]
+      set first [lindex $centres 0]
+      set nearest [expr {round(double($low + $high) / 2 - $first) / $strap_pitch}]
+      foreach index [list [expr {$nearest - 1}] $nearest [expr {$nearest + 1}]] {
+        if {$index < 0 || $index >= [llength $centres]} {
+          continue
+        }
+        set centre [lindex $centres $index]
+        if {$high <= $centre - $keep_out || $low >= $centre + $keep_out} {
+          continue
+        }
+        if {$net_name eq $stack_net_name && $low >= $centre - $half_strap && $high <= $centre + $half_strap} {
+          continue
+        }
         dict set doomed "$x $y" 1
-        break
       }
     }
   }
-  foreach wire [$other getSWires] {
+  foreach wire [$stack_net getSWires] {
     foreach box [$wire getWires] {
       if {[$box isVia] && [dict exists $doomed [join [$box getViaXY]]]} {
         odb::dbSBox_destroy $box
@@ -135,7 +145,7 @@ foreach {net_name other_name} {VDD VSS VSS VDD} {
     }
   }
   # The pads between the cuts of a cleared stack, centred on it, go with it
-  foreach wire [$other getSWires] {
+  foreach wire [$stack_net getSWires] {
     foreach box [$wire getWires] {
       if {[$box isVia] || [[$box getTechLayer] getName] ni {M5 M6 M7 M8}} {
         continue

@@ -88,6 +88,48 @@ six rounds; with 20 ps the latest stays put::
 The latest sinks are the falling-edge input registers of lane 2's operand
 SRAMs, at the north end of the operand slice, under the free-clock spine
 that starts in the band. The figures of the routed design, from extracted
-parasitics, are in the README. What is left to try: spine buffers at the
-centre of their registers rather than at the tap, and finer spines in the
-operand slice.
+parasitics, are in the README.
+
+Routed tree of the first layout
+-------------------------------
+
+The first layout run (commit 15f851e) missed skew (98.0 ps at SS) and
+insertion (408.7 ps). Tracing its latest sinks through the extracted
+parasitics at SS showed four causes::
+
+    clock_root_buffer/Y        rise   29.1
+    clock_band_buffer/A        rise   98.5   slew 209.5
+    clock_band_buffer/Y        rise  146.9
+    clkbuf_1_1__f_..._free0_north/Y   rise 292.7
+    clkbuf_leaf_5_..._free0_north/A   rise 345.2   slew 169.1
+    clkbuf_leaf_5_..._free0_north/Y   rise 392.7
+
+- The 210 um trunk from the corner to the centre buffer had no repeater:
+  70 ps of wire and a 209 ps slew into the centre buffer.
+- The global router put the clock nets on M4 and M5 (trunk) and M2 and M3
+  (branches and leaves), whatever the clock layer range said, while the
+  tree was built and balanced on an M6 and M7 estimate. A 40 um branch on
+  M2 and M3 reached its leaf buffer with a 169 ps slew.
+- A buffer passes a falling edge about 30 ps later than a rising one at
+  SS. On leaves shared by rising-edge registers and the falling-edge SRAM
+  input registers, the two kinds arrived 30 to 40 ps apart.
+- The SRAM clock pins (25 fF each) hung on tree nets far from their
+  leaves came 40 to 60 ps later than estimated.
+
+Changes
+-------
+
+- A repeater (``clock_turn_buffer``) where the trunk turns into the band.
+- The falling-edge registers get spines of their own under each gate and
+  free buffer, and the balancing times those spines on the falling edge.
+- Each SRAM clock pin gets a BUFx4 beside it, fed from the tree buffer
+  within 60 um (or the nearest) whose arrival, plus 18 ps for the buffer
+  and the SRAM's internal latency, comes nearest the mean register arrival.
+- Clock wires are estimated on M3 and M4.
+
+A trial layout with the first two changes (and a power grid that was not
+kept) gave, extracted at SS: latest register 386.1 ps (from 408.7), the
+rising and falling registers of a leaf within 4 ps of each other, but
+skew 119.3 ps, because the SRAM clock pins, still on tree nets, arrived
+at up to 379 ps (419 ps with their latency). The last two changes answer
+that. The figures of the layout run with all four are in the README.
