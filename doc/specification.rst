@@ -24,11 +24,13 @@ describes how the tile is built and derives its main sizes and margins.
    * - ``LANES``
      - 3, chosen at the first synthesis (see `Lane count`_)
    * - Cells after synthesis
-     - 62,414 with three lanes, 82,866 with four (about 50,000 estimated)
+     - 62,414 with three lanes at the first synthesis, 62,401 in the layout
+       run of commit 677a576; 82,866 with four (about 50,000 estimated)
    * - SRAM macros
      - 18 for three lanes (12 ``fakeram_256x128``, 6 ``fakeram_256x64``)
    * - Utilization of the routed design
-     - 52.2% in the first full pass (target 54%, see `RTL freeze`_)
+     - 52.2% in the first full pass, 52.3% in the layout run of commit
+       677a576 (target 54%, see `RTL freeze`_)
    * - Outline at RTL freeze
      - Core 297.648 x 198.72 um, die 301.968 x 203.04 um (61,312 um2)
 
@@ -631,29 +633,42 @@ The tree is designed, not left to the tree builder. The flow's tree stage
 builds it in this order:
 
 #. The root buffer (BUFx24, SLVT) sits under the ``clk`` pin at the north
-   edge above lane 2's channel. It drives the trunk down the channel to the
-   middle band and west to the band buffer at the tile's centre.
+   edge above lane 2's channel. It drives the trunk down the channel to a
+   repeater (BUFx24, SLVT) where the trunk turns into the middle band, and
+   the repeater drives it west to the band buffer at the tile's centre.
 #. The band buffer (BUFx24, SLVT) drives the middle band from the centre to
    a tap at every channel, the operand slice and each lane. Feeding the taps
    from the centre halves the difference in trunk length between the taps.
 #. At each tap sit the channel's clock gate (the lite gate in the operand
    slice, the lane gate in a lane, each upsized to ICGx4 in SLVT) and a
-   buffer for the free-running registers nearest that tap. Gated and free
-   registers are therefore the same number of cells below the band.
+   buffer (BUFx12f, SLVT) for the free-running registers nearest that tap.
+   Gated and free registers are therefore the same number of cells below
+   the band.
 #. Each gate and free buffer drives a spine north and a spine south of the
-   band's centre line, and the tree builder makes only the leaf clusters
-   under the spines.
-#. Each SRAM clock pin hangs on the net that feeds the leaf buffer nearest
-   to it in its own domain, one level above the registers beside it.
-#. A spine whose registers see the clock more than one buffer delay (20 ps)
+   band's centre line for its rising-edge registers, and another pair for
+   its falling-edge registers (the SRAM input registers), because a buffer
+   passes a falling edge about 30 ps later than a rising one at SS. The
+   tree builder makes only the leaf clusters under the spines.
+#. A spine whose registers see the clock more than one buffer delay (26 ps)
    before the latest spine's gets a delay buffer ahead of it, round by
-   round, because the tree builder balances each spine on its own.
+   round, because the tree builder balances each spine on its own. The
+   falling-edge spines are timed on the falling edge.
+#. A leaf whose registers see the clock more than 25 ps before the mean of
+   all registers gets a delay buffer ahead of it, so that the registers at
+   the ports stay within the 5% port skew.
+#. Each SRAM clock pin gets a buffer (BUFx12f, SLVT) beside it, fed from the
+   tree buffer in its own domain whose arrival, with the buffer and the
+   SRAM's internal latency, comes nearest the mean register arrival. The
+   stage then times each SRAM with its buffer in place and moves the buffer
+   twice to the tap that its error calls for.
 
-The trunk and the gate outputs carry double width and spacing on M6 and M7,
-and the clock wire estimate is that of M6 and M7 (12 ohm/um) in place of the
-platform's default of 51 ohm/um. Every lane's registers lie in its own
-channel (see *Implementation flow*), so no leaf tree spans more than one
-channel.
+The trunk and the gate outputs carry double width and spacing on M6 and M7.
+The global router still puts clock nets on M4 and M5 (trunk) and M2 to M4
+(branches and leaves), so the clock wire estimate is that of M3 and M4 in
+place of the platform's default of 51 ohm/um. Every lane's registers lie in
+its own channel (see *Implementation flow*), so no leaf tree spans more
+than one channel. The record of the tree's versions is
+``runs/clock_tree.rst``.
 
 An SRAM's arrival counts as its clock-pin arrival plus its internal latency
 L, 40 ps for a ``fakeram_256x128`` and 30 ps for a ``fakeram_256x64``.

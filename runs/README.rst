@@ -159,6 +159,33 @@ the global route itself. DRC is the detailed router's count of markers.
      - 0
      - 2
      - 30,883
+   * - Trial: M7 straps under the grid, trunk repeater, falling-edge spines (grid not kept)
+     - 3
+     - final
+     - -3.4 (extracted)
+     - -0.0034
+     - 1.9
+     - 0
+     - 2
+     - 30,932
+   * - M8 straps drawn across the core, SRAM clock buffers (commit 138f774, signoff_second.rst)
+     - 3
+     - final
+     - 9.8 (extracted)
+     - 0.0
+     - 4.3
+     - 0
+     - 2
+     - 30,931
+   * - Own-net stacks cleared from the M8 straps, early leaves raised, SRAM taps timed (commit 677a576, signoff_third.rst)
+     - 3
+     - final
+     - 6.2 (extracted)
+     - 0.0
+     - 3.4
+     - 0
+     - 2
+     - 30,936
 
 Area is the design area, standard cells, taps and macros together, at the
 last stage that the run reached. The records below give the cause and the
@@ -173,9 +200,18 @@ fix behind each change.
 * Scan chains: how the chains are stitched, and the scan port budgets.
 * Lane regions: why each lane's cells are held in its channel during
   global placement.
-* Clock tree: the three versions of the tree.
+* Clock tree: the versions of the tree, and what the routed tree of the
+  first layout showed.
 * Grid via stacks: why the stacks under the straps are two cuts wide.
-* Sign-off, first complete run: every check's verdict on the last run.
+* Power grid on M8 and M9: the grids tried against the static drop, and
+  why the M8 straps are drawn by script.
+* Sign-off, first, second and third complete runs: every check's verdict.
+* A routed repair stage (extraction, repair_design and repair_timing on the
+  routed database, incremental global route, detailed route) was tried on
+  the trial layout's routed database. Its detailed route, after 10 cells
+  had changed, started over on every net (2,504,836 markers at the end of
+  its first round) and was stopped; the flow has no such stage, and slew is
+  repaired at global route with a 20% margin instead.
 
 Runs of the same scripts do not repeat exactly when another run shares the
 machine: the timing-driven placer of the last run gave -169.2 ps after
@@ -198,25 +234,26 @@ Last run
    * - Core
      - 297.648 x 198.720 um, 59,149 um2
    * - Utilization (cells, taps and macros), routed
-     - 52.2% (30,883 um2)
+     - 52.3% (30,936 um2)
    * - Standard cells, taps and fill aside
-     - 65,543, of which 5,244 SLVT (8.0%), no RVT
+     - 65,744, of which 5,305 SLVT (8.1%), no RVT
    * - Scan flops
-     - 11,018 in eight chains of 1,376 to 1,378
+     - 11,018 in eight chains of 1,377 to 1,378
    * - Hold buffers
-     - 989 (100.9 um2, 1.05% of standard-cell area)
+     - 833 (85.0 um2, 0.88% of standard-cell area)
    * - Setup slack, TNS, extracted, flow
-     - -0.7 ps, -0.7 ps
+     - +6.2 ps, 0
    * - Hold slack, extracted, flow
-     - +1.1 ps
+     - +3.4 ps
    * - Global route
-     - no overflow, 16.0% of resources used
+     - no overflow, 16.3% of resources used
    * - Detailed route
      - 2 markers after 20 rounds (M4 spacing at two operand SRAM pins)
    * - Run time on 8 threads
-     - synthesis 104 s, floorplan 7 s, scan 5 s, power grid 127 s, global
-       placement 1,032 s, stitch 11 s, detailed placement 71 s, tree 242 s,
-       global route 412 s, fill 10 s, detailed route 1,794 s, final 142 s
+     - synthesis 123 s (an earlier run of the same netlist), floorplan 7 s,
+       scan 6 s, power grid 115 s, global placement 796 s, stitch 7 s,
+       detailed placement 44 s, tree 261 s, global route 420 s, fill 8 s,
+       detailed route 1,527 s, final 119 s; the machine ran CI beside it
 
 The two router markers lie where a lane 1 operand SRAM's read-data pin at
 the bottom of its macro meets the top of lane 0's macro below it, which

@@ -133,3 +133,66 @@ rising and falling registers of a leaf within 4 ps of each other, but
 skew 119.3 ps, because the SRAM clock pins, still on tree nets, arrived
 at up to 379 ps (419 ps with their latency). The last two changes answer
 that. The figures of the layout run with all four are in the README.
+
+Layout runs with the changes
+----------------------------
+
+The layout run of commit 138f774 had the repeater, the falling-edge spines,
+the M3 and M4 estimate and a BUFx4 beside each SRAM clock pin. Extracted at
+SS, its registers spread over 70.0 ps (304.8 to 374.8 ps), but the SRAM
+pins arrived at 336 to 392 ps, and with their latency the skew was 127.4 ps
+and the insertion delay 392.2 ps (record in ``signoff_second.rst``).
+
+The layout run of commit 677a576 gave each SRAM a BUFx12f, timed each SRAM
+with its buffer in place and moved the buffer to the tap that its error
+called for, raised the leaves more than 25 ps early, and stopped the spine
+balancing at 26 ps. The tree stage logged::
+
+    balance round 1: spine means 240.1 to 389.5 ps, 16 delay buffers added
+    balance round 8: spine means 364.2 to 389.5 ps, 0 delay buffers added
+    early leaf round 1: register mean 374.6 ps, 4 delay buffers added
+    early leaf round 2: register mean 375.0 ps, 2 delay buffers added
+    SRAM tap round 1: worst SRAM 77.5 ps from the mean, 17 buffers moved
+    SRAM tap round 2: worst SRAM 52.4 ps from the mean, 16 buffers moved
+
+(placement parasitics with the M3 and M4 estimate, which reads about 40 ps
+later than the extracted design). Own clock check, extracted:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - Skew, SRAM latency counted (limit 80 ps)
+     - 91.1 ps
+     - 49.6 ps
+     - 36.8 ps
+   * - Registers alone, earliest to latest
+     - 290.2 to 372.0 ps
+     - 242.7 to 290.9 ps
+     - 213.2 to 250.0 ps
+   * - SRAM clock pins with their latency
+     - 280.8 to 345.6 ps
+     -
+     -
+   * - Insertion, ``clk_main`` (limit 350 ps at SS)
+     - 372.0 ps
+     -
+     -
+   * - Insertion, ``clk_lite`` (limit 420 ps at SS)
+     - 311.4 ps
+     -
+     -
+
+The sign-off command's port skew, which failed at 46.2 ps in the run
+before, passes. Skew still misses at SS: the registers alone spread 81.8 ps,
+from the operand slice's north free spine to lane 1's north spine, and lane
+0's operand SRAM A, moved to an early tap, arrives 9 ps before the earliest
+register. The insertion delay is set by the trunk and the leaf trees: the
+band buffer's output arrives at about 133 ps and the lane gates at about
+195 ps, so the spines and their trees take the rest. Not yet tried: a
+third SRAM tap round with the wire to the tap counted, and shallower leaf
+trees under the largest spines.

@@ -13,68 +13,70 @@ and results move on 64-bit AXI4-Stream, control on 32-bit AXI4-Lite.
 
 Figures come from the runs named in the last column. `runs/README.rst` has
 the table of flow runs and a record of each run that decided something.
-"Layout run" is the flow run of commit 15f851e (`make layout`, the last row
-of that table), and "sign-off run" is `signoff run` of the same commit on it. Every timing
-figure that crosses an SRAM rests on typical-only SRAM views, so it is an
-estimate. The design is not signed off: `signoff/pending` lists each miss.
+"Layout run" is the flow run of commit 677a576 (`make layout`, the last row
+of that table), and "sign-off run" is `signoff run`, started by `make
+signoff` on that layout. Every timing figure that crosses an SRAM rests on
+typical-only SRAM views, so it is an estimate. The design is not signed off:
+the sign-off command leaves the routing check open on two router markers,
+and `signoff/pending` lists each miss.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Main clock | 909 ps (1.1 GHz) | every stage run at 909 ps | `constraints/flow.sdc` |
 | Back-to-back 2,048-bit products, worst lane | at most 4,320 cycles (4,311 for 0.95) | 4,096 cycles, checked exactly | sign-off run, bench test=workload |
 | Limb products per cycle | at least 0.95 | 1.000 | same run |
-| Cells after synthesis | about 50,000 (ceiling 100,000) | 62,236 with `LANES` = 3 (82,866 with 4) | sign-off run, size |
-| Setup slack, SS, extracted | 0 or more | -0.7 ps (1 of 24,117 endpoints) | sign-off run, slack |
-| Hold slack, FF, extracted | 0 or more | met in func; -32 ps in shift on `lite_aresetn` | sign-off run, slack |
-| Clock skew, SRAM latency counted | at most 80 ps | 98.0 ps SS, 89.8 ps TT, 88.3 ps FF | own check on the layout run, extracted |
-| Insertion delay | at most 350 ps, 420 ps for `clk_lite` (SS) | 408.7 ps, 329.4 ps for `clk_lite` | same |
-| Hold buffers | under 10% of cell area | 1.05% (989 buffers) | same |
-| SLVT share of cells | at most 35% | 8.0% (5,244 of 65,543) | same |
-| Utilization, routed | 54% | 52.2% (see the specification, RTL freeze) | same |
+| Cells after synthesis | about 50,000 (ceiling 100,000) | 62,401 with `LANES` = 3 (82,866 with 4) | sign-off run, size |
+| Setup slack, SS, extracted | 0 or more | +6.2 ps | sign-off run, slack |
+| Hold slack, FF, extracted | 0 or more | +3.4 ps, in func and shift | sign-off run, slack |
+| Port skew at port registers | within 5% of the period | passes | sign-off run, clocks |
+| Clock skew, SRAM latency counted | at most 80 ps | 91.1 ps SS, 49.6 ps TT, 36.8 ps FF | own check on the layout run, extracted |
+| Insertion delay | at most 350 ps, 420 ps for `clk_lite` (SS) | 372.0 ps, 311.4 ps for `clk_lite` | same |
+| Hold buffers | under 10% of cell area | 0.88% (833 buffers) | same |
+| SLVT share of cells | at most 35% | 8.1% (5,305 of 65,744) | same |
+| Utilization, routed | 54% | 52.3% (see the specification, RTL freeze) | same |
 | Outline | 1.5:1, fixed at RTL freeze | core 297.648 x 198.72 um, die 301.968 x 203.04 um | RTL freeze at f951da0 |
 | Global-route overflow | 0 | 0 | layout run |
-| Router markers | 0 | 2 (M4 spacing at two SRAM pins) | sign-off run, routing |
-| Static IR drop | within 3% per rail | 84% VDD, 93% VSS at two operand SRAMs | sign-off run, ir |
+| Router markers | 0 | 2 (M4 spacing at two SRAM pins, open) | sign-off run, routing |
+| Static IR drop | within 3% per rail | 2.05% (14.3 mV) | sign-off run, ir |
+| DRC | no class of error beyond a stock block's | passes on the deck's sampled windows (131 of 651) | sign-off run, drc |
 | LVS | clean | passes | sign-off run, lvs |
 | Equivalence, RTL match, crossings | pass | pass | sign-off run |
 | Gate-level bench, coverage | pass, 90% | pass, 100% lines and branches | sign-off run |
 | Mutants caught | 85% of 30, 70% of 20 in control | 100% (30 of 30), 95% (19 of 20) | sign-off run, mutants |
+| Power, workload | no limit | 169.8 mW, of which 124.6 mW in the SRAMs | sign-off run, power |
 | Four-state simulation after reset | no unknown control output | none | own simulation of the layout run's netlist |
 | Input-to-output paths | none | none | own check on the layout run |
-| Scan shift through all eight chains | every bit back at `scan_out` | 2,850 bits a chain, no mismatch; chains of 1,376 to 1,378 flops | own simulation of the layout run's netlist (625 s) |
+| Scan shift through all eight chains | every bit back at `scan_out` | 2,850 bits a chain, no mismatch; chains of 1,377 to 1,378 flops | own simulation of the layout run's netlist (509 s) |
+
+The sign-off run's verdict was `SIGNOFF FAIL dazaifu_mac (not signed off):
+27 passed; failed: record; open: routing`, record failing only because the
+figures had moved from the recorded ones; a run with `--record` followed
+(`runs/signoff_third.rst`).
 
 ## What is open
 
-* The first complete `signoff run` on the routed design (record in
-  `runs/signoff_first.rst`) passed 21 checks and failed structure, routing,
-  ir, drc, slack, clocks, electrical and record. Structure is fixed in the
-  configuration, and a run with `--record` followed. `signoff/pending`
-  lists every miss with its figure.
-* Static IR drop is 84% on VDD and 93% on VSS at lane 0's operand SRAMs:
-  the supply path into the SRAMs' M4 pins does not yet carry their current.
-* DRC finds 5,499 V8 spacing and 97 M7 width markers in the grid's stacks
-  under the M9 straps, and the router leaves 2 M4 spacing markers at two
-  abutting operand SRAMs.
-* Clock skew (98 ps at SS) and insertion delay (409 ps at SS) miss their
-  limits (`runs/clock_tree.rst`). The latest registers are SRAM input
-  registers at the far ends of the channels.
-* Slew is repaired before detailed routing only, so 293 pins exceed 320 ps
-  at SS after extraction. The scan inputs have no port buffer, and the
-  reset synchronizer's first stage misses hold by 32 ps in `shift`.
-* Utilization is 52.2%, not 54%, because the smallest 1.5:1 core with the
+* The router leaves 2 M4 spacing markers where lane 1's operand SRAMs'
+  lowest read-data pins face lane 0's abutting macros: the kit's macro
+  abstract fills the macro with M4 up to its edge, 48 nm from those pins,
+  and the floorplan's rules (stacked macros abut, none flipped about X) leave
+  no other access. Listed as pending.
+* Clock skew misses 80 ps at SS (91.1 ps) and passes at TT and FF; the
+  registers alone spread 81.8 ps at SS. Insertion delay is 372.0 ps at SS
+  against 350 ps (`runs/clock_tree.rst`).
+* Utilization is 52.3%, not 54%, because the smallest 1.5:1 core with the
   30 um middle band is the present one (see the specification, RTL freeze).
+* DRC ran on the deck's sampled windows (131 of 651); a second draw is
+  recorded in `runs/signoff_third.rst`.
 * One control mutant survives: a read-after-write hazard term that is
   redundant, so no run can distinguish it.
 * The RTL assertions are armed by the internal reset being low, so a
   simulation from a random start state that has not applied a reset yet
   can fire them. The testbench runs start from the simulator's reset state.
-* CI takes about 30 minutes, over the 20-minute aim, mostly the flow's
+* CI takes about 26 minutes, over the 20-minute aim, mostly the flow's
   synthesis, grid and placement, with its lane ownership walk.
-* The hand-off views were written from the routed database of the layout
-  run (`make handoff`). The tests that show each own check
-  failing have run on the placed database only, not yet on the routed one,
-  and `make signoff` has not yet run end to end from a clean checkout: its
-  parts ran one by one on the layout run.
+* `make signoff` ran end to end on the layout run's checkout with the
+  layout already built; it has not yet rebuilt the layout from a clean
+  checkout in one run.
 
 ## Using the repository
 
