@@ -57,7 +57,11 @@ foreach inst [\$block getInsts] {
 drive io_test_gate AND2x2_ASAP7_75t_L {scan_out[0]} [list A [port_net test_mode] B [[\$inst findITerm QN] getNet]]
 drive io_test_enable BUFx2_ASAP7_75t_L {scan_out[1]} [list A [port_net scan_en]]
 global_connect"
+# The damage keeps a test_mode path on scan_out[0] and takes the one on
+# scan_out[1], so the allowed test_mode paths fall by one from the as-built
+# count (8 with the stitched chains' output gates, none before them).
+built=$(sed -n 's/.*besides \([0-9]*\) from test_mode to scan_out.*/\1/p' "$work/as-built.log" | head -n 1)
 expect scan-out ok io-paths/func "" CHECK_DATABASE="$work/scan-out.odb"
-judge scan-out FAIL io-paths/free "first scan_en to scan_out[1], besides 1 from test_mode to scan_out"
+judge scan-out FAIL io-paths/free "first scan_en to scan_out[1], besides $(( ${built:-0} > 0 ? built - 1 : 1 )) from test_mode to scan_out"
 
 conclude
