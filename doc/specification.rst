@@ -790,8 +790,8 @@ from the first run.
        scan enable tree by location, port buffers and slew repair.
    * - ``stitch``
      - Eight chains by location, falling-edge flops first in each, a
-       synchronizer's second stage right after its first, and an AND gate
-       with ``test_mode`` on each ``scan_out``.
+       synchronizer's second stage right after its first, a buffer on each
+       ``scan_in`` and an AND gate with ``test_mode`` on each ``scan_out``.
    * - ``detail_place``
      - Legalization and a trial global route for congestion.
    * - ``cts``
@@ -799,7 +799,8 @@ from the first run.
        with the tree built, setup repair at SS and hold repair at FF with
        the HB delay cells allowed.
    * - ``global_route``
-     - Global routing on M2 to M7, then repair with routed parasitics.
+     - Global routing on M2 to M7, then repair with routed parasitics (slew
+       with a 20% margin, capacitance with 10%).
    * - ``fill``
      - Decap and filler cells in both flavours, before detailed routing.
    * - ``detail_route``
