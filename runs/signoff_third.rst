@@ -65,3 +65,8 @@ slack +6.2 ps, hold slack +3.4 ps, static drop 2.05% (14.3 mV), power
 deck ran on 131 of the die's 651 windows and found no marker in a rule that
 stock blocks keep clean; 75,145 markers lie in 20 rules that stock blocks
 break too, which the command does not judge.
+
+A second draw of windows (``signoff run ... --only drc --seed 2``) also ran
+the deck on 131 of the 651 windows, drawn anew, and passed likewise
+(73,200 markers in the rules that stock blocks break too). The two draws
+together cover at most 262 of the 651 windows.

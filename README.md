@@ -38,7 +38,7 @@ and `signoff/pending` lists each miss.
 | Global-route overflow | 0 | 0 | layout run |
 | Router markers | 0 | 2 (M4 spacing at two SRAM pins, open) | sign-off run, routing |
 | Static IR drop | within 3% per rail | 2.05% (14.3 mV) | sign-off run, ir |
-| DRC | no class of error beyond a stock block's | passes on the deck's sampled windows (131 of 651) | sign-off run, drc |
+| DRC | no class of error beyond a stock block's | passes on two draws of the deck's sampled windows (131 of 651 each) | sign-off run, drc; `--seed 2` run |
 | LVS | clean | passes | sign-off run, lvs |
 | Equivalence, RTL match, crossings | pass | pass | sign-off run |
 | Gate-level bench, coverage | pass, 90% | pass, 100% lines and branches | sign-off run |
@@ -65,8 +65,9 @@ figures had moved from the recorded ones; a run with `--record` followed
   against 350 ps (`runs/clock_tree.rst`).
 * Utilization is 52.3%, not 54%, because the smallest 1.5:1 core with the
   30 um middle band is the present one (see the specification, RTL freeze).
-* DRC ran on the deck's sampled windows (131 of 651); a second draw is
-  recorded in `runs/signoff_third.rst`.
+* DRC ran on sampled windows: two draws of 131 of the 651 windows each
+  passed (`runs/signoff_third.rst`); the rest of the die has not been run
+  through the deck.
 * One control mutant survives: a read-after-write hazard term that is
   redundant, so no run can distinguish it.
 * The RTL assertions are armed by the internal reset being low, so a
