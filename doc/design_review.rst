@@ -7,8 +7,11 @@ mode changes, and against the area, timing, clock and power budgets. Every
 fault that could be shown with a failing case is listed below as R1 to R11.
 Each was fixed in the architecture before the RTL was written, and the last
 column names the testbench run, proof or sign-off check that must show the
-fix. C1 and C2 were found later by reading the design. The design as it
-stands is described in *Dazaifu-MAC specification*.
+fix. C1 and C2 were found later by reading the design. F1 to F3 come from
+the review of the floorplan change after the first full pass, which
+derived the outline from the 54% target and kept a blocked gap between
+stacked macros. The design as it stands is described in *Dazaifu-MAC
+specification*.
 
 .. list-table::
    :header-rows: 1
@@ -179,3 +182,38 @@ stands is described in *Dazaifu-MAC specification*.
        register and SRAM clock pin in shift mode, and shows those behind the
        clock gates losing it when the port is held at 1. Sign-off
        ``constrained`` in shift mode.
+   * - F1
+     - Six ``fakeram_256x64`` in two columns fill four slots of the 84 um
+       rows, so two slots hold a stacked pair. With the four-row gap that
+       stacked macros need, a pair is 42 + 1.08 + 42 = 85.08 um tall and
+       does not fit an 84 um row. A third column would need
+       3 x 16.72 + 40 + 14 = 104 um of the slice's 74 um.
+     - Minor
+     - The operand slice's stacks are 85.104 um tall (a 1.104 um gap, on
+       the M4 tracks), and the middle band there is 25.296 um, which still
+       takes the 139 stream pins (about 13.3 um of M4 tracks).
+     - The floorplan check (stack gap under a hard blockage, pin sides),
+       which fails on a copy with lane 1's operand SRAMs lowered onto
+       lane 0's. Router markers at the stacked pins in the layout run.
+   * - F2
+     - The macro area and the SRAM input count were the four-lane figures.
+       Three lanes have 6 x 16.72 x 42 + 12 x 16.72 x 84 = 21,067 um2 of
+       macros and 12 x 138 + 6 x 74 = 2,100 SRAM inputs, not 2,800. Without
+       the falling-edge input registers they would need about 7,500 hold
+       buffers.
+     - Minor
+     - Figures corrected. The falling-edge SRAM input registers stay.
+     - The hold-buffer share and the FF hold slack on every SRAM input in
+       the layout run (``runs/hold_closure.rst``).
+   * - F3
+     - With ``clk`` above the easternmost lane's channel, about 39 um west
+       of the northeast corner, the stretch from the corner (5 to 8 ps and
+       its driver) lay outside the 350 ps that the requirements count from
+       the corner.
+     - Minor
+     - ``clk`` is on the north edge at the northeast corner, on M7 over the
+       east bank column, and the first trunk segment to the channel counts
+       in the insertion delay.
+     - The floorplan check of the pin position, which fails on a copy with
+       the pin over the channel. The insertion delay traced from the
+       ``clk`` port in the clock-tree report.

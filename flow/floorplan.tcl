@@ -13,16 +13,14 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Size the core
-# The core is 1.5:1, long side east-west, and holds the three-lane design
-# at 54% once routed (see the specification, Floorplan). Its height is a
-# whole number of 2.16 um, of rows and of M4 tracks, so that macros flush
-# with the south and north edges keep their pins on track. Its width is a
-# whole number of 0.432 um, of sites and of M5 tracks.
-set core_width_target 297.6
-set core_height_target 198.7
+# The die is 1.5:1, long side east-west, and its core holds the three-lane
+# design at 54% once routed (see the specification, Floorplan). The core's
+# height is a whole number of 2.16 um, of rows and of M4 tracks, so that
+# macros flush with the south and north edges keep their pins on track. Its
+# width is a whole number of 0.432 um, of sites and of M5 tracks.
+set core_height 194.4
 set margin 2.16
-set core_width [expr {ceil($core_width_target / 0.432) * 0.432}]
-set core_height [expr {ceil($core_height_target / 2.16) * 2.16}]
+set core_width [expr {round((1.5 * ($core_height + 2 * $margin) - 2 * $margin) / 0.432) * 0.432}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 puts [format "core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
@@ -94,18 +92,38 @@ proc place_one {inst x y orientation} {
 # Lane L has its A buffer in the west column and its B buffer in the east
 # column, at the same height. Lanes 0 and 1 fill the south row upwards and
 # lanes 2 and 3 the north row downwards, so that a slice of three lanes
-# still has a macro flush with each edge.
+# still has a macro flush with each edge. Every fakeram has M4 pins 48 nm
+# from its lower and upper edges, so stacked macros keep a gap of at least
+# four rows under a hard blockage. The gap is 1.104 um, 23 M4 tracks, which
+# keeps the upper macro's pins on track.
+set operand_height [expr {[[[dict get $operand_macros 0 a] getMaster] getHeight] / double($dbu)}]
+set stack_gap 1.104
 set west_column $core_left
 set east_column [expr {$core_left + $column_width + $operand_channel}]
 set channel_centers [list [expr {$core_left + $column_width + $operand_channel / 2.0}]]
 dict for {lane buffers} $operand_macros {
   if {$lane < 2} {
-    set y [expr {$south_row + $lane * $row_height / 2.0}]
+    set y [expr {$south_row + $lane * ($operand_height + $stack_gap)}]
   } else {
-    set y [expr {$core_top - ($lane - 1) * $row_height / 2.0}]
+    set y [expr {$core_top - ($lane - 1) * $operand_height - ($lane - 2) * $stack_gap}]
   }
   place_one [dict get $buffers a] $west_column $y MY
   place_one [dict get $buffers b] $east_column $y R0
+}
+
+# Block the gaps between stacked macros
+set stack_gaps {}
+dict for {lane buffers} $operand_macros {
+  if {$lane == 1 || $lane == 3} {
+    set y [expr {$lane == 1 ? $south_row + $operand_height : $core_top - 2 * $operand_height - $stack_gap}]
+    lappend stack_gaps $y
+    foreach operand {a b} {
+      set box [[dict get $buffers $operand] getBBox]
+      odb::dbBlockage_create $block [$box xMin] [expr {round($y * $dbu)}] \
+        [$box xMax] [expr {round(($y + $stack_gap) * $dbu)}]
+      puts [format "hard placement blockage %.3f um high at y %.3f" $stack_gap $y]
+    }
+  }
 }
 
 # Place the lanes
@@ -139,8 +157,10 @@ tapcell \
   -halo_width_y 2
 
 # Place the clock pin
-# The clock enters on the north edge above the channel of the last lane.
-set clock_x [expr {round([lindex $channel_centers end] / 0.064) * 0.064 + 0.016}]
+# The clock enters on the north edge at the northeast corner, over the east
+# bank column of the last lane, on M7, which the fakeram leaves free. The
+# pin stands 1 um inside the core's east edge.
+set clock_x [expr {round(($core_left + $core_width - 1.0 - 0.016) / 0.064) * 0.064 + 0.016}]
 place_pin -pin_name clk -layer M7 -location [list $clock_x $die_height] \
   -pin_size {0.064 0.512} -force_to_die_boundary
 
@@ -162,9 +182,10 @@ foreach bterm [$block getBTerms] {
 puts "[llength $west_pins] stream pins on the west edge, [llength $south_pins] pins on the south edge"
 
 # Constrain the pin regions
-# Stream pins stay inside the middle band, clear of the macro rows by 2 um.
-# The south pins sit below the operand channel, 2 um from its macros.
-set band_low [expr {$south_row + $row_height + 2.0}]
+# Stream pins stay inside the middle band, clear of the macro rows and of
+# the operand slice's stacked macros by 2 um. The south pins sit below the
+# operand channel, 2 um from its macros.
+set band_low [expr {$south_row + max($row_height, 2 * $operand_height + $stack_gap) + 2.0}]
 set band_high [expr {$north_row - 2.0}]
 set slice_low [expr {$core_left + $column_width + 2.0}]
 set slice_high [expr {$core_left + $column_width + $operand_channel - 2.0}]

@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] check_session.tcl]
 run_check cells cells {
   # Limits in percent
   set slvt_limit 35.0
-  set utilization_low 53.0
+  set utilization_low 53.5
   set utilization_high 55.0
 
   load_database

@@ -13,6 +13,7 @@ set dbu [expr {double([$block getDbUnitsPerMicron])}]
 # Targets
 set utilization_limit 54.0
 set minimum_gap 14.0
+set stack_gap 1.08
 set keep_out 2.0
 set signal_top M7
 set supply_layers {M8 M9}
@@ -66,9 +67,26 @@ proc gap {low_a high_a low_b high_b} {
   return [expr {max($low_b - $high_a, $low_a - $high_b)}]
 }
 
+# Find a hard placement blockage over a box
+proc blocked {left bottom right top} {
+  global block
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {![$blockage isSoft] && [microns [$box xMin]] <= $left + 0.0005 && [microns [$box xMax]] >= $right - 0.0005 &&
+        [microns [$box yMin]] <= $bottom + 0.0005 && [microns [$box yMax]] >= $top - 0.0005} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Check the gaps
-# Macros abut or keep the minimum gap to each other and to the core edges.
+# Macros side by side abut or keep the minimum gap, to each other and to
+# the core edges. Macros stacked one above the other never abut, because
+# their M4 pins lie 48 nm from the lower and upper edges. They keep four
+# rows under a hard placement blockage, or the minimum gap.
 set bad_gaps {}
+set stacked 0
 foreach a $macros {
   lassign $a inst left bottom right top
   set name [$inst getName]
@@ -89,13 +107,20 @@ foreach a $macros {
       lappend bad_gaps "$name overlaps [$other getName]"
     } elseif {$along < -0.0005 && $across > 0.0005 && $across < $minimum_gap} {
       lappend bad_gaps [format "%s to %s: %.3f um" $name [$other getName] $across]
-    } elseif {$across < -0.0005 && $along > 0.0005 && $along < $minimum_gap} {
-      lappend bad_gaps [format "%s to %s: %.3f um" $name [$other getName] $along]
+    } elseif {$across < -0.0005 && $along < $stack_gap - 0.0005} {
+      lappend bad_gaps [format "%s stacked on %s %.3f um apart" $name [$other getName] $along]
+    } elseif {$across < -0.0005 && $along < $minimum_gap} {
+      set low [expr {min($top, $other_top)}]
+      set high [expr {max($bottom, $other_bottom)}]
+      if {![blocked [expr {max($left, $other_left)}] $low [expr {min($right, $other_right)}] $high]} {
+        lappend bad_gaps [format "%s stacked on %s with no hard blockage over %.3f um" $name [$other getName] $along]
+      }
+      incr stacked
     }
   }
 }
 report gaps [expr {[llength $bad_gaps] == 0}] \
-  [expr {[llength $bad_gaps] == 0 ? "every macro abuts or keeps $minimum_gap um" : [join $bad_gaps "; "]}]
+  [expr {[llength $bad_gaps] == 0 ? "every macro abuts or keeps $minimum_gap um, $stacked stacked pairs keep $stack_gap um under a hard blockage" : [join $bad_gaps "; "]}]
 
 # Check the orientation
 # A macro's back abuts another macro or the core edge, and its pins face
@@ -165,8 +190,8 @@ report keep-out [expr {[llength $intruders] == 0}] \
 
 # Find the regions for the pins
 # The middle band lies between the macro rows. The operand slice is the
-# span between the two fakeram_256x64 columns, and the last lane's channel
-# the span between the two easternmost fakeram_256x128 columns.
+# span between the two fakeram_256x64 columns. The clock pin stands over
+# the easternmost fakeram_256x128 column, at the northeast corner.
 set middle [expr {($core_bottom + $core_top) / 2.0}]
 set band_low $core_bottom
 set band_high $core_top
@@ -189,8 +214,8 @@ set operand_columns [lsort -unique -real -index 0 $operand_columns]
 set bank_columns [lsort -unique -real -index 0 $bank_columns]
 set slice_low [lindex $operand_columns 0 1]
 set slice_high [lindex $operand_columns end 0]
-set clock_low [lindex $bank_columns end-1 1]
-set clock_high [lindex $bank_columns end 0]
+set clock_low [lindex $bank_columns end 0]
+set clock_high [lindex $bank_columns end 1]
 
 # Check the pin sides
 set die [$block getDieArea]
@@ -224,7 +249,8 @@ foreach bterm [$block getBTerms] {
   if {[string match s_axis_* $name] || [string match m_axis_* $name]} {
     set ok [expr {$edge eq "west" && $y > $band_low && $y < $band_high}]
   } elseif {$name eq "clk"} {
-    set ok [expr {$edge eq "north" && $x > $clock_low && $x < $clock_high}]
+    set ok [expr {$edge eq "north" && $x > $clock_low && $x < $clock_high &&
+      [[$tech findLayer $layer] getRoutingLevel] >= [[$tech findLayer M5] getRoutingLevel]}]
   } elseif {[regexp {^(s_axil_|scan_|irq$|lite_phase$|aresetn$|lite_aresetn$|test_mode$)} $name]} {
     set ok [expr {$edge eq "south" && $x > $slice_low && $x < $slice_high}]
   } else {

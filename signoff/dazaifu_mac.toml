@@ -55,10 +55,3 @@ reason = "the register file answers only OKAY (00) or SLVERR (10), so bit 0 of e
 what = "unread_input"
 names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
 reason = "registers are 32-bit words at word addresses, so the two low address bits select nothing"
-
-# Outline fixed at RTL freeze
-# Die of 301.968 x 203.04 um around a core of 297.648 x 198.72 um (see the
-# specification, RTL freeze).
-[[goal]]
-figure = "die_area_um2"
-max = 61312

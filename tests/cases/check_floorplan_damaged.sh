@@ -67,6 +67,31 @@ damage flipped "$first_bank
 \$inst setOrient MX"
 expect flipped "$work/flipped.odb" fail orientation
 
+echo "lowering lane 1's operand macros onto lane 0's"
+damage stacked-abut 'foreach operand {a b} {
+  set inst [$block findInst "gen_lane\\\[1\\\].u_lane.u_operand.u_sram_$operand.u_macro"]
+  set below [$block findInst "gen_lane\\\[0\\\].u_lane.u_operand.u_sram_$operand.u_macro"]
+  $inst setPlacementStatus PLACED
+  lassign [$inst getLocation] x y
+  $inst setLocation $x [[$below getBBox] yMax]
+}'
+expect stacked-abut "$work/stacked-abut.odb" fail gaps
+
+echo "removing the blockages between stacked macros"
+damage unblocked 'foreach blockage [$block getBlockages] {
+  $blockage setSoft
+}'
+expect unblocked "$work/unblocked.odb" fail gaps
+
+echo "moving the clock pin 40 um west, over the last lane channel"
+damage clock-channel 'set bpin [lindex [[$block findBTerm clk] getBPins] 0]
+set box [lindex [$bpin getBoxes] 0]
+set layer [$box getTechLayer]
+lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+odb::dbBox_destroy $box
+odb::dbBox_create $bpin $layer [expr {$x0 - 40000}] $y0 [expr {$x1 - 40000}] $y1'
+expect clock-channel "$work/clock-channel.odb" fail pins
+
 echo "moving the clock pin to the south edge"
 damage clock-pin 'set box [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
 set bpin [lindex [[$block findBTerm clk] getBPins] 0]
