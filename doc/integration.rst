@@ -4,73 +4,127 @@ Dazaifu-MAC integration notes
 Dazaifu-MAC is a hard tile that multiplies wide unsigned integers, and the
 accelerator carries sixteen copies of it. Each copy is one flat ASAP7 block
 with its own clock tree, power grid and scan chains. This note tells you how
-to connect, clock, reset, power and time a tile in the chip. Its behaviour at
-the ports and registers is given in *Dazaifu-MAC interface*, and its design
-in *Dazaifu-MAC specification*.
+to place, connect, clock, reset, power and time a tile in the chip. Its
+behaviour at the ports and registers is given in *Dazaifu-MAC interface*,
+and its design in *Dazaifu-MAC specification*.
+
+The outline below is that of the present layout. Figures marked "layout run
+of 677a576" were measured on the last complete layout (commit 677a576),
+which had a slightly larger outline, and are refreshed from each new
+layout by the targets named with them.
 
 
-Ports and edges
----------------
+Outline and placement
+---------------------
 
-The stream ports face the router on the west edge, the control ports face
-the AXI4-Lite controller on the south edge, and the clock enters on the north
-edge near the northeast corner, where the chip's spine taps it.
+The tile is a 1.5:1 rectangle with its long side east-west.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 30 12 14 14
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - Die
+     - 298.08 x 198.72 um
+   * - Core
+     - 293.76 x 194.4 um, 2.16 um inside every die edge
+   * - Orientation
+     - R0 only
+
+Place every tile unrotated and unflipped. The clock pin must face the
+spine's tap at the tile's northeast corner, and the drop analysis assumes a
+bump array aligned to the tile as it stands (see `Power`_). The abstract
+(``handoff/dazaifu_mac.lef``) therefore declares no symmetry. It blocks M1
+to M7 over the whole die and gives the supply straps on M8 and M9 as the
+``VDD`` and ``VSS`` pins, so you cannot route chip signals through the tile
+below M8, and M8 and M9 are filled with straps at a pitch of 1.35 um and
+2.7 um.
+
+.. list-table:: Pin sides
+   :header-rows: 1
+   :widths: 40 36 10 14
 
    * - Ports
      - Edge
+     - Layer
+     - Pins
+   * - ``s_axis_*``, ``m_axis_*``
+     - West, within the middle band between the macro rows
+     - M4
+     - 139
+   * - ``s_axil_*``, ``irq``, ``lite_phase``, ``aresetn``,
+       ``lite_aresetn``, ``scan_en``, ``test_mode``, ``scan_in``,
+       ``scan_out``
+     - South, in the operand channel
+     - M5
+     - 128
+   * - ``clk``
+     - North, over the east bank column at the northeast corner
+     - M7
+     - 1
+   * - ``VDD``, ``VSS``
+     - M8 straps east-west and M9 straps north-south over the core
+     - M8, M9
+     -
+
+The exact positions are those of the LEF. The stream ports face the router
+on the west, the control ports face the AXI4-Lite controller on the south,
+and the clock enters where the chip's spine taps it.
+
+
+Port timing
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 18 16 16 18
+
+   * - Ports
      - Clock
      - Input delay
      - Output delay
-   * - ``clk``
-     - North, at lane 3's channel
-     - (source)
-     -
-     -
+     - Counted from
    * - ``s_axis_*``, ``m_axis_*``
-     - West, within the middle band
      - ``clk_main``
      - 360 ps
      - 380 ps
+     - ``clk`` rise at the registers
    * - ``lite_phase``
-     - South, in the operand channel
      - ``clk_main``
      - 360 ps
      -
+     - ``clk`` rise at the registers
    * - ``s_axil_*``, ``irq``
-     - South, in the operand channel
-     - ``clk_lite``
+     - 550 MHz clock
      - 950 ps
      - 1,000 ps
+     - 550 MHz rise at the registers
    * - ``aresetn``, ``lite_aresetn``
-     - South, in the operand channel
-     - async
+     - none
      -
      -
+     - asynchronous
    * - ``scan_en``, ``test_mode``
-     - South, in the operand channel
+     - none
+     -
+     -
      - static
-     -
-     -
-   * - ``scan_in``, ``scan_out``
-     - South, in the operand channel
+   * - ``scan_in``, ``scan_out`` (shift)
      - ``clk_scan``
      - 3 ns
      - 3 ns
+     - ``clk`` rise at the registers
 
-The delays are the largest that the tile accepts, with 0 as the smallest. In
-shift mode every port has 3 ns of input and output delay against
-``clk_scan``. Every port is timed as driven by a ``BUFx4_ASAP7_75t_L`` and
-loaded with 5 fF.
-
-The delays count from the mean arrival of the clock at the tile's registers,
-not from the ``clk`` pin. When you build the chip's clock tree, treat the
-tile's ``clk`` pin as a sink whose latency is the tile's insertion delay, so
-that the tile's registers are clocked together with the router's and the
-controller's.
+The delays are the largest that the tile accepts, with 0 as the smallest.
+Every port is timed as driven by a ``BUFx4_ASAP7_75t_L`` and loaded with
+5 fF. The delays count from the clock as it reaches the tile's registers,
+not from the ``clk`` pin, so you meet them when your clock tree treats the
+tile's ``clk`` pin as a sink with the tile's insertion delay and clocks the
+tile's registers together with the router's and the controller's. The
+hand-off SDCs give the same budgets as delays from the ``clk`` pin, for
+each corner. At SS, for example, an AXI4-Stream input may change until
+716.2 ps after the ``clk`` edge at the pin (layout run of 677a576).
 
 No output depends combinationally on an input, so you can chain the tile's
 port paths with any other block's without a combinational loop or a
@@ -84,24 +138,41 @@ Clocks
 channels, shared so that the streams need no crossing. Inside the tile it is
 ``clk_main``. The AXI4-Lite port runs on ``clk_lite``, which a clock gate in
 the tile makes from ``clk`` by passing every other rising edge. ``clk_lite``
-has a period of 1,818 ps and is high for 454.5 ps.
+has a period of 1,818 ps and is high for 454.5 ps, and it rises with the
+chip's 550 MHz clock.
 
-.. list-table::
+.. list-table:: Insertion delay from ``clk`` (ps), layout run of 677a576
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 20 20 20
 
-   * - Figure
-     - Limit
-     - Measured
-   * - Insertion delay from ``clk`` to the ``clk_main`` registers
-     - 350 ps
-     - Not yet measured
-   * - Insertion delay from ``clk`` to the ``clk_lite`` registers
-     - 420 ps
-     - Not yet measured
-   * - Skew, registers and SRAM clock pins with internal latency
-     - 80 ps
-     - Not yet measured
+   * - Sinks
+     - SS
+     - TT
+     - FF
+   * - ``clk_main`` registers, earliest to latest
+     - 290.2 to 372.0
+     - 242.7 to 290.9
+     - 213.2 to 250.0
+   * - ``clk_main`` registers, mean
+     - 332.0
+     - 265.6
+     - 230.8
+   * - ``clk_lite`` registers
+     - 304.3 to 311.4
+     - 250.0 to 255.6
+     - 221.5 to 226.5
+   * - SRAM clock pins with internal latency
+     - 280.8 to 345.6
+     - 241.2 to 280.1
+     - 220.9 to 248.5
+
+Balance your tree to the mean register arrival. The specification limits
+the insertion delay to 350 ps for ``clk_main`` and 420 ps for ``clk_lite``
+at SS and the skew to 80 ps, and the layout run of 677a576 missed the first
+(372.0 ps) and the skew at SS (91.1 ps). The timing models give the range
+as the ``clk`` pin's clock tree paths. ``make checks`` writes the tree
+report traced from the ``clk`` port to every register and SRAM clock pin
+(``build/checks/clock_tree/``).
 
 Driving ``lite_phase``
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -162,7 +233,9 @@ Resets
 ``lite_aresetn`` the AXI4-Lite domain (registers and ``irq``). Both are
 asynchronous and active low, and the tile synchronizes each to ``clk`` with
 two flip-flops. You can assert and release them at any time and in any
-order, independently of each other and of ``lite_phase``.
+order, independently of each other and of ``lite_phase``, and you need to
+time neither against a clock. The path from each pin to its synchronizer is
+bounded inside the tile.
 
 Hold each reset low for at least 16 ``clk`` cycles, with ``clk`` running and
 ``lite_phase`` alternating. A shorter pulse, including a glitch, can reset
@@ -189,96 +262,129 @@ chains run from ``scan_in[k]`` to ``scan_out[k]``. In normal operation hold
      - Value
    * - Chains
      - 8
-   * - Longest chain
-     - Not yet measured
+   * - Flops a chain
+     - 1,377 to 1,378 (layout run of 677a576)
+   * - Shift clock
+     - 10 ns, ports 3 ns in and out
 
 
 Power
 -----
 
-The tile has one supply, VDD and VSS, on straps on M8 (horizontal) and M9
-(vertical). Its signals use M1 to M7, so treat the tile as a routing blockage
-up to M7 and plan chip-level wires over it only where its M8 and M9 straps
-leave room.
+The tile has one supply, ``VDD`` and ``VSS``. Its grid has straps on M9
+(north-south, 1.6 um wide, the two nets alternating every 2.7 um) and on M8
+(east-west, 0.4 um wide, alternating every 1.35 um) over the whole core.
+Connect the chip's supply to the M9 straps, which are the ``VDD`` and
+``VSS`` pins of the LEF together with the M8 straps.
 
-The tile's static drop is held within 3% on each rail, measured from the
-bumps. Its analysis assumes bumps at a 50 um pitch for each rail, each a
-16 um pad over the M9 straps, the VDD and VSS arrays offset from each other
-by 25 um in x and y, and the whole array centred on the tile: with the die's
-lower left corner at (0, 0), the first VDD bump lies at (13.48, 14.02) um
-and the first VSS bump at (38.48, 39.02) um. ``make bumps`` writes the
-points that the analysis uses (``signoff/dazaifu_mac.power.toml``). The
-drop in the chip's grid, bumps and package adds to the tile's, so the
-chip's own share of the drop budget lies outside these 3%. If the chip's
-bump array does not line up with the tile as modelled, run the tile's drop
-analysis again with the real bump positions. The drop is worst at the
-SRAMs in the corners, and in the grid trials (the power grid record in
-``runs/``) an array 11 um further north-east raised it by about a third.
+The tile's static drop is held within 3% of the supply on each rail,
+measured from the bumps. These 3% are the tile's own share of the chip's
+drop budget. The drop in the chip's package, bumps and upper grid adds to
+it, so the chip's own share lies outside them. The analysis
+(``scripts/bump_sources.tcl``, ``make bumps``) assumes a bump array aligned
+to the tile:
 
-.. list-table::
+- one bump for each rail every 50 um in x and y, the ``VSS`` array offset
+  from the ``VDD`` array by 25 um in x and y,
+- the arrays centred together on the die, which for the present outline
+  puts the first ``VDD`` bump at (24.04, 24.36) um and the first ``VSS``
+  bump at (49.04, 49.36) um from the die's lower left corner,
+- each bump a 16 um pad over the M9 straps of its rail, feeding them at
+  points 4 um apart.
+
+If your bump array does not line up with the tile in this way, the drop
+must be analysed again with the real bump positions. The drop is worst at
+the SRAMs in the corners, and in the grid trials an array 11 um further
+north-east raised it by about a third.
+
+.. list-table:: Power, layout run of 677a576 (sign-off run)
    :header-rows: 1
    :widths: 50 50
 
    * - Figure
      - Value
-   * - SRAMs (16 x 4.5 mW and 8 x 2.5 mW)
+   * - Workload run, whole tile
+     - 169.8 mW
+   * - Workload run, SRAMs
+     - 124.6 mW
+   * - SRAMs in the drop analysis (16 x 4.5 mW and 8 x 2.5 mW)
      - 92 mW
-   * - Logic on the workload
-     - Not yet measured
-   * - Static drop, each rail
-     - Limit 3%, not yet measured
-
-
-Outline
--------
-
-The outline is a 1.5:1 rectangle, long side east-west, fixed at RTL freeze.
-The pin positions are fixed with it.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 50 50
-
-   * - Figure
-     - Value
-   * - Core, first estimate
-     - 320 x 213 um
-   * - Outline at RTL freeze
-     - Not yet measured
+   * - Static drop, worst rail
+     - 2.05% (14.3 mV), limit 3%
 
 
 Hand-off views
 --------------
 
-The Makefile builds every view from the routed database of the tile.
+``make handoff`` builds every view from the final database into
+``build/handoff/``, and ``make handoff-update`` copies the abstract, the
+timing models and the constraints into ``handoff/``. ``make check-handoff``
+reads the views back as a chip would.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 20 34 46
 
    * - View
+     - File
      - Content
    * - GDS
-     - The full layout, with fill.
+     - ``dazaifu_mac.gds``
+     - The signed-off layout, with fill.
    * - LEF
-     - Abstract with pins, routing blockages on M1 to M7 and the M8 and M9
-       supply straps.
+     - ``dazaifu_mac.lef``
+     - Outline, signal pins, M1 to M7 blocked, ``VDD`` and ``VSS`` on the
+       M8 and M9 straps.
    * - Liberty
-     - Timing model at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), one file a
-       corner. Each is written with that corner alone loaded, and from an
-       SDC without the ``clk`` port's driving cell, so that no arc carries
-       a driver delay that your own tree replaces.
+     - ``dazaifu_mac_SS.lib``, ``dazaifu_mac_SS_min.lib``, and the same
+       for TT and FF
+     - Timing models at SS (0.63 V, 100 C), TT and FF (0.77 V, 0 C): the
+       late model for max and the early model for min analysis, with the
+       tile's derates in their arcs.
    * - Netlist
-     - The final netlist, with scan.
+     - ``dazaifu_mac.v``, ``dazaifu_mac_pg.v``
+     - The final netlist without taps, fill and decap, and with every cell
+       and its supply pins.
    * - SPEF
-     - Parasitics of the final layout, one file a corner.
+     - ``dazaifu_mac_SS.spef`` and the same for TT and FF
+     - Parasitics of the final layout. The kit has one set of extraction
+       rules, so the three are one extraction.
    * - SDC
-     - Constraints for ``func`` and ``shift``, with every latency assumption
-       written out.
-   * - Clock-tree report
-     - The tree traced from the ``clk`` port to every register and SRAM clock
-       pin.
+     - ``dazaifu_mac_func_SS.sdc``, ``dazaifu_mac_shift_SS.sdc``, and the
+       same for TT and FF
+     - Constraints for each mode and corner, every budget a number from
+       the ``clk`` pin. The functional file reads on the netlist and on a
+       chip around the timing model.
 
-The SRAM macros have only a typical timing view, generated with their
-internal clock latency added. Timing figures that rest on these views are
-estimates.
+Read both models of a corner (``read_liberty -max`` and ``read_liberty
+-min`` in OpenSTA) and time the model with a propagated clock. With an
+ideal clock OpenSTA moves the model's ``clk`` pin early by its clock tree
+path, as a balanced tree would, and the budgets no longer count from the
+pin. The models cannot tell the ``clk`` edges on which ``clk_lite`` rises
+from the others, so the AXI4-Lite paths between the tile and the 550 MHz
+domain take two ``clk`` periods for setup and hold on the launching edge,
+as the functional SDC sets them. The models describe the functional mode
+only, and scan shift is timed on the netlist.
+
+The read-back of the layout run of 677a576 found every port's slack in the
+model within 4.4 ps at SS (2.8 ps at TT, 1.8 ps at FF) of the netlist's. The hand-off SDCs put the
+AXI4-Lite inputs up to 27.2 ps below the tile's own sign-off at SS, because
+a chip register shares no clock path with the tile's registers.
+
+
+What the chip must check
+------------------------
+
+The tile's sign-off leaves these to the chip:
+
+- The SRAM macros have only a typical timing view, generated with their
+  internal clock latency and derated by 10%. Every timing figure that
+  crosses an SRAM is an estimate until you re-time the tile with corner
+  views of the macros.
+- Sign-off ran the DRC deck on sampled windows: two draws of 131 of the
+  651 windows of the layout run of 677a576 passed. Run the full deck on the
+  chip's GDS over the tile.
+- The router left two M4 spacing markers at the lowest read-data pins of
+  lane 1's operand SRAMs (layout run of 677a576).
+- The tile is not signed off. Clock skew and insertion delay miss their
+  limits at SS, and ``signoff/pending`` lists each miss.
