@@ -518,12 +518,11 @@ Floorplan
 
 The outline is a 1.5:1 rectangle with its long side east-west. It is sized
 for 54% utilization, counting standard cells, taps and macros over the core
-area of the routed design. The first estimate, made for four lanes, was a
-core of 320 by 213 um. With three lanes there are 12 banks and 6 operand
-SRAMs (21,067 um2), and the trial placement on that core reached 45% after
-placement (commit ``b4b0897``). The standard cells and taps of that
-placement (9,431 um2), with 15% added for the tree, hold buffers and repair,
-give a core of 59,100 um2 at 54%, which is the present core.
+area of the routed design. The routed design of the first full pass covers
+30,883 um2, so 54% calls for a core of about 57,190 um2. The core height is
+a whole number of 2.16 um (eight rows and 45 M4 tracks), so that macros
+flush with the south and north edges keep their pins on track, and its
+width is a whole number of 0.432 um (two sites and nine M5 tracks).
 
 .. list-table:: Three-lane outline
    :header-rows: 1
@@ -531,31 +530,31 @@ give a core of 59,100 um2 at 54%, which is the present core.
 
    * - Figure
      - Value
-   * - Core, 689 sites by 92 rows
-     - 297.648 x 198.72 um (59,149 um2)
-   * - Die, with 2.16 um on every side
-     - 301.968 x 203.04 um (61,312 um2)
+   * - Die, 1.5:1, with 2.16 um on every side
+     - 298.08 x 198.72 um (59,234 um2)
+   * - Core, 680 sites by 720 rows
+     - 293.76 x 194.4 um (57,107 um2)
+   * - Utilization of the first pass's routed 30,883 um2
+     - 54.1%
    * - 12 banks of 16.72 x 84 um
      - 16,854 um2
    * - 6 operand SRAMs of 16.72 x 42 um
      - 4,213 um2
    * - Macro area
-     - 21,067 um2 (36% of the core)
-   * - Middle band (198.72 - 2 x 84)
-     - 30.72 um, at least 30 um required
+     - 21,067 um2 (37% of the core)
+   * - Middle band (194.4 - 2 x 84)
+     - 26.4 um, 25.296 um at the operand slice
    * - Operand channel, lane channels
-     - 43.36 um, 40.176 um
-   * - Outline at RTL freeze
-     - See `RTL freeze`_
+     - 42.388 um, 39.204 um
 
-All macros sit in two rows, 84 um tall, one flush with the south core edge
-and one flush with the north core edge. The middle band between them carries
+All macros sit in two rows, one flush with the south core edge and one flush
+with the north core edge, 84 um tall. The middle band between them carries
 the east-west buses, the multipliers and the sequencers. From west to east
 the core is divided into the operand slice and one slice for each lane. The
-eight macro columns take 133.76 um of the 297.648 um, and the four channels
-share the rest.
+eight macro columns take 133.76 um of the 293.76 um, and the four channels
+share the rest, the operand channel 3 um more than a lane channel.
 
-.. list-table:: Columns, west to east, for the 297.648 um core
+.. list-table:: Columns, west to east
    :header-rows: 1
    :widths: 18 14 44 24
 
@@ -564,27 +563,35 @@ share the rest.
      - Contents
      - Channel (um)
    * - Operand
-     - 76.80
-     - Two columns of three ``fakeram_256x64`` (lanes 0 and 1 in the south
-       row, lane 2 in the north row), facing a channel with the stream input,
-       operand write and read arbitration, result arbiter, register file and
-       reset synchronizers
-     - 43.36
+     - 75.828
+     - Two columns of three ``fakeram_256x64`` (lanes 0 and 1 stacked in the
+       south row, lane 2 in the north row), facing a channel with the stream
+       input, operand write and read arbitration, result arbiter, register
+       file and reset synchronizers
+     - 42.388
    * - Lane 0 to 2
-     - 73.616 each
+     - 72.644 each
      - Two columns of ``fakeram_256x128`` (one bank in each row of each
        column), facing the lane channel, which holds every register of the
        lane
-     - 40.176
+     - 39.204
 
 The macro column west of a channel is placed ``MY`` (pins east), and the one
 east of it ``R0`` (pins west). No macro is flipped about the X axis, so bit
 ``k`` of each of a lane's four banks lies at the same height in its row, and
 every clock pin lies near the top of its macro. Macro columns that meet back
 to back abut, and the outer columns are flush with the west and east core
-edges. No gap narrower than 14 um is left between a macro and another macro
-or the core edge. Operand read data travel east in the middle band to each
-lane, and result words travel west to the operand slice.
+edges.
+
+Macros stacked one above the other never abut. Every fakeram has M4 pins
+48 nm from its lower and upper edges and an M4 obstruction up to its edges,
+so an abutting neighbour leaves those pins without a legal route. In the
+operand slice, lane 1's SRAMs stand 1.104 um (four rows, rounded up to 23 M4
+tracks so that their pins stay on track) above lane 0's, and a hard
+placement blockage covers the gap. The stack is 85.104 um tall. Apart from
+the stack gaps, no gap narrower than 14 um is left between a macro and
+another macro or the core edge. Operand read data travel east in the middle
+band to each lane, and result words travel west to the operand slice.
 
 .. list-table:: Pin edges
    :header-rows: 1
@@ -599,32 +606,30 @@ lane, and result words travel west to the operand slice.
      - South edge, in the operand channel, since the south macro row covers
        the rest of the edge
    * - ``clk``
-     - North edge, at the channel of the last lane, near the northeast
-       corner
+     - North edge at the northeast corner, on M7 over lane 2's east bank
+       column, 1 um inside the core's east edge
 
-The 139 stream pins get about 190 nm each over the 26.7 um of the middle
-band left clear of the macro rows, and the 128 south pins about 310 nm each
-over the 39.4 um of the operand channel.
+The 139 stream pins get about 150 nm each over the 21.3 um of the middle
+band left clear of the stacked operand SRAMs and the north row by 2 um, and
+the 128 south pins about 300 nm each over the 38.4 um of the operand
+channel.
 
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``f951da0``, the last change to ``rtl/``, after
-the first full pass of the flow to GDS. That pass called for no further RTL
-change. A later change to the RTL needs a reason from a report, a review or a
-failing test.
+The RTL is frozen at commit ``f951da0``, the last change to the logic of
+``rtl/``, after the first full pass of the flow to GDS. That pass called for
+no further change to the logic. A later change to the RTL needs a reason
+from a report, a review or a failing test.
 
-The outline is fixed at the core of the first pass, 297.648 x 198.72 um
-(59,149 um2), in a die of 301.968 x 203.04 um (``die_area_um2`` 61,312,
-held by a goal of the sign-off configuration). It is the smallest 1.5:1 core
-whose middle band keeps the required 30 um between two macro rows of 84 um
-(198 um of height, rounded up to whole rows). The routed design of the first
-pass fills 30,883 um2 of it, which is 52.2% utilization. The 54% target
-would need a core of 57,191 um2, 195.3 um tall at 1.5:1, which leaves a
-middle band of 27.3 um. The two requirements cannot both hold with three
-lanes, so the band is kept and the utilization stays 1.8 points under its
-target, a miss that the sign-off list carries.
+The outline was first fixed at the core of that pass, 297.648 x 198.72 um,
+the smallest 1.5:1 core that kept a 30 um middle band. The band width was an
+estimate, not a requirement, and the routed design filled only 52.3% of that
+core (layout run of commit ``677a576``), under the 54% target. The outline
+was therefore corrected to the one above, derived from the 54% target and
+the first pass's routed area, with the middle band taking what is left. The
+die area is held to at most 59,400 um2 by a goal of the locked limits.
 
 Clock distribution
 ------------------
@@ -632,10 +637,12 @@ Clock distribution
 The tree is designed, not left to the tree builder. The flow's tree stage
 builds it in this order:
 
-#. The root buffer (BUFx24, SLVT) sits under the ``clk`` pin at the north
-   edge above lane 2's channel. It drives the trunk down the channel to a
-   repeater (BUFx24, SLVT) where the trunk turns into the middle band, and
-   the repeater drives it west to the band buffer at the tile's centre.
+#. The ``clk`` pin stands at the northeast corner, and its net runs west
+   over lane 2's east bank column to the root buffer (BUFx24, SLVT) at the
+   top of lane 2's channel. That first segment counts in the insertion
+   delay. The root drives the trunk down the channel to a repeater
+   (BUFx24, SLVT) where the trunk turns into the middle band, and the
+   repeater drives it west to the band buffer at the tile's centre.
 #. The band buffer (BUFx24, SLVT) drives the middle band from the centre to
    a tap at every channel, the operand slice and each lane. Feeding the taps
    from the centre halves the difference in trunk length between the taps.
@@ -662,13 +669,17 @@ builds it in this order:
    stage then times each SRAM with its buffer in place and moves the buffer
    twice to the tap that its error calls for.
 
-The trunk and the gate outputs carry double width and spacing on M6 and M7.
-The global router still puts clock nets on M4 and M5 (trunk) and M2 to M4
-(branches and leaves), so the clock wire estimate is that of M3 and M4 in
-place of the platform's default of 51 ohm/um. Every lane's registers lie in
-its own channel (see *Implementation flow*), so no leaf tree spans more
-than one channel. The record of the tree's versions is
-``runs/clock_tree.rst``.
+The clock nets above the leaves (trunk, gate outputs, spines and the tree
+builder's upper levels) are routed on M6 and M7 alone, and the trunk and
+the gate outputs carry double width and spacing there. The global router
+gives a clock net the lowest layers of its range, so with a range of M4 to
+M7 the trunk ended on M4 and M5. Leaf nets, which reach the register pins,
+are routed as signals, mostly on M2 and M3. Steps 5 to 7 time the tree on a
+global route of the whole design, rerouted incrementally after each edit,
+because one placement estimate for every clock net cannot follow both
+kinds of net. Every lane's registers lie in its own channel (see
+*Implementation flow*), so no leaf tree spans more than one channel. The
+record of the tree's versions is ``runs/clock_tree.rst``.
 
 An SRAM's arrival counts as its clock-pin arrival plus its internal latency
 L, 40 ps for a ``fakeram_256x128`` and 30 ps for a ``fakeram_256x64``.
@@ -869,7 +880,17 @@ reference clock, from which it also derives ``lite_phase``.
        normal traffic.
 
 Every run has a watchdog, and the bank-conflict assertion is active in all of
-them. The four-lane configuration has its own script,
+them. Eight more runs start from random register values (a second Verilator
+build with random initial values and a seed for each run): the reset test
+from four seeds, the crossing test and the reset sweep from two each, with
+the first reset at its minimum length and the two resets released together
+or up to seven cycles apart. Each prints a hash of its start state, and the
+script fails unless the eight hashes differ. The RTL assertions are held off
+until the first release of ``aresetn``, because a random start can fire them
+before any reset has acted. Note that a first reset of 4 to 15 cycles
+passes in RTL simulation, which does not model the lost capture cycle of
+the synchronizers, so only resets of 3 cycles or fewer are seen to fail.
+The four-lane configuration has its own script,
 ``tests/cases/four_lane_run.sh``, with five of these runs. The sign-off gate
 simulation repeats every run on the synthesized and the final netlist, from
 random and all-ones starts.
@@ -882,6 +903,10 @@ random and all-ones starts.
      - Content
    * - Proof ``formal/mac_mul32``
      - The multiplier's output equals the product, on smtbmc with z3
+   * - Proof ``formal/sequencer_mutant``
+     - The sign-off mutant that holds the high-high term of the
+       read-after-write check at 0 equals the original sequencer, by
+       k-induction on smtbmc with z3, so no testbench run can catch it
    * - Mutants and coverage
      - Sign-off mutants from the first passing testbench, coverage from RTL
        freeze

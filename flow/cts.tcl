@@ -94,17 +94,17 @@ dict for {domain list} $sinks {
 puts "[llength $srams] SRAM clock pins set aside"
 
 # Build the trunk
-# The root sits under the clock pin and drives the trunk down the channel
-# to a repeater where it turns into the middle band, which drives it west
-# to the centre buffer, which drives the band to every tap. Unrepeated, the
-# 210 um from the corner to the centre reached the centre buffer with a
-# 209 ps slew in the first layout run. Trunk cells are SLVT, so that the
-# insertion delay from the corner stays within its limit.
-set clock_pin [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-set pin_x [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2}]
+# The clock pin stands over the east bank column at the corner. The root
+# sits at the top of the last lane's channel and drives the trunk down the
+# channel to a repeater where it turns into the middle band, which drives
+# it west to the centre buffer, which drives the band to every tap.
+# Unrepeated, the 210 um from the corner to the centre reached the centre
+# buffer with a 209 ps slew in the first layout run. Trunk cells are SLVT,
+# so that the insertion delay from the corner stays within its limit.
 set core [$block getCoreArea]
-set root [clock_buffer clock_root BUFx24_ASAP7_75t_SL $clock_net $pin_x [expr {[$core yMax] - 2 * $dbu}]]
-set turn [clock_buffer clock_turn BUFx24_ASAP7_75t_SL $root $pin_x [expr {$band_y + 4 * $dbu}]]
+set channel_x [lindex $tap_x end]
+set root [clock_buffer clock_root BUFx24_ASAP7_75t_SL $clock_net $channel_x [expr {[$core yMax] - 2 * $dbu}]]
+set turn [clock_buffer clock_turn BUFx24_ASAP7_75t_SL $root $channel_x [expr {$band_y + 4 * $dbu}]]
 set centre_x [expr {([lindex $tap_x 0] + [lindex $tap_x end]) / 2}]
 set band [clock_buffer clock_band BUFx24_ASAP7_75t_SL $turn $centre_x $band_y]
 set trunk_nets [list $root $turn $band]
@@ -285,7 +285,23 @@ foreach entry $srams {
 connect_supplies
 detailed_placement
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+
+# Time the tree on global routes
+# The tree is balanced on the parasitics of a global route, because the
+# placement estimate has one wire model for every clock net, while the
+# trunk and spines are routed on M6 and M7 and the leaves on M2 and M3. On
+# that estimate the extracted tree of the last layout read 40 ps later,
+# and unevenly. Each edit below is routed incrementally.
+set_global_routing_layer_adjustment $signal_layers 0.25
+global_route -allow_congestion
+estimate_parasitics -global_routing
+proc begin_tree_edit {} {
+  global_route -start_incremental
+}
+proc end_tree_edit {} {
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+}
 
 # Read the mean arrival under each spine at SS
 # The mean counts every register clock pin below the spine, with an SRAM's
@@ -351,6 +367,7 @@ for {set round 1} {$round <= 10} {incr round} {
   set means [spine_arrivals]
   set latest [tcl::mathfunc::max {*}[dict values $means]]
   set added 0
+  begin_tree_edit
   dict for {net mean} $means {
     if {$latest - $mean <= 26.0} {
       continue
@@ -373,12 +390,12 @@ for {set round 1} {$round <= 10} {incr round} {
     $buffer setPlacementStatus PLACED
     incr added
   }
+  end_tree_edit
   puts [format "balance round %d: spine means %.1f to %.1f ps, %d delay buffers added" \
     $round [tcl::mathfunc::min {*}[dict values $means]] $latest $added]
   if {$added == 0} {
     break
   }
-  estimate_parasitics -placement
 }
 
 # Raise the early leaves
@@ -412,6 +429,7 @@ for {set round 1} {$round <= 2} {incr round} {
   }
   set mean [expr {$total / $count}]
   set added 0
+  begin_tree_edit
   dict for {leaf arrival} $leaves {
     if {$arrival >= $mean - 25.0} {
       continue
@@ -434,11 +452,11 @@ for {set round 1} {$round <= 2} {incr round} {
     $buffer setPlacementStatus PLACED
     incr added
   }
+  end_tree_edit
   puts [format "early leaf round %d: register mean %.1f ps, %d delay buffers added" $round $mean $added]
   if {$added == 0} {
     break
   }
-  estimate_parasitics -placement
 }
 
 # Give each SRAM clock pin a buffer of its own at its best tap
@@ -491,6 +509,7 @@ set sram_buffer_delay 25.0
 set sram_index 0
 set sram_taps {}
 puts [format "mean register arrival %.1f ps over %d registers" $target $count]
+begin_tree_edit
 foreach entry $srams {
   lassign $entry iterm domain
   lassign [$iterm getAvgXY] found x y
@@ -544,7 +563,7 @@ foreach entry $srams {
   puts [format "%s on %s through clock_sram_%d_buffer, %.1f ps from the mean" [[$iterm getInst] getName] \
     [[[$best findITerm Y] getNet] getName] $sram_index $best_error]
 }
-estimate_parasitics -placement
+end_tree_edit
 
 # Correct the SRAM taps on the timed tree
 # The first choice assumes a buffer delay. Twice, each SRAM's arrival plus
@@ -554,6 +573,7 @@ for {set round 1} {$round <= 2} {incr round} {
   report_worst_slack -max > /dev/null
   set moved 0
   set worst 0.0
+  begin_tree_edit
   foreach entry $sram_taps {
     lassign $entry iterm candidates reach latency net_name
     set sram_pin [get_pins -of_objects [get_nets $net_name] -filter "direction == input"]
@@ -591,15 +611,16 @@ for {set round 1} {$round <= 2} {incr round} {
     puts [format "  %s %+.1f ps from the mean, now on %s" [[$iterm getInst] getName] $error \
       [[[$buffer findITerm A] getNet] getName]]
   }
+  end_tree_edit
   puts [format "SRAM tap round %d: worst SRAM %.1f ps from the mean, %d buffers moved" $round $worst $moved]
-  estimate_parasitics -placement
 }
 connect_supplies
+begin_tree_edit
 detailed_placement
-estimate_parasitics -placement
+end_tree_edit
 report_clock_skew
 report_clock_latency
-report_stage_timing cts_tree
+report_stage_timing cts_tree global_routing
 write_db $build_dir/cts_tree.odb
 
 # Time the ports against the tree
@@ -610,8 +631,10 @@ read_constraints
 estimate_parasitics -placement
 
 # Repair setup and hold
-# Setup is repaired at SS and hold at FF. The HB delay cells, which the
-# platform bars, are freed for hold.
+# Setup is repaired at SS and hold at FF, on the placement estimate:
+# repair_timing on the global routes of this session stops with EST-0104.
+# The global-route stage repairs both again on its routes. The HB delay
+# cells, which the platform bars, are freed for hold.
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 50
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10

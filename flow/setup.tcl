@@ -18,9 +18,12 @@ proc read_libraries {} {
 }
 
 # Routing layers
-# Signals and clocks stay on M2 to M7, because M8 and M9 carry the power grid.
+# Signals stay on M2 to M7, because M8 and M9 carry the power grid. The
+# global router gives a clock net the lowest layers of its range, so the
+# trunk, the spines and the tree above the leaves get M6 and M7 alone.
+# Leaf nets, which reach register pins, are routed as signals.
 set signal_layers M2-M7
-set clock_layers M4-M7
+set clock_layers M6-M7
 
 # Read the slow and fast timing views
 # From the clock tree on, setup is repaired at SS and hold at FF in one
@@ -90,12 +93,10 @@ proc read_constraints {} {
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
 
-  # Estimate clock wires on the layers that they are routed on
-  # The global router puts clock nets on M4 and M5 for the trunk and on M2
-  # to M4 for the branches and leaves, whatever the clock layer range says,
-  # so the estimate is that of M3 and M4. The first layout run estimated
-  # M6 and M7, and its routed branches arrived up to 60 ps after that
-  # estimate, unevenly enough to undo the balancing of the spines.
+  # Estimate clock wires between their layers
+  # Most clock wire lies in the leaf nets on M2 and M3, and the rest on M6
+  # and M7, so the placement estimate takes M3 and M4. The tree itself is
+  # balanced on global routes.
   set_wire_rc -clock -layers {M3 M4}
   set_routing_layers -signal $signal_layers -clock $clock_layers
 }
@@ -114,11 +115,11 @@ proc check_constraints {} {
 }
 
 # Report timing to files
-proc report_stage_timing {stage} {
+proc report_stage_timing {stage {parasitics placement}} {
   global build_dir
   set prefix $build_dir/reports/$stage
   file mkdir [file dirname $prefix]
-  estimate_parasitics -placement
+  estimate_parasitics -$parasitics
   report_worst_slack -max -digits 1 > $prefix.wns.txt
   report_tns -digits 1 > $prefix.tns.txt
   report_worst_slack -min -digits 1 > $prefix.hold.txt

@@ -21,9 +21,9 @@ set die [$block getDieArea]
 # The array is centred on the die: the bumps of both rails together stand
 # on a 25 um grid whose outer rows and columns lie equally far from
 # opposite die edges, VDD on the even and VSS on the odd rows and columns.
-# Each corner of the tile then has a bump of one rail within about 14 um
-# in x and y and one of the other within about 39 um. This is the
-# alignment to the chip's bump array that the tile asks of integration.
+# On the 298.08 x 198.72 um die the outer bumps stand 24.04 um from the
+# west and east edges and 24.36 um from the south and north edges. This is
+# the alignment to the chip's bump array that the tile asks of integration.
 set pitch 50.0
 set pad 16.0
 set step 4.0

@@ -46,6 +46,11 @@ step views make --no-print-directory views
 step layout tclsh flow/run.tcl -to final
 step bumps bump_sources
 
+# Build the hand-off views
+# The sign-off command holds the committed views to these, so they come
+# first.
+step handoff make --no-print-directory handoff
+
 # Start the sign-off command beside the project's own checks
 echo "=== signoff: signoff run signoff/dazaifu_mac.toml -j $jobs (in the background)"
 signoff_started=$SECONDS
@@ -57,7 +62,9 @@ step sram_views python3 scripts/check_sram_views.py
 step checks scripts/run_checks.sh -j 4
 step four_state scripts/four_state_sim.sh build/flow/final.v
 step scan_shift scripts/scan_shift_sim.sh build/flow/final.v
-step handoff openroad -no_init -no_splash -exit -threads 4 flow/handoff.tcl
+step handoff_read_back make --no-print-directory check-handoff
+step clock_report make --no-print-directory clock-report
+step hold_report make --no-print-directory hold-report
 
 # Show each own check failing on a damaged input
 step checks_damaged bash -c 'tests/cases/hold_buffer_names.sh &&
@@ -68,7 +75,8 @@ step checks_damaged bash -c 'tests/cases/hold_buffer_names.sh &&
     tests/cases/four_state_damaged.sh build/flow/final.v &&
     tests/cases/scan_shift_damaged.sh &&
     tests/cases/gds_check_damaged.sh build/flow/final.def &&
-    tests/cases/sram_views_check.sh'
+    tests/cases/sram_views_check.sh &&
+    tests/cases/layout_report_damaged.sh build/flow/final.odb'
 
 wait "$signoff_pid"
 record signoff $? $((SECONDS - signoff_started))
