@@ -21,17 +21,19 @@ set die [$block getDieArea]
 # The array is centred on the die: the bumps of both rails together stand
 # on a 25 um grid whose outer rows and columns lie equally far from
 # opposite die edges, VDD on the even and VSS on the odd rows and columns.
-# On the 298.08 x 198.72 um die the outer bumps stand 24.04 um from the
-# west and east edges and 24.36 um from the south and north edges. This is
-# the alignment to the chip's bump array that the tile asks of integration.
+# The grid has as many rows and columns as fit with every pad wholly over
+# the die, which gives each rail the same count. On the 298.08 x 198.72 um
+# die the outer bumps stand 11.54 um from the west and east edges and
+# 11.86 um from the south and north edges. This is the alignment to the
+# chip's bump array that the tile asks of integration.
 set pitch 50.0
 set pad 16.0
 set step 4.0
 set half [expr {$pitch / 2}]
 set die_width [expr {[$die xMax] / double($dbu)}]
 set die_height [expr {[$die yMax] / double($dbu)}]
-set first_x [expr {($die_width - $half * (floor($die_width / $half) - 1)) / 2}]
-set first_y [expr {($die_height - $half * (floor($die_height / $half) - 1)) / 2}]
+set first_x [expr {($die_width - $half * floor(($die_width - $pad) / $half)) / 2}]
+set first_y [expr {($die_height - $half * floor(($die_height - $pad) / $half)) / 2}]
 set origins [list VDD [list $first_x $first_y] VSS [list [expr {$first_x + $half}] [expr {$first_y + $half}]]]
 puts [format "bump array: VDD from (%.2f, %.2f), VSS from (%.2f, %.2f), %.0f um pitch" \
   $first_x $first_y [expr {$first_x + $half}] [expr {$first_y + $half}] $pitch]
