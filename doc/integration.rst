@@ -286,9 +286,11 @@ to the tile:
 
 - one bump for each rail every 50 um in x and y, the ``VSS`` array offset
   from the ``VDD`` array by 25 um in x and y,
-- the arrays centred together on the die, which for the present outline
-  puts the first ``VDD`` bump at (24.04, 24.36) um and the first ``VSS``
-  bump at (49.04, 49.36) um from the die's lower left corner,
+- the arrays centred together on the die, with as many rows and columns
+  as keep every pad wholly over the die, which for the present outline
+  puts the first ``VDD`` bump at (11.54, 11.86) um and the first ``VSS``
+  bump at (36.54, 36.86) um from the die's lower left corner, 24 bumps of
+  each rail,
 - each bump a 16 um pad over the M9 straps of its rail, feeding them at
   points 4 um apart.
 

@@ -671,7 +671,9 @@ builds it in this order:
 
 The clock nets above the leaves (trunk, gate outputs, spines and the tree
 builder's upper levels) are routed on M6 and M7 alone, and the trunk and
-the gate outputs carry double width and spacing there. The global router
+the gate outputs carry triple width (96 nm) and double spacing there. The
+plan's double width is not used, because the kit's rules M6.W.3 and M7.W.3
+forbid a width that is an even multiple of the 32 nm minimum. The global router
 gives a clock net the lowest layers of its range, so with a range of M4 to
 M7 the trunk ended on M4 and M5. Leaf nets, which reach the register pins,
 are routed as signals, mostly on M2 and M3. Steps 5 to 7 time the tree on a

@@ -197,9 +197,11 @@ foreach net [dict values $gate_nets] {
 puts "[llength $spine_nets] spines"
 
 # Give the trunk wide wires
-# Double width and spacing on M6 and M7 halve the trunk's resistance and
-# shield it from coupling.
-create_ndr -name clock_trunk -width {M6:M7 0.064} -spacing {M6:M7 0.064}
+# Triple width and double spacing on M6 and M7 cut the trunk's resistance
+# and shield it from coupling. Double width is not allowed: the kit's rules
+# M6.W.3 and M7.W.3 forbid a width that is an even multiple of the 32 nm
+# minimum, and the layout run of commit 5c34e3b broke them on its trunk.
+create_ndr -name clock_trunk -width {M6:M7 0.096} -spacing {M6:M7 0.064}
 foreach net [concat $trunk_nets [dict values $gate_nets]] {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }

@@ -196,3 +196,59 @@ band buffer's output arrives at about 133 ps and the lane gates at about
 195 ps, so the spines and their trees take the rest. Not yet tried: a
 third SRAM tap round with the wire to the tap counted, and shallower leaf
 trees under the largest spines.
+
+Clock on M6 and M7, balanced on global routes
+---------------------------------------------
+
+The routed tree of commit 677a576 showed why the trunk was slow. The global
+router gives a clock net the lowest layers of its clock range, so with M4
+to M7 the trunk and the spines ended on M4 and M5, and the double-width rule
+defined on M6 and M7 never applied. A global route of that tree's database
+with each range gave this share of wire and via-stack length by layer::
+
+    range M4-M7  trunk  M4:72% M5:20%           spines M4:40% M5:28%
+    range M6-M7  trunk  M6:68% M7:19%           spines M6:31% M7:23%
+
+Leaf nets, which reach register pins, are routed as signals in both cases,
+mostly on M2 and M3. The clock range is now M6 and M7. The placement
+estimate has one wire model for every clock net, which cannot follow the
+trunk on M6 and M7 and the leaves on M2 and M3, so the tree stage now
+routes the design globally once the tree is built, times the spine
+balancing, the early-leaf rounds and the SRAM tap rounds on those routes,
+and reroutes each edit incrementally. The root moved to the top of lane 2's
+channel, since ``clk`` now enters at the corner over the bank column. The
+tree stage of the layout run of commit 5c34e3b (the new outline) logged::
+
+    balance round 1: spine means 206.6 to 332.8 ps, 15 delay buffers added
+    balance round 6: spine means 304.8 to 330.4 ps, 0 delay buffers added
+    early leaf round 2: register mean 315.4 ps, 1 delay buffers added
+    SRAM tap round 1: worst SRAM 70.8 ps from the mean, 15 buffers moved
+    SRAM tap round 2: worst SRAM 34.6 ps from the mean, 13 buffers moved
+
+The clock-tree report (``make clock-report``) of that run's extracted
+design gives the trunk at SS::
+
+    clock_root_buffer   root      BUFx24_SL  in  11.1  out  36.5 ps
+    clock_turn_buffer   repeater  BUFx24_SL  in  44.8  out  70.6 ps
+    clock_band_buffer   band      BUFx24_SL  in  89.5  out 123.6 ps
+    lane gates          ICGx4_SL             in 138.4 to 149.6, out 181.7 to 192.7 ps
+
+.. list-table:: Extracted arrivals from ``clk`` at SS, midway between early and late
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Sinks
+     - Commit 677a576
+     - Commit 5c34e3b
+   * - Lane gates, output
+     - about 195 ps (input)
+     - 181.7 to 192.7 ps
+   * - Registers of ``clk_main``
+     - 290.2 to 372.0 ps
+     - 273.6 to 336.5 ps
+   * - SRAM clock pins with their latency
+     - 280.8 to 345.6 ps
+     - 278.5 to 338.5 ps
+   * - Registers of ``clk_lite``
+     - 304.3 to 311.4 ps
+     - 292.9 to 299.1 ps
