@@ -6,19 +6,30 @@ CONFIG := signoff/$(NAME).toml
 SIGNOFF_JOBS ?= 6
 
 .PHONY: ci model bench four-lane proof views synth place layout gds bumps checks netsim handoff picture signoff help
-.PHONY: ci-lock ci-model ci-function ci-four_lane ci-proof ci-views ci-sdc ci-flow ci-early ci-floorplan ci-netsim
+.PHONY: handoff-update check-handoff
+.PHONY: eco eco-compare
+.PHONY: clock-report clock-record hold-report hold-record setup-report layout-report-test
+.PHONY: ci-lock ci-model ci-function ci-four_lane ci-proof ci-views ci-sdc ci-netsim
+.PHONY: ci-synth ci-stitch ci-detail_place ci-early ci-floorplan ci-floorplan_tests ci-constraints
 
 help:
 	@echo "make ci          checks of every landing (the README's test command)"
 	@echo "make model       reference model, its tests and the cycle budget"
-	@echo "make bench       testbench runs on the RTL"
+	@echo "make bench       testbench runs on the RTL, from zeros and from random starts"
+	@echo "make bench-random  the random-start runs alone, and their damaged-input test"
 	@echo "make four-lane   the four-lane configuration"
-	@echo "make proof       multiplier proof"
+	@echo "make proof       multiplier proof and sequencer mutant proof"
 	@echo "make place       synthesis and the flow through detailed placement"
 	@echo "make layout      the whole flow to the final database and GDS"
+	@echo "make eco         the flow through the engineering change round (eco-compare: its kept wires)"
 	@echo "make checks      the project's own timing and area checks on the final database"
 	@echo "make netsim      four-state and scan shift simulations of the final netlist"
 	@echo "make handoff     LEF, Liberty, netlist, SPEF and SDC for integration"
+	@echo "make handoff-update  the hand-off views, copied into handoff/ for commit"
+	@echo "make check-handoff   read-back of the hand-off views, and its damaged cases"
+	@echo "make clock-report  clock tree traced from the clk port at SS, TT and FF (clock-record: and runs/)"
+	@echo "make hold-report   hold slack and hold buffers by path class (hold-record: and runs/)"
+	@echo "make setup-report  setup slack by path class at SS and TT, with the stages of each worst path"
 	@echo "make signoff     the layout from a clean checkout, the sign-off run and the own checks"
 
 ci:
@@ -44,9 +55,11 @@ four-lane:
 
 ci-four_lane: four-lane
 
-# Multiplier proof
+# Multiplier proof and sequencer mutant proof
 proof:
 	cd formal && sby -j 2 -f --prefix $(CURDIR)/build/proof/mul32 mul32.sby
+	cd formal && sby -j 2 -f --prefix $(CURDIR)/build/proof/sequencer sequencer_mutant.sby survivor reach
+	tests/cases/sequencer_mutant_damaged.sh
 
 ci-proof: proof
 
@@ -63,25 +76,42 @@ ci-sdc:
 	SDC_NETLIST=build/flow/orfs/results/asap7/$(NAME)/base/1_2_yosys.v tests/cases/sdc_check.sh
 
 # Flow through placement
-# CI runs it through detailed placement, a minute past global placement.
 synth: views
 	tclsh flow/run.tcl -to synth
 
 place: views
 	tclsh flow/run.tcl -to detail_place
 
-ci-flow: views
+# Flow in three parts for CI
+# Only ci-synth writes the SRAM views, because the later parts run beside
+# checks that read them.
+ci-synth: views
+	tclsh flow/run.tcl -to synth
+
+ci-stitch:
+	tclsh flow/run.tcl -to stitch
+
+ci-detail_place:
 	tclsh flow/run.tcl -to detail_place
 
-# Constraints and taps on the placed database
+# Constraints and taps on the global-placed database
+# It is taken after scan stitching, because early sign-off leaves the scan
+# outputs and the exceptions' matches unjudged while chains are open.
 ci-early:
-	signoff run $(CONFIG) --early build/flow/detail_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
+	signoff run $(CONFIG) --early build/flow/stitch.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
 
-# Floorplan and scan targets on the placed database
+# Floorplan and scan targets on the legalized database
+# Global placement leaves cells inside the macro keep-outs, so the check
+# reads the database of detailed placement.
 ci-floorplan:
-	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
-	tests/cases/check_floorplan_damaged.sh
-	tests/cases/flow_constraint_checks.sh
+	CHECK_DATABASE=build/flow/detail_place.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+ci-floorplan_tests:
+	tests/cases/check_floorplan_damaged.sh build/flow/detail_place.odb
+
+# Flow constraint checks on damaged constraints
+ci-constraints:
+	tests/cases/flow_constraint_checks.sh build/flow/detail_place.odb
 
 # Netlist simulations on the synthesized netlist and a small chain
 ci-netsim:
@@ -95,6 +125,15 @@ layout: views
 gds:
 	flow/gds.sh build/flow/final.odb build/flow/final.gds
 
+# Engineering change round on the routed database, and the wires it kept
+eco: views
+	tclsh flow/run.tcl -to eco
+
+eco-compare:
+	ROUTES_BEFORE=$(FLOW_BUILD_DIR)/detail_route.odb ROUTES_AFTER=$(FLOW_BUILD_DIR)/eco.odb \
+	  ROUTES_CHANGED=$(FLOW_BUILD_DIR)/reports/eco.nets.txt \
+	  openroad -no_init -no_splash -exit scripts/compare_routes.tcl
+
 # Bump sources of the drop analysis, written from the final database
 bumps:
 	openroad -no_init -no_splash -exit scripts/bump_sources.tcl
@@ -107,13 +146,59 @@ netsim:
 	scripts/four_state_sim.sh build/flow/final.v
 	scripts/scan_shift_sim.sh build/flow/final.v
 
+# Clock tree, hold and setup closure reports of a finished layout
+# LAYOUT_RUN names the run in the headers. The record targets also write
+# the excerpt and the figures under runs/.
+LAYOUT_DIR ?= build/flow
+LAYOUT_REPORTS ?= $(LAYOUT_DIR)/reports
+LAYOUT_RUN ?= layout run of commit $(shell git rev-parse --short HEAD)
+LAYOUT_OPTIONS = --layout $(LAYOUT_DIR) --reports $(LAYOUT_REPORTS) --run "$(LAYOUT_RUN)"
+
+clock-report:
+	scripts/layout_report.sh clock_tree $(LAYOUT_OPTIONS)
+
+clock-record:
+	scripts/layout_report.sh clock_tree $(LAYOUT_OPTIONS) --record runs/clock_tree_report.txt
+
+hold-report:
+	scripts/layout_report.sh hold_closure $(LAYOUT_OPTIONS)
+
+hold-record:
+	scripts/layout_report.sh hold_closure $(LAYOUT_OPTIONS) --record runs/hold_closure.rst
+
+setup-report:
+	scripts/layout_report.sh setup_closure $(LAYOUT_OPTIONS)
+
+layout-report-test:
+	tests/cases/layout_report_damaged.sh $(LAYOUT_DIR)/final.odb
+
 # Hand-off views
+# FLOW_BUILD_DIR names the folder of the final database.
+FLOW_BUILD_DIR ?= build/flow
+HANDOFF_DIR ?= build/handoff
+
 handoff:
-	openroad -no_init -no_splash -exit -threads 4 flow/handoff.tcl
+	FLOW_BUILD_DIR=$(FLOW_BUILD_DIR) HANDOFF_DIR=$(HANDOFF_DIR) openroad -no_init -no_splash -exit -threads 4 flow/handoff.tcl
+
+handoff-update: handoff
+	rm -f handoff/$(NAME)*.lef handoff/$(NAME)*.lib handoff/$(NAME)*.sdc
+	cp $(HANDOFF_DIR)/$(NAME).lef $(HANDOFF_DIR)/$(NAME)_*.lib $(HANDOFF_DIR)/$(NAME)_*.sdc handoff/
+
+check-handoff:
+	FLOW_BUILD_DIR=$(FLOW_BUILD_DIR) HANDOFF_DIR=$(HANDOFF_DIR) tclsh scripts/check_handoff.tcl
+	FLOW_BUILD_DIR=$(FLOW_BUILD_DIR) HANDOFF_DIR=$(HANDOFF_DIR) tests/cases/check_handoff_damaged.sh
 
 # Testbench runs on the RTL
 bench:
 	tb/run.sh
+
+# Random-start testbench runs and their damaged-input test
+.PHONY: bench-random ci-bench_random
+bench-random:
+	tb/run.sh --random
+	tests/cases/random_start_damaged.sh
+
+ci-bench_random: bench-random
 
 # Placement and routed pictures
 picture:

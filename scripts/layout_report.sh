@@ -1,10 +1,10 @@
 #!/usr/bin/env bash
-# Clock tree and hold closure reports of a finished layout
+# Clock tree, hold and setup closure reports of a finished layout
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 usage() {
-    echo "usage: scripts/layout_report.sh clock_tree|hold_closure [--layout DIR] [--reports DIR] [--run LABEL] [--record FILE] [-j JOBS]" >&2
+    echo "usage: scripts/layout_report.sh clock_tree|hold_closure|setup_closure [--layout DIR] [--reports DIR] [--run LABEL] [--record FILE] [-j JOBS]" >&2
     exit 2
 }
 
@@ -48,8 +48,17 @@ case $report in
         name=hold_closure
         summary=scripts/hold_closure_table.tcl
         sessions=("func FF" "func SS" "shift FF" "shift SS") ;;
+    setup_closure)
+        script=scripts/setup_closure.tcl
+        name=setup_closure
+        summary=scripts/setup_closure_table.tcl
+        sessions=("func SS" "func TT" "shift SS" "shift TT") ;;
     *) usage ;;
 esac
+if [ "$report" = setup_closure ] && [ -n "$record" ]; then
+    echo "setup_closure writes no record, only its table" >&2
+    exit 2
+fi
 
 # Check the layout
 for file in "$layout/final.odb" "$layout/final.spef"; do

@@ -55,3 +55,19 @@ reason = "the register file answers only OKAY (00) or SLVERR (10), so bit 0 of e
 what = "unread_input"
 names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
 reason = "registers are 32-bit words at word addresses, so the two low address bits select nothing"
+
+# Hand-off views
+# The committed abstract, timing models and constraints must equal the ones
+# that make handoff builds from the final database, and make handoff-update
+# renews them.
+[[rebuilt]]
+committed = "handoff/dazaifu_mac.lef"
+built = "build/handoff/dazaifu_mac.lef"
+
+[[rebuilt]]
+committed = "handoff/dazaifu_mac_*.lib"
+built = "build/handoff/dazaifu_mac_*.lib"
+
+[[rebuilt]]
+committed = "handoff/dazaifu_mac_*.sdc"
+built = "build/handoff/dazaifu_mac_*.sdc"

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Clock tree and hold closure reports on bad inputs
+# Clock tree, hold and setup closure reports on bad inputs
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -99,6 +99,24 @@ write_hold_figures "$work/empty"
 sed -i 's/^class reset 10 /class reset 0 /' "$work/empty/hold_closure/func_SS.data"
 refuse empty-class "class reset is empty in mode func at SS" \
     tclsh scripts/hold_closure_table.tcl "$work/empty" "$work/layout" "test figures" ""
+
+echo "dropping a stage from the setup figures"
+mkdir -p "$work/setup/setup_closure"
+for session in func_SS func_TT shift_SS shift_TT; do
+    {
+        echo "session ${session/_/ } $database"
+        for class in sram_in sram_out scan reset port reg2reg; do
+            echo "class $class 10 12.50 0 start/QN end/D"
+            echo "path $class 12.50 start/QN end/D {window 909.0 launch 300.0 capture 290.0 input 0.0 output 0.0" \
+                "uncertainty 30.0 crpr 10.0 setup 20.0 cells 500.0 cell_count 5 cell_max 80.0 cell_pin start/QN" \
+                "cell_type SDFHx1_ASAP7_75t_L wires 26.5 wire_count 5 wire_max 10.0 wire_pin end/D}"
+        done
+        echo "overall 60 12.50"
+    } > "$work/setup/setup_closure/$session.data"
+done
+sed -i '/^path port /s/ wire_pin end\/D//' "$work/setup/setup_closure/shift_TT.data"
+refuse setup-stage-missing "unparsed line in $work/setup/setup_closure/shift_TT.data: path port" \
+    tclsh scripts/setup_closure_table.tcl "$work/setup" "$work/layout" "test figures"
 
 echo "dropping the spine table from a clock tree report"
 mkdir -p "$work/clock/clock_tree_report"

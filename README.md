@@ -68,11 +68,18 @@ figures had moved from the recorded ones; a run with `--record` followed
 * DRC ran on sampled windows: two draws of 131 of the 651 windows each
   passed (`runs/signoff_third.rst`); the rest of the die has not been run
   through the deck.
-* One control mutant survives: a read-after-write hazard term that is
-  redundant, so no run can distinguish it.
-* The RTL assertions are armed by the internal reset being low, so a
-  simulation from a random start state that has not applied a reset yet
-  can fire them. The testbench runs start from the simulator's reset state.
+* One control mutant survives the sign-off run: the term of the
+  sequencer's read-after-write check that compares high columns with the
+  token three cycles ahead, stuck at 0. `make proof` shows by k-induction
+  that the mutated sequencer equals the original in every cycle
+  (`formal/sequencer_mutant.rst`), so no bench run can catch it.
+* The RTL assertions are armed by the internal reset being low, which a
+  random start can hold low before the first reset. The testbench therefore
+  holds them with `$assertoff` until its first main reset is released, and
+  a bench of your own that starts from random values must do the same. The
+  hold is not in the RTL, because the sign-off's design check accepts only
+  assertions under `ifndef SYNTHESIS`, and a register that synthesis reads
+  changes the synthesized netlist.
 * CI takes about 26 minutes, over the 20-minute aim, mostly the flow's
   synthesis, grid and placement, with its lane ownership walk.
 * `make signoff` ran end to end on the layout run's checkout with the
@@ -88,24 +95,39 @@ The test command is:
 `.ci/run` installs the Debian packages that it needs and then runs it. It runs the
 checks of every landing: the locked limits, the reference model and its tests,
 `signoff run --only lock,design,bench,mutants,coverage`, the four-lane
-testbench, the multiplier proof, the SRAM view check, the constraints on the
-synthesized netlist, the flow through detailed placement, `signoff run
---early` on the placed database, the floorplan and scan chain check, the
-four-state simulation of the synthesized netlist and the scan shift
-simulation of a small stitched netlist.
+testbench, the multiplier and sequencer mutant proofs, the SRAM view check, the constraints on the
+synthesized netlist, the four-state simulation of the synthesized netlist,
+the scan shift simulation of a small stitched netlist and the flow through
+detailed placement. `signoff run --early` reads the database of global
+placement once the scan chains are stitched, because it leaves the scan
+outputs unjudged on open chains. The floorplan and scan chain check and its
+damaged cases read the database of detailed placement, because global
+placement leaves cells inside the macro keep-outs (5,257 of them at commit
+23c95c2).
+
+The flow runs beside the other checks, and each of its databases is checked
+as soon as it is written, so the flow sets the length of a run.
+`scripts/ci.sh` keeps the log of each step in `build/ci/` and ends with a
+table of the steps with their start and length. From a clean checkout of
+commit 23c95c2, `.ci/run` took 1,493 s while a detailed routing run loaded
+the machine (load average 12 to 19), with the flow through detailed
+placement at 1,191 s of it.
 
 | Target | What it does |
 |---|---|
 | `make model` | reference model, its tests and the cycle budget |
-| `make bench` | the twelve testbench runs on the RTL (Verilator) |
+| `make bench` | the twelve testbench runs on the RTL, and eight from random register values (Verilator) |
+| `make bench-random` | the eight random-start runs and their damaged-input test |
 | `make four-lane` | the four-lane configuration's testbench runs |
-| `make proof` | the multiplier proof (sby, smtbmc with z3) |
+| `make proof` | the multiplier proof and the sequencer mutant proof (sby, smtbmc with z3) |
 | `make views` | SRAM timing views with internal latency, and their check |
 | `make place` | synthesis and the flow stages through detailed placement |
 | `make layout` | every flow stage to the final database, netlist, SPEF and GDS |
 | `make checks` | the own checks of clock tree, hold buffers, cells and input-to-output paths |
 | `make netsim` | the four-state and scan shift simulations of the final netlist |
-| `make handoff` | LEF, Liberty for each corner, netlists, SPEF and SDCs in `build/handoff/` |
+| `make handoff` | LEF, late and early Liberty for each corner, netlists, SPEF and SDCs in `build/handoff/`, from the database in `FLOW_BUILD_DIR` (default `build/flow`) |
+| `make handoff-update` | `make handoff`, then the LEF, Liberty and SDC files copied into `handoff/` |
+| `make check-handoff` | the hand-off views read back as the chip would, and the damaged views that it must fail on |
 | `make bumps` | the bump sources of the drop analysis, written from the final database |
 | `make signoff` | the layout where its inputs changed, `signoff run`, the own checks and simulations, and the tests that show each own check failing |
 
@@ -125,11 +147,12 @@ as signed off.
 | `tb/` | self-checking top-level testbench |
 | `sim/` | simulation models of the SRAM macros and the clock-gate cell |
 | `model/` | reference model (Python) |
-| `formal/` | multiplier proof |
+| `formal/` | multiplier proof, sequencer mutant proof |
 | `constraints/` | SDC files by mode, and the constraints document |
 | `flow/` | synthesis settings and the flow stages (Tcl) |
 | `scripts/` | SRAM view generator, checks and CI driver |
 | `signoff/` | sign-off configuration and locked limits |
+| `handoff/` | LEF, Liberty and SDC hand-off views, generated by `make handoff-update` |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table, run records, layout pictures |
 | `tests/cases/` | the project's own tests |
