@@ -527,6 +527,16 @@ foreach entry $srams {
       }
     }
   }
+
+  # Leave out the delay buffers
+  # A BUFx2 delay buffer drives one spine or leaf buffer. In the first
+  # clean rebuild the tap rounds hung three SRAM buffers on the one ahead
+  # of lane 0's north spine, whose slew then reached 185 ps, and the spine's
+  # 1,276 registers came 70 ps late.
+  set candidates [lmap buffer $candidates {
+    if {[$buffer getMaster] eq $delay_master} continue
+    set buffer
+  }]
   set reach [expr {60 * $dbu}]
   set nearest_distance ""
   foreach buffer $candidates {
