@@ -62,11 +62,18 @@ foreach bterm [$block getBTerms] {
 
 # Walk every fan-in cone back to the registers
 # Clock, scan enable and reset nets are left out, because their few
-# drivers have thousands of loads.
+# drivers have thousands of loads. Such a net is remembered once found,
+# because counting its pins again at each of its loads took over two
+# minutes.
 set walked [dict create]
+set wide [dict create]
 for {set next 0} {$next < [llength $stack]} {incr next} {
   lassign [lindex $stack $next] net lane
-  if {[dict exists $walked $net $lane] || [llength [$net getITerms]] > 64} {
+  if {[dict exists $walked $net $lane] || [dict exists $wide $net]} {
+    continue
+  }
+  if {[llength [$net getITerms]] > 64} {
+    dict set wide $net 1
     continue
   }
   dict set walked $net $lane 1
