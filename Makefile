@@ -127,10 +127,10 @@ gds:
 
 # Engineering change round on the routed database, and the wires it kept
 eco: views
-	tclsh flow/run.tcl -to eco
+	FLOW_ECO=1 tclsh flow/run.tcl -to final
 
 eco-compare:
-	ROUTES_BEFORE=$(FLOW_BUILD_DIR)/detail_route.odb ROUTES_AFTER=$(FLOW_BUILD_DIR)/eco.odb \
+	ROUTES_BEFORE=$(FLOW_BUILD_DIR)/detail_route.odb ROUTES_AFTER=$(FLOW_BUILD_DIR)/eco_route.odb \
 	  ROUTES_CHANGED=$(FLOW_BUILD_DIR)/reports/eco.nets.txt \
 	  openroad -no_init -no_splash -exit scripts/compare_routes.tcl
 

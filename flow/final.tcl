@@ -2,7 +2,11 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-load_stage detail_route both
+if {[info exists ::env(FLOW_ECO)] && $::env(FLOW_ECO) eq "1"} {
+  load_stage eco_route both
+} else {
+  load_stage detail_route both
+}
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]

@@ -1,0 +1,174 @@
+# Engineering change round
+
+source [file join [file dirname [info script]] setup.tcl]
+
+# Report the time of each step
+set started [clock seconds]
+proc progress {step} {
+  puts "eco: $step at [expr {[clock seconds] - $::started}] s"
+}
+
+# Extract the routed parasitics
+# Extraction rewrites every wire of the database it runs on into one
+# ordered path and drops the router's patches. The detailed router then
+# finds markers on every net and routes the whole design again, so the
+# extraction runs in a session of its own and this one keeps the wires as
+# they were routed.
+exec openroad -no_init -no_splash -exit -threads $::env(FLOW_THREADS) \
+  $flow_dir/eco_extract.tcl >@ stdout 2>@ stderr
+progress extracted
+
+load_stage detail_route both
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Describe the pins of a net
+# The description holds each pin's cell, master, location and orientation,
+# so a net changes with any cell on it that is added, resized or moved.
+proc pin_description {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
+      [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+# Record the nets and cells before the edits
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [pin_description $net]
+  }
+}
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+# Start the incremental global route
+# The global router takes its routes from the guides saved with the
+# database and routes again only the nets that change from here on.
+remove_fillers
+set_global_routing_layer_adjustment $signal_layers 0.25
+global_route -start_incremental
+
+# Time with the extracted parasitics
+# Global-route estimates come first, so that a net changed by the repairs
+# gets one, and the SPEF then replaces them on every net it holds.
+estimate_parasitics -global_routing
+read_spef -corner slow $build_dir/eco.spef
+read_spef -corner fast $build_dir/eco.spef
+report_worst_slack -max -digits 1 > $build_dir/reports/eco.before.wns.txt
+report_tns -digits 1 > $build_dir/reports/eco.before.tns.txt
+report_worst_slack -min -digits 1 > $build_dir/reports/eco.before.hold.txt
+puts "eco timing before the edits"
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+progress timed
+
+# Build the placer's grid
+# insert_buffer places the buffer it adds with the detailed placer, which
+# on this database stops on a floating-point exception (SIGFPE in
+# Opendp::pointOffMacro) until its grid is built. check_placement builds it.
+check_placement
+
+# Apply the clock-tree edits
+# FLOW_ECO_EDITS names Tcl files to source here, for example one that
+# moves an SRAM clock pin to another tap or puts a delay buffer in front of
+# some clock pins with insert_buffer -load_pins. The repairs below then
+# see their effect.
+if {[info exists ::env(FLOW_ECO_EDITS)]} {
+  foreach file $::env(FLOW_ECO_EDITS) {
+    puts "eco: sourcing $file"
+    source $file
+  }
+}
+
+# Repair setup and hold with the flow's margins
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 50
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+repair_timing -hold -hold_margin 8 -max_buffer_percent 10
+set_dont_use $::env(FLOW_DONT_USE)
+progress repaired
+
+# Legalize the new and resized cells
+# Every other cell is locked, so that it keeps its place and its nets keep
+# their wires.
+set locked {}
+set new_cells 0
+set resized_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters_before $name]} {
+    incr new_cells
+  } elseif {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+    incr resized_cells
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "eco: $new_cells cells added, $resized_cells resized"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Destroy the wires of the changed nets
+set changed {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [pin_description $net]} {
+    lappend changed $name
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+set channel [open $build_dir/reports/eco.nets.txt w]
+puts -nonewline $channel [join [lsort $changed] \n]
+close $channel
+puts "eco: [llength $changed] nets changed"
+
+# Route the changed nets globally
+global_route -end_incremental -congestion_report_file $build_dir/reports/eco.congestion.rpt
+progress "routed globally"
+
+# Fill the rows again
+# The fillers go in before detailed routing, as in the fill stage, so that
+# the router sees their shapes.
+set fillers {}
+foreach flavour {L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fillers
+check_placement -verbose
+
+connect_supplies
+save_stage eco
+progress saved
+
+# Report timing of the round
+# Changed nets carry global-route estimates here. The final stage extracts
+# the whole design again once they are routed.
+report_worst_slack -max -digits 1 > $build_dir/reports/eco.wns.txt
+report_tns -digits 1 > $build_dir/reports/eco.tns.txt
+report_worst_slack -min -digits 1 > $build_dir/reports/eco.hold.txt
+puts "eco timing after the edits"
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1

@@ -1,0 +1,256 @@
+ECO stage
+=========
+
+The flow has two stages after detailed routing, run when ``FLOW_ECO`` is 1
+(``make eco``): ``eco``, which extracts the routed database, repairs setup
+and hold at the extracted figures and legalizes the new cells, and
+``eco_route``, which routes the changed nets in detail. ``final`` then
+reads the result. ``make signoff`` does not run them yet: the round has
+not been run through the flow driver, nor on the layout of the new
+outline. This record gives why an
+earlier repair stage on the routed database routed the whole design again,
+what the stages do about it, and a round on the routed database of the
+layout run of commit 677a576.
+
+The runs below read a copy of that database in ``build/eco_dev`` and ran
+the stage scripts directly, each on 4 threads, with the flow scripts of
+commit dd96260 (those of 677a576 for every stage before ``eco``). The
+machine was shared with other flow runs throughout.
+
+Why the earlier stage routed everything
+---------------------------------------
+
+The earlier stage extracted the routed database in the session that then
+repaired and routed it. Extraction rewrites every net's wire into one
+ordered path and drops the router's patches. A wire of the routed database
+and the same wire after ``extract_parasitics``::
+
+    routed      PATH M3 (58401 22257) (58401 22284)  PATH M2 (21465 2655) (21501 2655) ...
+                PATH M2 (58401 22257) patch
+    extracted   PATH M1 (21465 2655) iterm VIA12 (21501 2655) VIA23 (21501 22284) VIA34 ...
+
+After extraction and a hold repair, 67,809 of the 67,813 nets had other
+wires than the routed database. The router's own check of a 40 x 20 um
+window found 23,786 markers there (1 in the routed database), and the
+route that followed stopped at 30% of its first round::
+
+    Completing 30% with 977442 violations.
+    elapsed time = 00:02:53, memory = 20769.86 (MB).
+
+The ``eco`` stage therefore extracts in a session of its own
+(``flow/eco_extract.tcl``) and reads the SPEF for both corners, and its own
+session never extracts.
+
+A plain ``detailed_route`` on a routed database does not keep the wires
+either. Its first round, which on a routed database runs in rip-up mode 3,
+routes only the nets without a wire and keeps the others. Its second and
+third rounds run in mode 1, which rips up every net in every tile of the
+die, each about as long as the first round::
+
+    Start 1st optimization iteration.
+        Completing 10% with 13 violations.
+        elapsed time = 00:00:45, memory = 14790.50 (MB).
+
+``eco_route`` runs the router one round at a time (``-single_step_dr``):
+the first round in mode 3, then up to 19 rounds in marker mode, which visit
+only the tiles that have markers, with the offsets and costs of the
+router's later rounds.
+
+Approaches that were tried and dropped
+--------------------------------------
+
+* Taking the guides off every net that kept its wire, so that the router
+  touched only the changed nets. Exactly the 20 changed nets were routed,
+  but a short between a changed net and a held one
+  (``_004030_`` and ``...gen_bank[1].u_bank.read_data[16]`` on M2) stayed
+  through 19 marker rounds, because the router may not rip up a net without
+  guides. With the guides kept, the marker rounds clear it.
+* The first round in rip-up mode 1, with those guides off: 1,086 markers at
+  half the round, and the router stopped with DRT-0206
+  (``checkConnectivity error``).
+* First-round tiles of 5 and 11 gcells instead of the router's 7: both runs
+  stopped with DRT-1231 (``Pin ...pending_data[0][87]$_DFFE_PP_/SI does not
+  have access point``, and the same on an SE pin). Tiles of 11 took less
+  memory, 10.8 GB at half the round against 15 GB.
+* Routing in the timing session: the libraries, two SPEF corners and the
+  timing graph take about 3.5 GB, and the session reached 17.8 GB at 20% of
+  the first round. Routing is a stage of its own for that reason.
+
+The round on the layout of 677a576
+----------------------------------
+
+The extracted figures equal those of the layout run's final stage, so the
+SPEF read through the separate session matches. Hold repair at the flow's
+8 ps margin found ten scan-input endpoints between 3.4 ps and 8 ps, and
+setup at +6.2 ps needed nothing (margin 5 ps)::
+
+    worst slack max 6.2
+    worst slack min 3.4
+    [INFO RSZ-0098] No setup violations found
+    [INFO RSZ-0046] Found 10 endpoints with hold violations.
+        0 |  0 |  0 | 0 | +0.0% | 3.395 | 0.000 | gen_lane[1].u_lane.u_operand.pending_data[0][61]$_DFFE_PP_/SI
+    final |  0 | 10 | 0 | +0.0% | 8.038 | 0.000 | gen_lane[1].u_lane.u_acc.hold[88]$_DFFE_PP_/SI
+    eco: 10 cells added, 0 resized
+    eco: 20 nets changed
+
+Legalization moved only the ten buffers (3.3 um in all, 0.7 um at most).
+The router's rounds::
+
+    [INFO DRT-0184] Done with 296299 vertical wires in 11 frboxes and 209191 horizontal wires in 8 frboxes.
+    [INFO DRT-0199]   Number of violations = 15.
+    [INFO DRT-0267] cpu time = 00:40:44, elapsed time = 00:10:41, memory = 15142.27 (MB), peak = 15688.35 (MB)
+    [INFO DRT-0199]   Number of violations = 2.
+    ...
+    routed in 1167 s
+    eco_route: 2 markers, 2 in the routed database
+    [INFO ANT-0002] Found 0 net violations.
+
+The two markers left are the routed database's M4 spacing markers at the
+abutting operand SRAMs. ``scripts/compare_routes.tcl`` compared the wires of
+every net in ``detail_route.odb`` and ``eco_route.odb``::
+
+    compare_routes: cells 72971 unchanged, 0 moved or resized, 10 added, 0 removed
+    compare_routes: fillers 135682 before, 135686 after
+    compare_routes: 67792 unchanged, 21 changed, 10 added, 0 removed
+    compare_routes: 20 nets listed as changed by the round
+    compare_routes: 11 changed or added nets not listed
+
+The 11 nets beyond the 20 that the round listed are neighbours that the
+marker rounds ripped up to clear the 13 markers of the first round
+(``scan_enable_leaf_314``, ``scan_enable_leaf_389``,
+``scan_enable_branch_39``, ``gen_lane[0].u_lane.u_operand.pending_data[0][50]``
+and seven unnamed nets). No other net's wire changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Routed database (677a576)
+     - After the round
+   * - Setup slack, SS, extracted
+     - +6.2 ps
+     - +6.2 ps
+   * - TNS
+     - 0
+     - 0
+   * - Hold slack, FF, extracted
+     - +3.4 ps
+     - +8.0 ps
+   * - Design area
+     - 30,936 um2
+     - 30,937 um2
+   * - Router markers
+     - 2
+     - 2
+   * - Nets whose wire changed
+     - none
+     - 31 of 67,823 (20 listed, 11 neighbours)
+   * - Antenna violations
+     - 0
+     - 0
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step (4 threads)
+     - Time
+   * - ``eco``: extraction in its own session
+     - 32 s
+   * - ``eco``: timing read, repairs, legalization, global route, fill
+     - 112 s
+   * - ``eco_route``: pin access
+     - 393 s
+   * - ``eco_route``: track assignment
+     - 34 s
+   * - ``eco_route``: first round
+     - 641 s
+   * - ``eco_route``: 19 marker rounds
+     - 97 s
+   * - ``eco_route`` in all
+     - 1,193 s
+   * - ``final`` (netlist, DEF, GDS, extraction)
+     - 143 s
+
+The peak memory was 3.5 GB in ``eco``, 16.1 GB in ``eco_route`` and 2.0 GB
+in ``final``. The final stage's GDS check passed on the new layout (208,667
+cell instances, and 921,297 vias in both the GDS and the DEF).
+
+A round with a clock edit
+-------------------------
+
+A trial round on the same database sourced one edit through
+``FLOW_ECO_EDITS``, a BUFx2 put in front of the clock pin of lane 2's bank 0
+with ``insert_buffer -load_pins``. The file stayed in the build folder. The
+first attempt stopped inside ``insert_buffer``::
+
+    Signal 8 received
+     2# dpl::Opendp::pointOffMacro(dpl::Node const&)
+     3# dpl::Opendp::legalCellPos(odb::dbInst*)
+     4# rsz::Resizer::insertBufferPostProcess(odb::dbInst*)
+
+The same edit went through in a session that had run ``check_placement``
+first, and failed again without it, so the stage now runs
+``check_placement`` ahead of the edits. The trial then gave::
+
+    trial edit: delay buffer in front of gen_lane[2].u_lane.u_acc.gen_bank[0].u_bank.u_macro/clk
+    [INFO RSZ-0098] No setup violations found
+    [INFO RSZ-0032] Inserted 10 hold buffers.
+    eco: 11 cells added, 0 resized
+    eco: 22 nets changed
+    eco_route: 2 markers, 2 in the routed database
+    compare_routes: cells 72971 unchanged, 0 moved or resized, 11 added, 0 removed
+    compare_routes: 67789 unchanged, 24 changed, 11 added, 0 removed
+    compare_routes: 13 changed or added nets not listed
+
+The bank's clock pin arrives 76 ps later at SS (282.7 ps before, 358.7 ps
+after, of which 84.3 ps in the new buffer), and its worst read path went
+from 431.4 ps to 355.4 ps of slack. The design's figures after extraction
+were those of the round above: setup +6.2 ps, TNS 0, hold +8.0 ps. The
+first router round left 19 markers, the second 2; ``eco_route`` took
+1,276 s and 16.6 GB. A delay this large would break the skew target, and
+the edit was only a trial.
+
+A round without edits
+---------------------
+
+A second round on the result of the first found nothing to repair, since
+the hold repair had left every endpoint at 8.0 ps or more after
+extraction::
+
+    [INFO RSZ-0098] No setup violations found
+    [INFO RSZ-0033] No hold violations found.
+    eco: 0 cells added, 0 resized
+    eco: 0 nets changed
+    eco_route: no net changed, so nothing is routed
+
+It took 153 s and 18 s. Every cell and every wire of its database equals
+those of its input, and the fillers placed again are as many::
+
+    compare_routes: cells 72981 unchanged, 0 moved or resized, 0 added, 0 removed
+    compare_routes: fillers 135686 before, 135686 after
+    compare_routes: 67823 unchanged, 0 changed, 0 added, 0 removed
+
+The round on the layout of 677a576 and this one ran before the stage had its
+``check_placement`` ahead of the edits, which changes no data.
+
+What is open
+------------
+
+The router's first round visits every tile of the die however few nets
+changed, and it alone takes about 11 minutes and 16 GB, over the aim of
+14 GB (the flow's own detailed route took 16.4 GB on 8 threads). Pin access
+takes another 6.5 minutes. A round therefore costs about 25 minutes, most of
+a full detailed route (1,527 s on 8 threads in the layout run), but it keeps
+every wire away from the changes. With the two stages in the flow, every
+``make layout`` that runs ``detail_route`` runs them too.
+
+DRT-1231 stopped the first round with other tile sizes. With the router's
+own size it did not occur here, but nothing in the stage recovers from it.
+``eco_route`` stops when the round leaves more markers than the routed
+database, and no test shows that stop yet. The stages were run directly and
+not through ``flow/run.tcl``, because the working tree's ``flow/setup.tcl``
+and ``flow/cts.tcl`` differ from those of the layout run, so the driver
+would have run every stage again. No sign-off run has read the changed
+layout.
