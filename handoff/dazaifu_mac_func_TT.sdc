@@ -63,8 +63,8 @@ if {[llength $lite_gate]} {
 # Count budgets from the clock arrival
 # Sign-off counts each port budget from the clock arrival at the register
 # nearest the mean arrival. At TT in this database:
-#   clk_main   285.1 ps late,  246.1 ps early at gen_lane[2].u_lane.u_mul.bit_propagate[29]$_DFF_P_/CLK (mean 265.6 ps)
-#   clk_lite   271.7 ps late,  236.0 ps early at u_regfile.s_axil_rdata[27]$_SDFFE_PN0P_/CLK (mean 253.8 ps)
+#   clk_main   271.6 ps late,  234.6 ps early at gen_lane[1].u_lane.u_sequencer.column[1]$_SDFFE_PP0P_/CLK (mean 253.1 ps)
+#   clk_lite   275.6 ps late,  238.7 ps early at u_regfile.s_axil_rdata[19]$_SDFFE_PN0P_/CLK (mean 257.2 ps)
 # A max input delay adds the late arrival to the budget and a min input
 # delay the early one, and an output delay subtracts them. The AXI4-Lite
 # ports count from the arrival of clk_lite.
@@ -72,30 +72,30 @@ if {[llength $lite_gate]} {
 # Time AXI4-Stream on clk_main
 set stream_inputs [get_ports -filter "direction == input" {s_axis_* m_axis_*}]
 set stream_outputs [get_ports -filter "direction == output" {s_axis_* m_axis_*}]
-set_input_delay -clock clk_main -max 645.1 $stream_inputs ;# 360 + 285.1
-set_input_delay -clock clk_main -min 246.1 $stream_inputs ;# 0 + 246.1
-set_output_delay -clock clk_main -max 94.9 $stream_outputs ;# 380 - 285.1
-set_output_delay -clock clk_main -min -246.1 $stream_outputs ;# 0 - 246.1
+set_input_delay -clock clk_main -max 631.6 $stream_inputs ;# 360 + 271.6
+set_input_delay -clock clk_main -min 234.6 $stream_inputs ;# 0 + 234.6
+set_output_delay -clock clk_main -max 108.4 $stream_outputs ;# 380 - 271.6
+set_output_delay -clock clk_main -min -234.6 $stream_outputs ;# 0 - 234.6
 
 # Time lite_phase on clk_main
-set_input_delay -clock clk_main -max 645.1 [get_ports lite_phase] ;# 360 + 285.1
-set_input_delay -clock clk_main -min 246.1 [get_ports lite_phase] ;# 0 + 246.1
+set_input_delay -clock clk_main -max 631.6 [get_ports lite_phase] ;# 360 + 271.6
+set_input_delay -clock clk_main -min 234.6 [get_ports lite_phase] ;# 0 + 234.6
 
 # Time AXI4-Lite and irq on the 550 MHz clock
 set lite_inputs [get_ports -filter "direction == input" s_axil_*]
 set lite_outputs [get_ports -filter "direction == output" {s_axil_* irq}]
-set_input_delay -clock clk_lite_virtual -max 1221.7 $lite_inputs ;# 950 + 271.7
-set_input_delay -clock clk_lite_virtual -min 236.0 $lite_inputs ;# 0 + 236.0
-set_output_delay -clock clk_lite_virtual -max 728.3 $lite_outputs ;# 1000 - 271.7
-set_output_delay -clock clk_lite_virtual -min -236.0 $lite_outputs ;# 0 - 236.0
+set_input_delay -clock clk_lite_virtual -max 1225.6 $lite_inputs ;# 950 + 275.6
+set_input_delay -clock clk_lite_virtual -min 238.7 $lite_inputs ;# 0 + 238.7
+set_output_delay -clock clk_lite_virtual -max 724.4 $lite_outputs ;# 1000 - 275.6
+set_output_delay -clock clk_lite_virtual -min -238.7 $lite_outputs ;# 0 - 238.7
 
 # Bound the asynchronous resets
 # Both resets enter two-flop synchronizers on clk_main. The max delay bounds
 # each path to its synchronizer to one main period, counted from the late
 # arrival above, and the min delay keeps the hold check of shift sign-off.
 set reset_ports [get_ports {aresetn lite_aresetn}]
-set_input_delay -clock clk_main -max 285.1 $reset_ports ;# 0 + 285.1
-set_input_delay -clock clk_main -min 246.1 $reset_ports ;# 0 + 246.1
+set_input_delay -clock clk_main -max 271.6 $reset_ports ;# 0 + 271.6
+set_input_delay -clock clk_main -min 234.6 $reset_ports ;# 0 + 234.6
 if {[llength $lite_gate]} {
   set_max_delay -ignore_clock_latency 909 -from $reset_ports
 } else {
@@ -109,9 +109,9 @@ if {[llength $lite_gate]} {
 # They are constant in this mode. The delays are those of the flow
 # constraints, which give the chain ends their hold checks.
 set scan_controls [get_ports {scan_en test_mode}]
-set_input_delay -clock clk_main -max 285.1 $scan_controls ;# 0 + 285.1
-set_input_delay -clock clk_main -min 246.1 $scan_controls ;# 0 + 246.1
-set_input_delay -clock clk_main -max 285.1 [get_ports scan_in*] ;# 0 + 285.1
-set_input_delay -clock clk_main -min 246.1 [get_ports scan_in*] ;# 0 + 246.1
-set_output_delay -clock clk_main -max -285.1 [get_ports scan_out*] ;# 0 - 285.1
-set_output_delay -clock clk_main -min -246.1 [get_ports scan_out*] ;# 0 - 246.1
+set_input_delay -clock clk_main -max 271.6 $scan_controls ;# 0 + 271.6
+set_input_delay -clock clk_main -min 234.6 $scan_controls ;# 0 + 234.6
+set_input_delay -clock clk_main -max 271.6 [get_ports scan_in*] ;# 0 + 271.6
+set_input_delay -clock clk_main -min 234.6 [get_ports scan_in*] ;# 0 + 234.6
+set_output_delay -clock clk_main -max -271.6 [get_ports scan_out*] ;# 0 - 271.6
+set_output_delay -clock clk_main -min -234.6 [get_ports scan_out*] ;# 0 - 234.6

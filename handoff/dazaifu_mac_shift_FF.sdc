@@ -33,7 +33,7 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_*]
 # Count budgets from the clock arrival
 # Sign-off counts each port budget from the clock arrival at the register
 # nearest the mean arrival. At FF in this database:
-#   clk_scan   247.4 ps late,  213.9 ps early at gen_lane[2].u_lane.u_mul.stage1_rows[2][30]$_DFF_P_/CLK (mean 230.6 ps)
+#   clk_scan   235.4 ps late,  204.2 ps early at gen_lane[0].u_lane.u_acc.high_data6[12]$_DFFE_PP_/CLK (mean 219.8 ps)
 # A max input delay adds the late arrival to the budget and a min input
 # delay the early one, and an output delay subtracts them. The AXI4-Lite
 # ports count from the arrival of clk_lite.
@@ -42,7 +42,7 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_*]
 # The resets are held high through shift, so they are timed as ordinary
 # inputs here.
 set shift_inputs [all_inputs -no_clocks]
-set_input_delay -clock clk_scan -max 3247.4 $shift_inputs ;# 3000 + 247.4
-set_input_delay -clock clk_scan -min 213.9 $shift_inputs ;# 0 + 213.9
-set_output_delay -clock clk_scan -max 2752.6 [all_outputs] ;# 3000 - 247.4
-set_output_delay -clock clk_scan -min -213.9 [all_outputs] ;# 0 - 213.9
+set_input_delay -clock clk_scan -max 3235.4 $shift_inputs ;# 3000 + 235.4
+set_input_delay -clock clk_scan -min 204.2 $shift_inputs ;# 0 + 204.2
+set_output_delay -clock clk_scan -max 2764.6 [all_outputs] ;# 3000 - 235.4
+set_output_delay -clock clk_scan -min -204.2 [all_outputs] ;# 0 - 204.2

@@ -33,7 +33,7 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_*]
 # Count budgets from the clock arrival
 # Sign-off counts each port budget from the clock arrival at the register
 # nearest the mean arrival. At SS in this database:
-#   clk_scan   355.5 ps late,  307.4 ps early at gen_lane[1].u_lane.u_sequencer.stage0[5]$_SDFF_PP0_/CLK (mean 331.5 ps)
+#   clk_scan   340.4 ps late,  293.2 ps early at gen_lane[1].u_lane.u_mul.stage1_rows[6][28]$_DFF_P_/CLK (mean 316.8 ps)
 # A max input delay adds the late arrival to the budget and a min input
 # delay the early one, and an output delay subtracts them. The AXI4-Lite
 # ports count from the arrival of clk_lite.
@@ -42,7 +42,7 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_*]
 # The resets are held high through shift, so they are timed as ordinary
 # inputs here.
 set shift_inputs [all_inputs -no_clocks]
-set_input_delay -clock clk_scan -max 3355.5 $shift_inputs ;# 3000 + 355.5
-set_input_delay -clock clk_scan -min 307.4 $shift_inputs ;# 0 + 307.4
-set_output_delay -clock clk_scan -max 2644.5 [all_outputs] ;# 3000 - 355.5
-set_output_delay -clock clk_scan -min -307.4 [all_outputs] ;# 0 - 307.4
+set_input_delay -clock clk_scan -max 3340.4 $shift_inputs ;# 3000 + 340.4
+set_input_delay -clock clk_scan -min 293.2 $shift_inputs ;# 0 + 293.2
+set_output_delay -clock clk_scan -max 2659.6 [all_outputs] ;# 3000 - 340.4
+set_output_delay -clock clk_scan -min -293.2 [all_outputs] ;# 0 - 293.2

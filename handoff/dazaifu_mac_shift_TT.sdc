@@ -33,7 +33,7 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_*]
 # Count budgets from the clock arrival
 # Sign-off counts each port budget from the clock arrival at the register
 # nearest the mean arrival. At TT in this database:
-#   clk_scan   285.0 ps late,  245.8 ps early at gen_lane[2].u_lane.u_sequencer.issue_token[4]$_SDFF_PP0_/CLK (mean 265.4 ps)
+#   clk_scan   272.1 ps late,  234.3 ps early at gen_lane[2].u_lane.u_acc.gen_bank[1].u_bank.macro_write_data[22]$_DFF_N_/CLK (mean 253.2 ps)
 # A max input delay adds the late arrival to the budget and a min input
 # delay the early one, and an output delay subtracts them. The AXI4-Lite
 # ports count from the arrival of clk_lite.
@@ -42,7 +42,7 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_*]
 # The resets are held high through shift, so they are timed as ordinary
 # inputs here.
 set shift_inputs [all_inputs -no_clocks]
-set_input_delay -clock clk_scan -max 3285.0 $shift_inputs ;# 3000 + 285.0
-set_input_delay -clock clk_scan -min 245.8 $shift_inputs ;# 0 + 245.8
-set_output_delay -clock clk_scan -max 2715.0 [all_outputs] ;# 3000 - 285.0
-set_output_delay -clock clk_scan -min -245.8 [all_outputs] ;# 0 - 245.8
+set_input_delay -clock clk_scan -max 3272.1 $shift_inputs ;# 3000 + 272.1
+set_input_delay -clock clk_scan -min 234.3 $shift_inputs ;# 0 + 234.3
+set_output_delay -clock clk_scan -max 2727.9 [all_outputs] ;# 3000 - 272.1
+set_output_delay -clock clk_scan -min -234.3 [all_outputs] ;# 0 - 234.3
