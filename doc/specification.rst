@@ -927,8 +927,9 @@ random and all-ones starts.
    * - Result
      - Value
    * - Testbench runs
-     - Not yet run
-   * - Proof ``formal/mac_mul32``
-     - Not yet run
+     - Pass, every run on the RTL and on both netlists, in the release
+       run of commit ``bd81c9e``
+   * - Proofs ``formal/mac_mul32`` and ``formal/sequencer_mutant``
+     - Pass
    * - Sign-off
-     - Not yet run
+     - The README gives the verdict and figures of the release run

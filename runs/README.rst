@@ -186,6 +186,33 @@ the global route itself. DRC is the detailed router's count of markers.
      - 0
      - 2
      - 30,936
+   * - Outline for 54%, stacked macros apart, clock on M6 and M7 balanced on global routes (commit 5c34e3b, clock_tree.rst)
+     - 3
+     - final
+     - 12.3 (extracted)
+     - 0.0
+     - 3.6
+     - 0
+     - 0
+     - 30,942
+   * - First clean rebuild, trunk at triple width (commit 4982d07, release_run.rst)
+     - 3
+     - final
+     - 3.3 (extracted)
+     - 0.0
+     - 3.9
+     - 0
+     - 0
+     - 30,960
+   * - Second clean rebuild, delay buffers kept out of the SRAM taps (commit bd81c9e, release_run.rst)
+     - 3
+     - final
+     - 1.7 (extracted)
+     - 0.0
+     - 2.8
+     - 0
+     - 0
+     - 30,955
 
 Area is the design area, standard cells, taps and macros together, at the
 last stage that the run reached. The records below give the cause and the
@@ -224,6 +251,10 @@ the supply nets.
 
 Last run
 --------
+
+This section is of the layout run of commit 677a576, on the earlier
+outline. The release run of commit bd81c9e is recorded in
+``release_run.rst``.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,95 @@
+Clean rebuilds
+==============
+
+``make signoff`` was run from a fresh clone of the repository, with
+``build/`` pointing at an empty folder, so that every stage from synthesis
+on was built from committed files.
+
+First rebuild, commit 4982d07
+-----------------------------
+
+The layout took 4,216 s (synthesis to the final database, on 8 threads,
+with other runs on the machine). The router ended with no marker. The
+sign-off run had passed every check it had finished (lock, placement,
+size, design, structure, grid, equivalence, coverage, crossings, bench,
+macros, parasitics, electrical, corners, slack with 36 of 36 items, LVS)
+except ``rebuilt``, which compares the committed hand-off views with the
+ones just built and had to fail, since the views came from an earlier
+layout. The own clock check failed at SS::
+
+    FAIL  skew/func/SS: 124.3 ps (limit 80), arrivals 275.5 to 399.8 ps
+    FAIL  insertion/func/SS/clk_main: 399.8 ps at gen_lane[0].u_lane.u_acc.low_data5[31]$_DFFE_PP_/CLK
+    ok    skew/func/TT: 77.7 ps      ok    skew/func/FF: 57.7 ps
+    ok    utilization: 54.21%        ok    hold-share: 0.97% (922 hold buffers)
+
+The clock-tree report put the whole of lane 0's north spine (1,276
+registers) at 392.5 to 399.8 ps with a 197 ps slew, while every other
+spine stayed within 275 to 343 ps. The clock path of its latest register
+showed the cause::
+
+    gen_lane[0].u_lane.u_gate.u_cell/GCLK (ICGx4_SL)        fanout 4  slew  54.0  1080.5
+    clock_spine_lane0_north_delay_5_buffer/Y (BUFx2_L)      fanout 4  28.9 fF  slew 184.6  delay 91.0
+    clock_spine_lane0_north_buffer/Y (BUFx12f_SL)
+
+The SRAM tap rounds of the tree stage had hung three SRAM clock buffers on
+the BUFx2 delay buffer that the spine balancing had put ahead of the spine.
+Each round judged a tap by its own arrival, not by what the added load did
+to the registers behind it. The tap rounds now leave delay buffers out of
+their candidates (commit dfe4f00), and the run was stopped there; its
+scan shift simulation and the rest of its sign-off run were not finished.
+
+Second rebuild, commit bd81c9e
+------------------------------
+
+The same clone was brought to commit bd81c9e, which changes only the tree
+stage, and ``make signoff`` was run again. The flow's content stamps left
+synthesis to detailed placement as built and ran the tree stage and every
+later stage again.
+
+The layout took 2,640 s from the tree stage to the final database. The
+tree stage logged::
+
+    balance round 6: spine means 303.2 to 329.0 ps, 0 delay buffers added
+    early leaf round 2: register mean 318.1 ps, 14 delay buffers added
+    SRAM tap round 1: worst SRAM 54.0 ps from the mean, 14 buffers moved
+    SRAM tap round 2: worst SRAM 27.5 ps from the mean, 6 buffers moved
+
+The router ended with no marker, and the flow's final report gave
++1.7 ps of setup and +3.8 ps of hold (extracted, SS and FF in one session).
+The clock-tree report (``runs/clock_tree_report.txt``) gives, from the
+``clk`` port::
+
+    clk_main   registers          10769    277.1 to 344.3    228.2 to 276.9    200.9 to 244.3
+    clk_main   SRAM pins + L         18    311.9 to 336.6    257.6 to 281.4    226.0 to 253.5
+    clk_lite   registers            249    316.1 to 322.1    254.1 to 258.9    221.3 to 225.5
+
+(SS, TT and FF). The hold record of this run is ``runs/hold_closure.rst``.
+
+Sign-off
+--------
+
+``make signoff`` built the hand-off views and started the sign-off run
+beside the own checks. That run holds the committed hand-off views to the
+ones just built, and the views committed before it came from an earlier
+layout, so the hand-off views of this run were copied into ``handoff/`` as
+soon as they were built, and a second sign-off run with ``--release
+--record`` read the same layout and wrote ``runs/signoff.csv``.
+
+The ``--record`` run (1,632 s) gave::
+
+    SIGNOFF PASS dazaifu_mac: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    figures: ... setup_slack_ns=0.001658 hold_slack_ns=0.002811 ... power_mw=169.75
+
+with no router marker, DRC clean on 120 of the 600 windows, static drop
+1.96% at most, port skew 35.6 ps and coverage of 100%. The own checks of
+``make signoff`` passed (skew 67.2 ps at SS, insertion 344.3 ps, 54.21%
+utilization, 0.92% hold buffers, 8.1% SLVT, no input-to-output path), as
+did the four-state and scan shift simulations of the final netlist (2,850
+bits through each chain, no mismatch), the clock-tree and hold reports
+and the damaged-input tests. The hand-off read-back failed at SS: the SS
+model gives output setup slacks up to 6.3 ps above the netlist's (5 ps
+allowed), while TT (3.7 ps) and FF (2.2 ps) pass. The inner sign-off run
+of ``make signoff`` was stopped once the ``--record`` run had started,
+since it could only fail ``rebuilt``. A ``signoff run --release`` on the
+same build was started after it and did not finish in time to be
+recorded.
