@@ -241,7 +241,8 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_*]}
 # Write the constraints of the model writer
 # Every port is timed on clk_main with zero delays, from which the setup and
 # hold arcs are recomputed. No input has a driving cell, because the model
-# would count its delay into every arc from that input.
+# would count its delay into every arc from that input; each input gets the
+# driver's slew as an input transition instead (the model step adds them).
 proc model_sdc {} {
   return {# Dazaifu-MAC timing model writer constraints
 
@@ -328,6 +329,30 @@ if {$step eq "measure"} {
   }
   write_text $work_dir/arrivals_${mode}_$corner.tcl "$arrivals\n"
 
+  # Measure the input slews that the chip's drivers give
+  # The constraints drive every input, clk too, with the BUFx4 that the
+  # hand-off constraints name. The model writer reads these slews as input
+  # transitions, since its setup, hold and clock-to-output arcs are written
+  # at one input slew each.
+  if {$mode eq "func"} {
+    set slews {}
+    foreach port [lsort -dictionary [lmap port [all_inputs] {get_full_name $port}]] {
+      set values {}
+      foreach side {max min} {
+        foreach edge {rise fall} {
+          set slew [get_property [get_ports $port] slew_${side}_$edge]
+          if {![string is double -strict $slew] || $slew <= 0 || $slew > 100} {
+            error "$port has no usable $side $edge slew: $slew"
+          }
+          lappend values [format %.2f $slew]
+        }
+      }
+      lappend slews "$port $values"
+    }
+    write_text $work_dir/slews_$corner.txt "[join $slews \n]\n"
+    puts "handoff: [llength $slews] input slews at $corner"
+  }
+
 } elseif {$step eq "model"} {
   # Write one corner's timing models
   # Each corner gets a session of its own, because with several corners
@@ -339,7 +364,24 @@ if {$step eq "measure"} {
   # Read the writer's constraints
   # The SPEF is read once more after them, because OpenSTA times a load set
   # after read_spef wrongly until then.
-  write_text $work_dir/model_$corner.sdc [model_sdc]
+  # Give each input the slew of the chip's driver
+  # A driving cell would count the driver's delay into every arc, and no
+  # input transition leaves the arcs at an ideal edge: at SS the netlist
+  # then read the outputs 6.3 ps later and the inputs up to 4 ps tighter
+  # than the model.
+  set channel [open $work_dir/slews_$corner.txt]
+  set transitions {}
+  foreach line [split [string trim [read $channel]] \n] {
+    lassign $line port max_rise max_fall min_rise min_fall
+    foreach {flags value} [list {-max -rise} $max_rise {-max -fall} $max_fall {-min -rise} $min_rise {-min -fall} $min_fall] {
+      lappend transitions "set_input_transition $flags $value \[get_ports {$port}\]"
+    }
+  }
+  close $channel
+  if {[llength $transitions] == 0} {
+    error "no input slews measured at $corner"
+  }
+  write_text $work_dir/model_$corner.sdc "[model_sdc]\n# Input slews of the chip's drivers\n[join $transitions \n]\n"
   read_sdc $work_dir/model_$corner.sdc
   read_spef $handoff_dir/$design.spef
 
