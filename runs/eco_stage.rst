@@ -5,9 +5,9 @@ The flow has two stages after detailed routing, run when ``FLOW_ECO`` is 1
 (``make eco``): ``eco``, which extracts the routed database, repairs setup
 and hold at the extracted figures and legalizes the new cells, and
 ``eco_route``, which routes the changed nets in detail. ``final`` then
-reads the result. ``make signoff`` does not run them yet: the round has
-not been run through the flow driver, nor on the layout of the new
-outline. This record gives why an
+reads the result. ``make signoff`` does not run them: on the released
+layout the round leaves three router markers that the routed database did
+not have (recorded at the end). This record gives why an
 earlier repair stage on the routed database routed the whole design again,
 what the stages do about it, and a round on the routed database of the
 layout run of commit 677a576.

@@ -42,10 +42,8 @@ bump_sources() {
 }
 
 # Build the layout from the RTL
-# The engineering change round on the routed database (FLOW_ECO) makes the
-# last setup and hold repairs at the extracted figures.
 step views make --no-print-directory views
-step layout env FLOW_ECO=1 tclsh flow/run.tcl -to final
+step layout tclsh flow/run.tcl -to final
 step bumps bump_sources
 
 # Build the hand-off views
