@@ -8,10 +8,13 @@ to place, connect, clock, reset, power and time a tile in the chip. Its
 behaviour at the ports and registers is given in *Dazaifu-MAC interface*,
 and its design in *Dazaifu-MAC specification*.
 
-The outline below is that of the present layout. Figures marked "layout run
-of 677a576" were measured on the last complete layout (commit 677a576),
-which had a slightly larger outline, and are refreshed from each new
-layout by the targets named with them.
+Figures marked "release run" were measured on the released layout, the
+build of ``make signoff`` from a clean checkout of commit bd81c9e, which
+``signoff run --record`` on the same build signed off (SIGNOFF PASS).
+Figures of the hand-off views come from ``make handoff``, which wrote the
+views in ``handoff/`` from the same final database, and from ``make
+check-handoff`` on those views.
+Both are refreshed from each new layout by the targets named with them.
 
 
 Outline and placement
@@ -124,7 +127,7 @@ tile's ``clk`` pin as a sink with the tile's insertion delay and clocks the
 tile's registers together with the router's and the controller's. The
 hand-off SDCs give the same budgets as delays from the ``clk`` pin, for
 each corner. At SS, for example, an AXI4-Stream input may change until
-716.2 ps after the ``clk`` edge at the pin (layout run of 677a576).
+701.0 ps after the ``clk`` edge at the pin (release run).
 
 No output depends combinationally on an input, so you can chain the tile's
 port paths with any other block's without a combinational loop or a
@@ -141,7 +144,7 @@ the tile makes from ``clk`` by passing every other rising edge. ``clk_lite``
 has a period of 1,818 ps and is high for 454.5 ps, and it rises with the
 chip's 550 MHz clock.
 
-.. list-table:: Insertion delay from ``clk`` (ps), layout run of 677a576
+.. list-table:: Insertion delay from ``clk`` (ps), release run
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -150,29 +153,29 @@ chip's 550 MHz clock.
      - TT
      - FF
    * - ``clk_main`` registers, earliest to latest
-     - 290.2 to 372.0
-     - 242.7 to 290.9
-     - 213.2 to 250.0
-   * - ``clk_main`` registers, mean
-     - 332.0
-     - 265.6
-     - 230.8
+     - 277.1 to 344.3
+     - 228.2 to 276.9
+     - 200.9 to 244.3
+   * - ``clk_main``, mean arrival
+     - 316.7
+     - 253.1
+     - 219.7
    * - ``clk_lite`` registers
-     - 304.3 to 311.4
-     - 250.0 to 255.6
-     - 221.5 to 226.5
+     - 316.1 to 322.1
+     - 254.1 to 258.9
+     - 221.3 to 225.5
    * - SRAM clock pins with internal latency
-     - 280.8 to 345.6
-     - 241.2 to 280.1
-     - 220.9 to 248.5
+     - 311.9 to 336.6
+     - 257.6 to 281.4
+     - 226.0 to 253.5
 
-Balance your tree to the mean register arrival. The specification limits
-the insertion delay to 350 ps for ``clk_main`` and 420 ps for ``clk_lite``
-at SS and the skew to 80 ps, and the layout run of 677a576 missed the first
-(372.0 ps) and the skew at SS (91.1 ps). The timing models give the range
-as the ``clk`` pin's clock tree paths. ``make checks`` writes the tree
-report traced from the ``clk`` port to every register and SRAM clock pin
-(``build/checks/clock_tree/``).
+Balance your tree to the mean arrival of ``clk_main``. The specification
+limits the insertion delay to 350 ps for ``clk_main`` and 420 ps for
+``clk_lite`` at SS and the skew to 80 ps. The release run meets them with
+344.3 ps, 322.1 ps and a skew of 67.2 ps at SS (53.2 ps at TT, 52.6 ps at
+FF). The timing models give the range as the ``clk`` pin's clock tree
+paths. ``make checks`` writes the tree report traced from the ``clk`` port
+to every register and SRAM clock pin (``build/checks/clock_tree/``).
 
 Driving ``lite_phase``
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -263,7 +266,7 @@ chains run from ``scan_in[k]`` to ``scan_out[k]``. In normal operation hold
    * - Chains
      - 8
    * - Flops a chain
-     - 1,377 to 1,378 (layout run of 677a576)
+     - 1,377 to 1,378 (release run)
    * - Shift clock
      - 10 ns, ports 3 ns in and out
 
@@ -290,29 +293,34 @@ to the tile:
   as keep every pad wholly over the die, which for the present outline
   puts the first ``VDD`` bump at (11.54, 11.86) um and the first ``VSS``
   bump at (36.54, 36.86) um from the die's lower left corner, 24 bumps of
-  each rail,
+  each rail (``make bumps``, release run),
 - each bump a 16 um pad over the M9 straps of its rail, feeding them at
   points 4 um apart.
 
 If your bump array does not line up with the tile in this way, the drop
-must be analysed again with the real bump positions. The drop is worst at
-the SRAMs in the corners, and in the grid trials an array 11 um further
-north-east raised it by about a third.
+must be analysed again with the real bump positions. In the grid trials on
+an earlier placed design an array 11 um further north-east raised the drop
+by about a third.
 
-.. list-table:: Power, layout run of 677a576 (sign-off run)
+.. list-table:: Power, release run (sign-off run)
    :header-rows: 1
    :widths: 50 50
 
    * - Figure
      - Value
-   * - Workload run, whole tile
+   * - Workload run at TT, whole tile
      - 169.8 mW
-   * - Workload run, SRAMs
+   * - Workload run at TT, SRAMs
      - 124.6 mW
-   * - SRAMs in the drop analysis (16 x 4.5 mW and 8 x 2.5 mW)
-     - 92 mW
-   * - Static drop, worst rail
-     - 2.05% (14.3 mV), limit 3%
+   * - Added to the SRAMs' typical views (12 x 4.5 mW and 6 x 2.5 mW)
+     - 69 mW, included in the 124.6 mW
+   * - Static drop, ``VSS`` (worst rail)
+     - 1.96% (13.7 mV), limit 3%
+   * - Static drop, ``VDD``
+     - 1.45% (10.1 mV), limit 3%
+
+The SRAM power in these figures is that of the SRAMs' typical views and of
+the specification's figure for each macro, so every figure is an estimate.
 
 
 Hand-off views
@@ -368,10 +376,15 @@ domain take two ``clk`` periods for setup and hold on the launching edge,
 as the functional SDC sets them. The models describe the functional mode
 only, and scan shift is timed on the netlist.
 
-The read-back of the layout run of 677a576 found every port's slack in the
-model within 4.4 ps at SS (2.8 ps at TT, 1.8 ps at FF) of the netlist's. The hand-off SDCs put the
-AXI4-Lite inputs up to 27.2 ps below the tile's own sign-off at SS, because
-a chip register shares no clock path with the tile's registers.
+The models are characterized at the slew that the BUFx4 driver of the
+hand-off SDCs gives each input (27 ps at ``clk`` at SS). If you drive
+``clk`` with a much sharper or slower edge, time the netlist instead.
+
+The read-back of the hand-off views found every port's slack in the model
+within 2.2 ps of the netlist's at SS (1.6 ps at TT, 1.3 ps at FF). The
+hand-off SDCs put the AXI4-Lite inputs up to 26.8 ps below the tile's own
+sign-off at SS, because a chip register shares no clock path with the
+tile's registers.
 
 
 What the chip must check
@@ -383,10 +396,11 @@ The tile's sign-off leaves these to the chip:
   internal clock latency and derated by 10%. Every timing figure that
   crosses an SRAM is an estimate until you re-time the tile with corner
   views of the macros.
-- Sign-off ran the DRC deck on sampled windows: two draws of 131 of the
-  651 windows of the layout run of 677a576 passed. Run the full deck on the
-  chip's GDS over the tile.
-- The router left two M4 spacing markers at the lowest read-data pins of
-  lane 1's operand SRAMs (layout run of 677a576).
-- The tile is not signed off. Clock skew and insertion delay miss their
-  limits at SS, and ``signoff/pending`` lists each miss.
+- Sign-off ran the DRC deck on sampled windows only: 120 of the die's 600
+  windows passed (release run). Run the full deck on the chip's GDS over
+  the tile.
+- The static drop covers the tile's own 3% with the bump array of
+  `Power`_. Add the drop of your package, bumps and upper grid, and analyse
+  the tile again if your bumps lie elsewhere.
+- The timing models cover the functional mode only. Time scan shift with
+  the tile's netlist and the shift SDC.

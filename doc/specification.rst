@@ -15,6 +15,10 @@ not fit. Throughput scales with the number of lanes. What you see at the
 ports and registers is given in *Dazaifu-MAC interface*. This document
 describes how the tile is built and derives its main sizes and margins.
 
+Figures marked "release run" were measured on the released layout, the build
+of ``make signoff`` from a clean checkout of commit ``bd81c9e`` with the
+sign-off run on that build (record in ``runs/release_run.rst``).
+
 .. list-table:: Build figures
    :header-rows: 1
    :widths: 40 60
@@ -24,15 +28,16 @@ describes how the tile is built and derives its main sizes and margins.
    * - ``LANES``
      - 3, chosen at the first synthesis (see `Lane count`_)
    * - Cells after synthesis
-     - 62,414 with three lanes at the first synthesis, 62,401 in the layout
-       run of commit 677a576; 82,866 with four (about 50,000 estimated)
+     - 62,414 with three lanes at the first synthesis, 62,401 in the release
+       run; 82,866 with four (about 50,000 estimated)
    * - SRAM macros
      - 18 for three lanes (12 ``fakeram_256x128``, 6 ``fakeram_256x64``)
    * - Utilization of the routed design
-     - 52.2% in the first full pass, 52.3% in the layout run of commit
-       677a576 (target 54%, see `RTL freeze`_)
-   * - Outline at RTL freeze
-     - Core 297.648 x 198.72 um, die 301.968 x 203.04 um (61,312 um2)
+     - 54.21% in the release run (target 54%), 52.2% in the first full pass
+       on the first outline (see `RTL freeze`_)
+   * - Outline
+     - Core 293.76 x 194.4 um, die 298.08 x 198.72 um (59,234 um2), see
+       `Floorplan`_
 
 
 Lane count
@@ -279,8 +284,8 @@ plus the pipeline fill.
      - 215
    * - Specification's ceiling (0.948 limb products a cycle)
      - 4,320
-   * - Measured (``FIGURE product_cycles``)
-     - Not yet measured
+   * - Measured (``FIGURE product_cycles``), release run
+     - 4,096 on every lane, 1.000 limb products a cycle
 
 The binding figure is 4,311 cycles, because 4,320 cycles gives only 0.948
 limb products a cycle. Rows shorter than about seven limbs stall on the
@@ -294,7 +299,8 @@ Interfaces
 The AXI4-Stream ports carry operands in and results out on ``clk_main``, and
 the AXI4-Lite port carries control and status on ``clk_lite``. Their
 behaviour is given in *Dazaifu-MAC interface*, and their edges and budgets in
-*Dazaifu-MAC integration notes*, section Ports and edges.
+*Dazaifu-MAC integration notes*, sections Outline and placement and Port
+timing.
 
 Every stream input passes a skid register, and ``s_axis_tready`` comes from a
 register. No output depends combinationally on an input, because an
@@ -667,7 +673,9 @@ builds it in this order:
    tree buffer in its own domain whose arrival, with the buffer and the
    SRAM's internal latency, comes nearest the mean register arrival. The
    stage then times each SRAM with its buffer in place and moves the buffer
-   twice to the tap that its error calls for.
+   twice to the tap that its error calls for. The delay buffers of steps 5
+   and 6 are never taken as taps, because an SRAM buffer on one of them
+   slows every register behind it.
 
 The clock nets above the leaves (trunk, gate outputs, spines and the tree
 builder's upper levels) are routed on M6 and M7 alone, and the trunk and
@@ -692,16 +700,16 @@ L, 40 ps for a ``fakeram_256x128`` and 30 ps for a ``fakeram_256x64``.
 
    * - Figure
      - Limit
-     - Measured
+     - Release run
    * - Insertion delay from ``clk``, ``clk_main``, SS
      - 350 ps
-     - See README
+     - 344.3 ps
    * - Insertion delay from ``clk``, ``clk_lite``, SS
      - 420 ps
-     - See README
+     - 322.1 ps
    * - Skew over registers and SRAM clock pins, with L
      - 80 ps
-     - See README
+     - 67.2 ps SS, 53.2 ps TT, 52.6 ps FF
 
 
 Power
@@ -727,8 +735,11 @@ As built (``flow/pdn.tcl``, record in ``runs/power_grid_m8.rst``):
   supply pins, except where an M8 strap of the other net passes over the
   pin. All cuts stand 114 nm apart.
 - The bumps are modelled on a 50 um array for each rail, the VDD and VSS
-  arrays offset by 25 um in x and y and centred together on the die (first
-  VDD bump at 13.48, 14.02 um, first VSS bump at 38.48, 39.02 um).
+  arrays offset by 25 um in x and y and centred together on the die, with
+  as many rows and columns as keep every pad over the die. On the present
+  die the first VDD bump is at (11.54, 11.86) um and the first VSS bump at
+  (36.54, 36.86) um from the die's lower left corner, 24 bumps a rail
+  (``make bumps``, release run).
 
 .. list-table:: Power figures
    :header-rows: 1
@@ -737,23 +748,32 @@ As built (``flow/pdn.tcl``, record in ``runs/power_grid_m8.rst``):
    * - Figure
      - Value
    * - Each ``fakeram_256x128``
-     - 4.5 mW (72 mW for 16)
+     - 4.5 mW (54 mW for 12)
    * - Each ``fakeram_256x64``
-     - 2.5 mW (20 mW for 8)
+     - 2.5 mW (15 mW for 6)
    * - Bank density, 4.5 mW over 1,404 um2
      - About 3.2 W/mm2
    * - Tile average
      - Near 2 W/mm2 (estimate)
-   * - Logic power from the workload run
-     - Not yet measured
-   * - Static drop, each rail
-     - Limit 3%, not yet measured
+   * - Workload run at TT, whole tile, release run
+     - 169.8 mW, of which 124.6 mW in the SRAMs
+   * - Logic power from the workload run, release run
+     - 45.2 mW (clock network 9.6 mW, registers 18.7 mW, combinational
+       logic 16.8 mW)
+   * - Static drop, ``VSS``, release run
+     - 1.96% (13.7 mV), limit 3%
+   * - Static drop, ``VDD``, release run
+     - 1.45% (10.1 mV), limit 3%
 
 A bank pair draws about 3.2 W/mm2, against a tile average near 2 W/mm2, so
 the straps are sized for the bank rows. The supply comes from the chip's bump
 array at a 50 um pitch for each rail. Each bump is modelled as the source
 points on the M9 straps under its 16 um pad, not as a single point, which
 would overstate the drop.
+
+The power run and the drop analysis load each SRAM with the power of its
+typical view on the workload plus the figure above (69 mW for the 18
+macros), so every power and drop figure is an estimate.
 
 
 Cell limits
@@ -929,7 +949,18 @@ random and all-ones starts.
    * - Testbench runs
      - Pass, every run on the RTL and on both netlists, in the release
        run of commit ``bd81c9e``
+   * - Coverage and mutants
+     - 100% of lines and branches, 30 of 30 mutants and 19 of 20 control
+       mutants caught, in the release run
    * - Proofs ``formal/mac_mul32`` and ``formal/sequencer_mutant``
-     - Pass
+     - Pass in the CI run of commit ``221228b`` (``make proof``), which the
+       release run does not repeat
    * - Sign-off
-     - The README gives the verdict and figures of the release run
+     - ``SIGNOFF PASS`` with 29 checks passed, and frozen, antenna, levels,
+       faults and record not applicable, in the release run
+   * - Own checks and simulations
+     - Pass in the release run, except the read-back of the hand-off views
+       at SS, which found output slacks in the SS model up to 6.3 ps above
+       the netlist's, against the 5 ps allowed. The timing models written
+       afterwards from the same layout, at the drivers' input slews, read
+       back within 2.2 ps (*Dazaifu-MAC integration notes*, Hand-off views).
