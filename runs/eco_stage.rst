@@ -235,6 +235,59 @@ those of its input, and the fillers placed again are as many::
 The round on the layout of 677a576 and this one ran before the stage had its
 ``check_placement`` ahead of the edits, which changes no data.
 
+The round on the release layout
+-------------------------------
+
+The stages were run directly on 8 threads on a copy of the routed database
+of the release run (commit bd81c9e), with the flow scripts of commit
+15d3c09, beside other runs. At the flow's margins the round found the setup
+path at +1.7 ps and eleven hold endpoints under 8 ps::
+
+    worst slack max 1.7
+    worst slack min 3.8
+    [INFO RSZ-0040] Inserted 1 buffers.
+    [INFO RSZ-0032] Inserted 11 hold buffers.
+    eco: 12 cells added, 0 resized
+    eco: 24 nets changed
+
+The router's first round left 36 markers and the marker rounds 3, all of
+type Rect Only on the M7 wire of ``gen_lane[0].u_lane.lane_clk`` near
+(115.8, 123.6) um, a gated clock net that the round did not list. The
+routed database has none there (the router's own check of that window on
+``detail_route.odb`` and on ``eco.odb`` finds no Rect Only marker), so the
+marker rounds had torn the net up and drawn it again. ``eco_route`` stopped
+as it should::
+
+    eco_route: 3 markers, 0 in the routed database
+    Error: eco_route.tcl, 71 the round leaves 3 markers more than the routed database
+
+A second attempt destroyed the wire of every held net that the rounds left
+with markers (here ``lane_clk`` alone) and routed it again from its guides
+in a second router session. That pass went from 40 markers to 0 in 866 s,
+and the final stage gave +9.4 ps of setup and +7.5 ps of hold in the flow's
+own timing. A sign-off run on that layout then failed on an open clock net
+that neither pass had listed, which the marker rounds must have torn up::
+
+    fail opens: 1 of 67992 nets open: clock_free_1 (clock_spine_free1_north_delay_1_buffer/A
+      on M1 at 117.433 101.862 um does not reach clock_spine_free1_south_delay_1_buffer/A)
+    fail SS: 1 of 67986 loaded nets have no or partial parasitics (unrouted or open?): clock_free_1
+
+The same run's routing check also found three M6 spacing markers between
+the trunk net ``clock_band`` and its signal neighbours, and two M6 minimum
+area markers on ``clock_free_1``, none of which the router reported::
+
+    fail rules/Metal_Spacing/M6: 3 ... _024416_ and clock_band at 150.683 100.128 um,
+      clock_band and net7353 at 114.456 99.360 um, clock_band and net7353 at 126.864 99.520 um
+    fail rules/Min_Area/M6: 2 ... clock_free_1 at 115.308 101.968 um, clock_free_1 at 117.456 101.968 um
+
+The check holds a net with a non-default rule to the LEF's spacing, so
+these break the plain rule, not only the trunk's wider one.
+
+``design_is_routed`` passed on that layout, so the stage has no check that
+finds such an open. The second pass is therefore not in the stage, the
+round stays out of ``make signoff``, and the released layout has not been
+through it.
+
 What is open
 ------------
 
@@ -249,8 +302,10 @@ every wire away from the changes. With the two stages in the flow, every
 DRT-1231 stopped the first round with other tile sizes. With the router's
 own size it did not occur here, but nothing in the stage recovers from it.
 ``eco_route`` stops when the round leaves more markers than the routed
-database, and no test shows that stop yet. The stages were run directly and
-not through ``flow/run.tcl``, because the working tree's ``flow/setup.tcl``
-and ``flow/cts.tcl`` differ from those of the layout run, so the driver
-would have run every stage again. No sign-off run has read the changed
-layout.
+database, and the round on the release layout showed that stop. Every round
+recorded here ran the stage scripts directly, not through ``flow/run.tcl``.
+The marker rounds may tear up held nets, clock nets too, and draw them
+again with markers or, as in the second attempt, leave one open without
+the stage noticing. Before the round can join ``make signoff`` it needs a
+check for opens on the routed result and a way to hold the clock nets, and
+then a clean rebuild with it.
