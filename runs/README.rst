@@ -237,13 +237,18 @@ fix behind each change.
   routed database, incremental global route, detailed route) was tried on
   the trial layout's routed database. Its detailed route, after 10 cells
   had changed, started over on every net (2,504,836 markers at the end of
-  its first round) and was stopped; the flow has no such stage, and slew is
-  repaired at global route with a 20% margin instead.
+  its first round) and was stopped. Slew is repaired at global route with
+  a 20% margin instead, and the ECO stage record gives the engineering
+  change round that replaced that stage and why it is not yet part of
+  ``make signoff``.
 
-Runs of the same scripts do not repeat exactly when another run shares the
-machine: the timing-driven placer of the last run gave -169.2 ps after
-detailed placement where the run before it gave -75.7 ps, and the tree
-stage's repair closed both.
+The flow runs every stage on 8 threads. The clean rebuild of commit
+9abe96d in a new clone, beside other runs, wrote every stage database from
+synthesis to detailed routing byte for byte equal to that of the release
+run of commit bd81c9e, whose flow scripts differ only in the speed of the
+lane ownership walk. Earlier runs of the same scripts had differed (the
+timing-driven placer once gave -169.2 ps after detailed placement where the
+run before gave -75.7 ps), and the cause of that difference was not found.
 
 The pictures show the last run after detailed placement
 (``placement.png``) and after detailed routing (``routed.png``), without

@@ -283,6 +283,17 @@ area markers on ``clock_free_1``, none of which the router reported::
 The check holds a net with a non-default rule to the LEF's spacing, so
 these break the plain rule, not only the trunk's wider one.
 
+Every other check of that sign-off run passed. Its timing figures show
+what the round bought::
+
+    release layout   setup_slack_ns=0.001658 hold_slack_ns=0.002811
+    after the round  setup_slack_ns=0.009372 hold_slack_ns=0.002831
+
+Setup gained 7.7 ps from the one buffer. Hold did not move, although the
+flow's own timing put it at +7.5 ps after the round. The round times SS
+and FF in one session, while sign-off loads one corner at a time, and the
+endpoint behind sign-off's hold figure was not read.
+
 ``design_is_routed`` passed on that layout, so the stage has no check that
 finds such an open. The second pass is therefore not in the stage, the
 round stays out of ``make signoff``, and the released layout has not been
