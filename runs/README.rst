@@ -213,6 +213,15 @@ the global route itself. DRC is the detailed router's count of markers.
      - 0
      - 0
      - 30,955
+   * - Third clean rebuild, one make signoff, the release run (commit 9abe96d, release_run.rst)
+     - 3
+     - final
+     - 1.7 (extracted)
+     - 0.0
+     - 2.8
+     - 0
+     - 0
+     - 30,955
 
 Area is the design area, standard cells, taps and macros together, at the
 last stage that the run reached. The records below give the cause and the
@@ -299,8 +308,8 @@ abuts it::
         srcs: inst:gen_lane\[0\].u_lane.u_operand.u_sram_a.u_macro net:gen_lane\[1\].u_lane.read_a_data\[0\]
         bbox = (18.8560, 44.1600) - (18.8800, 44.2080) on Layer M4
 
-The sign-off run on this layout and the own checks are summarized in the
-README, and ``signoff/pending`` lists each miss with its figure.
+The sign-off run on this layout listed each of its misses in
+``signoff/pending`` at the time. The release run closed them all.
 
 Synthesis
 ---------

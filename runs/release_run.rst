@@ -93,3 +93,61 @@ of ``make signoff`` was stopped once the ``--record`` run had started,
 since it could only fail ``rebuilt``. A ``signoff run --release`` on the
 same build was started after it and did not finish in time to be
 recorded.
+
+Third rebuild, commit 9abe96d (release run)
+-------------------------------------------
+
+Commit 9abe96d writes the timing models at the input slews of the hand-off
+constraints' drivers and commits the models so written from the final
+database of the second rebuild. ``make signoff`` was run once in a new
+clone of it, with ``build/`` pointing at an empty folder, beside other
+runs on the machine.
+
+Every stage database from synthesis to the final database equals that of
+the second rebuild byte for byte (the content stamps' output hashes
+match), and so do the final netlist and DEF. The SPEF differs only in its
+date line, and the GDS in its time stamps. The hand-off views built by the
+run equal the committed ones, so ``rebuilt`` passed in the same command.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Step
+     - Time
+   * - Layout, synthesis to the final database (8 threads)
+     - 4,426 s (detailed route 2,185 s, global placement 738 s)
+   * - Hand-off views
+     - 553 s
+   * - Sign-off run, beside the own checks
+     - 1,514 s to its last check
+   * - Own checks (134 s), four-state (20 s) and scan shift (534 s)
+       simulations, read-back of the hand-off views (1,045 s), clock-tree
+       and hold reports (221 s)
+     - 1,954 s
+   * - Damaged-input tests
+     - 692 s
+   * - ``make signoff`` in all
+     - 7,617 s (ended with 13 of 13 steps passed)
+
+The sign-off run gave::
+
+    PASS  rebuilt      13 of 13 items passed, 1 s
+    PASS  routing      6 of 6 items passed, 926 s
+    PASS  drc          3 of 3 items passed, 1514 s
+            note: the deck ran on 120 of the die's 600 windows; --seed draws others
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS dazaifu_mac: 30 passed; not applicable: frozen, antenna, levels, faults
+
+with the figures of the second rebuild (setup +1.7 ps, hold +2.8 ps, power
+169.75 mW). The own checks gave the same figures as before (skew 67.2 ps
+at SS, 53.2 ps at TT and 52.6 ps at FF, insertion 344.3 ps for
+``clk_main`` and 322.1 ps for ``clk_lite``, 54.21% utilization, 0.92% hold
+buffers, 8.1% SLVT), and the read-back of the new models passed::
+
+    ok    model/SS: 482 slacks within 5.0 ps, largest difference +2.2 ps (m_axis_tready setup)
+    ok    model/TT: 482 slacks within 5.0 ps, largest difference +1.6 ps (s_axis_tdata[9] setup)
+    ok    model/FF: 482 slacks within 5.0 ps, largest difference +1.3 ps (s_axis_tdata[3] setup)
+
+``signoff run --release`` on the same build gave RELEASE_LINE.
+

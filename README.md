@@ -13,11 +13,15 @@ and results move on 64-bit AXI4-Stream, control on 32-bit AXI4-Lite.
 
 Figures come from the runs named in the last column. `runs/README.rst` has
 the table of flow runs and a record of each run that decided something.
-"Release run" is the build of `make signoff` from a clean checkout of
-commit bd81c9e, with `build/` empty at first (`runs/release_run.rst`),
-with its own checks and simulations, and `signoff run --record` on that
-build. Every timing figure that crosses an SRAM rests on typical-only SRAM
-views, so it is an estimate.
+"Release run" is one `make signoff` from a clean checkout of commit
+9abe96d, with `build/` empty at first (`runs/release_run.rst`): synthesis
+to GDS, the hand-off views, `signoff run`, the own checks and simulations,
+and the tests that show each own check failing. It wrote every stage
+database byte for byte equal to those of the earlier clean build of commit
+bd81c9e, so the records taken from that build (`runs/clock_tree_report.txt`,
+`runs/hold_closure.rst`, `runs/signoff.csv`) hold for the release run too.
+Every timing figure that crosses an SRAM rests on typical-only SRAM views,
+so it is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -46,33 +50,40 @@ views, so it is an estimate.
 | Four-state simulation after reset | no unknown control output | none | own simulation, release run |
 | Input-to-output paths | none | none (8 from `test_mode` to `scan_out` in the free mode only) | own check, release run |
 | Scan shift through all eight chains | every bit back at `scan_out` | every chain, no mismatch | own simulation, release run |
-| Hand-off views read back | model within 5 ps of the netlist | misses at SS by 1.3 ps (6.3 ps), 3.7 ps TT, 2.2 ps FF | own check, release run |
+| Hand-off views read back | model within 5 ps of the netlist | 2.2 ps SS, 1.6 ps TT, 1.3 ps FF | own check, release run |
 
-The sign-off run's verdict is `SIGNOFF PASS dazaifu_mac: 29 passed; not
-applicable: frozen, antenna, levels, faults, record` (record not compared,
-since the run wrote `runs/signoff.csv`). Every own check and simulation of
-the release run passed except the read-back of the hand-off views at SS,
-listed in `signoff/pending`. A `signoff run --release` on the same build
-was started and had not finished when this was written.
+The sign-off run inside the release run's `make signoff` ended with
+`SIGNOFF PASS dazaifu_mac: 30 passed; not applicable: frozen, antenna,
+levels, faults`, with `rebuilt` holding the committed hand-off views to the
+ones just built and `record` holding the figures to `runs/signoff.csv`.
+Every own check, simulation and damaged-input test of the release run
+passed.
+
+## Release 1.0
+
+Release 1.0 is commit 9abe96d, signed off by the release run above and by
+`signoff run --release` on the same build (RELEASE_VERDICT). The GDS, the
+netlists, the LEF, the Liberty models, the SPEF and the SDCs of
+`build/handoff/` come from its final database, and the LEF, Liberty and
+SDC files in `handoff/` are those views. `doc/integration.rst` tells the
+chip team how to use them. Nothing is listed in `signoff/pending`. What
+the release leaves open is below.
 
 ## What is open
 
-* The engineering change round (`make eco`, `runs/eco_stage.rst`) runs on
-  request and is not part of `make signoff`. It was run on the routed
-  database of commit 677a576, not through the flow driver and not on the
-  released layout, which needed no change. Its routing stage peaks at
-  16 GB.
-* `make signoff` was run from a clean checkout twice (`runs/release_run.rst`).
-  The first, on commit 4982d07, showed the SRAM tap rounds loading a delay
-  buffer (skew 124.3 ps at SS), which commit dfe4f00 fixed; the second ran
-  in the same clone from the tree stage on. Its sign-off run failed
-  `rebuilt` by construction, because the committed hand-off views came
-  from an earlier layout, so the views of this layout were committed and
-  a `signoff run --record` on the same build gave the verdict above.
-* The margins are small: setup +1.7 ps at SS, and the insertion delay
-  344.3 ps against 350 ps.
-* DRC ran on the deck's sampled windows only (120 of the die's 600 in the
-  release run). The rest of the die has not been run through the deck.
+* The engineering change round (`make eco`, `runs/eco_stage.rst`) is not
+  part of `make signoff`, so the released layout has not been through it.
+  On the released layout it added one setup buffer and eleven hold buffers
+  (sign-off setup from +1.7 ps to +9.4 ps, hold unchanged at +2.8 ps), but
+  its marker rounds drew a held gated clock net again with three Rect Only
+  markers on M7, and the stage stopped. A second routing pass for such
+  nets cleared the markers and left another clock net open, which only the
+  sign-off run found. The round needs a check for opens and a way to hold
+  the clock nets first. Its routing stage peaks at 16 GB.
+* The margins are small: setup +1.7 ps at SS, hold +2.8 ps at FF, and the
+  insertion delay 344.3 ps against 350 ps.
+* DRC ran on the deck's sampled windows only (120 of the die's 600). The
+  rest of the die has not been run through the deck.
 * Every SRAM timing figure rests on typical-only views with a 10% derate.
 * The plan's double-width trunk is drawn at triple width, because the
   kit's rules M6.W.3 and M7.W.3 forbid a width that is an even multiple of
@@ -88,12 +99,11 @@ was started and had not finished when this was written.
   a bench of your own that starts from random values must do the same. In
   RTL simulation a first reset of 4 to 15 cycles also passes, because the
   synchronizers' lost capture cycle is not modelled.
-* The read-back of the hand-off views fails at SS: the SS model gives
-  output setup slacks up to 6.3 ps above the netlist's, against the 5 ps
-  that `scripts/check_handoff.tcl` allows (listed in `signoff/pending`).
-* The hand-off models cover the functional mode only, and the AXI4-Lite
-  input budgets in the hand-off SDC leave out about 27 ps of clock credit
-  that the tile's own timing takes (`constraints/README.rst`).
+* The hand-off models cover the functional mode only, and they hold for
+  drivers of about the slew of the hand-off constraints' BUFx4 (27 ps at
+  `clk` at SS). The AXI4-Lite input budgets in the hand-off SDC leave out
+  26.8 ps at SS of clock credit that the tile's own timing takes
+  (`constraints/README.rst`).
 
 ## Using the repository
 
