@@ -149,5 +149,12 @@ buffers, 8.1% SLVT), and the read-back of the new models passed::
     ok    model/TT: 482 slacks within 5.0 ps, largest difference +1.6 ps (s_axis_tdata[9] setup)
     ok    model/FF: 482 slacks within 5.0 ps, largest difference +1.3 ps (s_axis_tdata[3] setup)
 
-``signoff run --release`` on the same build gave RELEASE_LINE.
+``signoff run --release`` on the same build, run after it in a folder of
+its own, took 1,578 s and gave::
+
+    PASS  drc          3 of 3 items passed, 1578 s
+            note: the deck ran on 120 of the die's 600 windows; --seed draws others
+    SIGNOFF PASS dazaifu_mac: 30 passed; not applicable: frozen, antenna, levels, faults
+
+This build is release 1.0.
 

@@ -62,7 +62,8 @@ passed.
 ## Release 1.0
 
 Release 1.0 is commit 9abe96d, signed off by the release run above and by
-`signoff run --release` on the same build (RELEASE_VERDICT). The GDS, the
+`signoff run --release` on the same build (`SIGNOFF PASS dazaifu_mac: 30
+passed; not applicable: frozen, antenna, levels, faults`, 1,578 s). The GDS, the
 netlists, the LEF, the Liberty models, the SPEF and the SDCs of
 `build/handoff/` come from its final database, and the LEF, Liberty and
 SDC files in `handoff/` are those views. `doc/integration.rst` tells the
@@ -128,10 +129,12 @@ The flow runs beside the other checks, and each of its databases is checked
 as soon as it is written, so the flow sets the length of a run.
 `scripts/ci.sh` keeps the log of each step in `build/ci/` and ends with a
 table of the steps with their start and length. From a clean checkout of
-commit 221228b, with an empty `HOME`, `.ci/run` passed 15 of 15 steps in
-1,085 s, run at low priority beside a layout run's global and detailed
-routing. The flow through stitching took 780 s of it (synthesis 132 s
-before it), and the floorplan tests 113 s after detailed placement.
+commit 1f624f3, with an empty `HOME`, `.ci/run` passed 15 of 15 steps in
+1,242 s, run at low priority beside a `signoff run --release` and the
+last steps of a `make signoff`. The flow through stitching took 935 s of
+it (synthesis 127 s before it), and the floorplan tests 120 s after
+detailed placement. An earlier clean checkout, of commit 221228b, took
+1,085 s beside a layout run's routing.
 
 | Target | What it does |
 |---|---|
