@@ -8,13 +8,13 @@ to place, connect, clock, reset, power and time a tile in the chip. Its
 behaviour at the ports and registers is given in *Dazaifu-MAC interface*,
 and its design in *Dazaifu-MAC specification*.
 
-Figures marked "release run" were measured on the released layout, the
-build of ``make signoff`` from a clean checkout of commit bd81c9e, which
-``signoff run --record`` on the same build signed off (SIGNOFF PASS).
-Figures of the hand-off views come from ``make handoff``, which wrote the
-views in ``handoff/`` from the same final database, and from ``make
-check-handoff`` on those views.
-Both are refreshed from each new layout by the targets named with them.
+Figures marked "release run" come from release 1.0, one ``make signoff``
+from a clean checkout of commit 9abe96d, whose sign-off run and
+``signoff run --release`` on the same build gave SIGNOFF PASS. Its
+layout equals that of the earlier clean build of commit bd81c9e byte for
+byte. The hand-off views in ``handoff/`` are the ones that
+run built, and ``make check-handoff`` read them back in the same run. The
+figures are refreshed from each new layout by the targets named with them.
 
 
 Outline and placement

@@ -15,9 +15,11 @@ not fit. Throughput scales with the number of lanes. What you see at the
 ports and registers is given in *Dazaifu-MAC interface*. This document
 describes how the tile is built and derives its main sizes and margins.
 
-Figures marked "release run" were measured on the released layout, the build
-of ``make signoff`` from a clean checkout of commit ``bd81c9e`` with the
-sign-off run on that build (record in ``runs/release_run.rst``).
+Figures marked "release run" come from release 1.0, one ``make signoff``
+from a clean checkout of commit 9abe96d, whose sign-off run and
+``signoff run --release`` on the same build gave SIGNOFF PASS. Its
+layout equals that of the earlier clean build of commit bd81c9e byte for
+byte. The run is recorded in ``runs/release_run.rst``.
 
 .. list-table:: Build figures
    :header-rows: 1
@@ -948,7 +950,7 @@ random and all-ones starts.
      - Value
    * - Testbench runs
      - Pass, every run on the RTL and on both netlists, in the release
-       run of commit ``bd81c9e``
+       run
    * - Coverage and mutants
      - 100% of lines and branches, 30 of 30 mutants and 19 of 20 control
        mutants caught, in the release run
@@ -956,11 +958,10 @@ random and all-ones starts.
      - Pass in the CI run of commit ``221228b`` (``make proof``), which the
        release run does not repeat
    * - Sign-off
-     - ``SIGNOFF PASS`` with 29 checks passed, and frozen, antenna, levels,
-       faults and record not applicable, in the release run
+     - ``SIGNOFF PASS`` with 30 checks passed, and frozen, antenna, levels
+       and faults not applicable, in the release run and in ``signoff run
+       --release`` on its build
    * - Own checks and simulations
-     - Pass in the release run, except the read-back of the hand-off views
-       at SS, which found output slacks in the SS model up to 6.3 ps above
-       the netlist's, against the 5 ps allowed. The timing models written
-       afterwards from the same layout, at the drivers' input slews, read
-       back within 2.2 ps (*Dazaifu-MAC integration notes*, Hand-off views).
+     - Pass in the release run, the read-back of the hand-off views
+       within 2.2 ps at SS (*Dazaifu-MAC integration notes*, Hand-off
+       views)

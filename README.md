@@ -18,8 +18,9 @@ the table of flow runs and a record of each run that decided something.
 to GDS, the hand-off views, `signoff run`, the own checks and simulations,
 and the tests that show each own check failing. It wrote every stage
 database byte for byte equal to those of the earlier clean build of commit
-bd81c9e, so the records taken from that build (`runs/clock_tree_report.txt`,
-`runs/hold_closure.rst`, `runs/signoff.csv`) hold for the release run too.
+bd81c9e, whose `signoff run --record` wrote `runs/signoff.csv`. The
+clock-tree report and the hold record in `runs/` were written from the
+release run's build.
 Every timing figure that crosses an SRAM rests on typical-only SRAM views,
 so it is an estimate.
 
