@@ -299,6 +299,35 @@ finds such an open. The second pass is therefore not in the stage, the
 round stays out of ``make signoff``, and the released layout has not been
 through it.
 
+Markers of the routed database read back
+----------------------------------------
+
+To tell the round's own damage from what the router finds in any routed
+database that it reads back, the routed database of the release run was
+given one change only: the wire of ``_001154_``, a net near (240, 102) um,
+was destroyed, and the router ran its
+first round (rip-up mode 3) on it, as ``eco_route`` does. That round left
+five markers, every one on lane 0's gated clock net, on M6 at
+(114.4, 140.7) um, far from the net that it routed::
+
+    violation type: Min Width
+        srcs: net:gen_lane\[0\].u_lane.lane_clk
+        bbox = (114.3670, 140.7040) - (114.3960, 140.7360) on Layer M6
+    violation type: Rect Only
+        srcs: net:gen_lane\[0\].u_lane.lane_clk
+        bbox = (114.3670, 140.7360) - (114.4280, 140.7680) on Layer M6
+
+The routed database had no marker when its own router session ended, and
+the sign-off routing check passes on it. So ``lane_clk``'s wire holds
+shapes that the router flags only once it reads them back, and the round's
+marker rounds then tear the clock net up to clear them. The three Rect Only
+markers of the first attempt and the open of the second follow from that.
+The round's marker count must therefore be judged against the markers of
+the routed database read back in the same way, not against the report of
+the routing stage, and the clock nets need holding so that the marker
+rounds leave them alone. Whether the flagged shapes break the kit's deck
+was not checked, nor whether a sampled sign-off DRC window covered them.
+
 What is open
 ------------
 
