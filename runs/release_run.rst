@@ -158,3 +158,36 @@ its own, took 1,578 s and gave::
 
 This build is release 1.0.
 
+The sign-off DRC reads a draw of 120 of the die's 600 windows of 10 um, so
+five more draws were taken on the same build, each with ``signoff run
+--only drc --seed N`` in a folder of its own. Every draw passed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Draw
+     - Result
+     - Stock markers, not judged
+   * - Sign-off run and ``--release`` (no seed)
+     - pass
+     - 72,916
+   * - Seed 1
+     - pass
+     - 72,271
+   * - Seed 2
+     - pass
+     - 72,531
+   * - Seed 3
+     - pass
+     - 71,599
+   * - Seed 4
+     - pass
+     - 72,136
+   * - Seed 5
+     - pass
+     - 73,951
+
+The draws overlap, and how many distinct windows they covered was not
+counted.
+

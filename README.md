@@ -42,7 +42,7 @@ so it is an estimate.
 | Global-route overflow | 0 | 0 | release run, layout |
 | Router markers | 0 | 0 | release run, routing |
 | Static IR drop | within 3% per rail | 1.96% at most | release run, ir |
-| DRC | no class of error beyond a stock block's | passes on the deck's 120 sampled windows of 600 | release run, drc |
+| DRC | no class of error beyond a stock block's | passes on each of six draws of 120 of the 600 windows | release run, drc, and `--seed` 1 to 5 on its build |
 | LVS | clean | passes | release run, lvs |
 | Equivalence, RTL match, crossings | pass | pass | release run |
 | Gate-level bench, coverage | pass, 90% | pass, 100% lines and branches | release run |
@@ -80,12 +80,17 @@ the release leaves open is below.
   its marker rounds drew a held gated clock net again with three Rect Only
   markers on M7, and the stage stopped. A second routing pass for such
   nets cleared the markers and left another clock net open, which only the
-  sign-off run found. The round needs a check for opens and a way to hold
-  the clock nets first. Its routing stage peaks at 16 GB.
+  sign-off run found. The router flags that gated clock net in the routed
+  database itself as soon as it reads it back, with no edit near it, so
+  the round must judge its markers against such a read-back, hold the
+  clock nets, and check for opens before it can join `make signoff`. Its
+  routing stage peaks at 16 GB.
 * The margins are small: setup +1.7 ps at SS, hold +2.8 ps at FF, and the
   insertion delay 344.3 ps against 350 ps.
-* DRC ran on the deck's sampled windows only (120 of the die's 600). The
-  rest of the die has not been run through the deck.
+* DRC ran on sampled windows only: the sign-off run's draw of 120 of the
+  die's 600 windows and five more draws (`signoff run --only drc --seed`
+  1 to 5) on the release run's build, all passing. The draws overlap, and
+  the windows that no draw took have not been run through the deck.
 * Every SRAM timing figure rests on typical-only views with a 10% derate.
 * The plan's double-width trunk is drawn at triple width, because the
   kit's rules M6.W.3 and M7.W.3 forbid a width that is an even multiple of
