@@ -396,9 +396,9 @@ The tile's sign-off leaves these to the chip:
   internal clock latency and derated by 10%. Every timing figure that
   crosses an SRAM is an estimate until you re-time the tile with corner
   views of the macros.
-- Sign-off ran the DRC deck on sampled windows only: 120 of the die's 600
-  windows passed (release run). Run the full deck on the chip's GDS over
-  the tile.
+- Sign-off ran the DRC deck on sampled windows only. Six draws of 120 of
+  the die's 600 windows passed on the release run's build, and they
+  overlap. Run the full deck on the chip's GDS over the tile.
 - The static drop covers the tile's own 3% with the bump array of
   `Power`_. Add the drop of your package, bumps and upper grid, and analyse
   the tile again if your bumps lie elsewhere.
