@@ -2,7 +2,8 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-if {[info exists ::env(FLOW_ECO)] && $::env(FLOW_ECO) eq "1"} {
+# The engineering change round runs unless FLOW_ECO is 0.
+if {![info exists ::env(FLOW_ECO)] || $::env(FLOW_ECO) ne "0"} {
   load_stage eco_route both
 } else {
   load_stage detail_route both

@@ -11,9 +11,9 @@ set threads 8
 set stages {synth floorplan scan pdn global_place stitch detail_place cts global_route fill detail_route final}
 
 # Add the engineering change round
-# With FLOW_ECO set to 1, the routed database takes one round of changes
-# before the final stage (see flow/README.rst).
-if {[info exists env(FLOW_ECO)] && $env(FLOW_ECO) eq "1"} {
+# The routed database takes one round of changes before the final stage
+# (see flow/README.rst), unless FLOW_ECO is 0.
+if {![info exists env(FLOW_ECO)] || $env(FLOW_ECO) ne "0"} {
   set stages [linsert $stages end-1 eco eco_route]
 }
 
@@ -96,6 +96,9 @@ proc stage_inputs {stage} {
     lappend inputs [content_hash [list $flow_dir/setup.tcl $flow_dir/$stage.tcl]]
     if {$stage eq "final"} {
       lappend inputs [content_hash [list $flow_dir/gds.sh [file dirname $flow_dir]/scripts/check_gds.py]]
+    }
+    if {$stage eq "eco_route"} {
+      lappend inputs [content_hash $flow_dir/eco_held.py]
     }
     if {$stage eq "eco"} {
       lappend inputs [content_hash $flow_dir/eco_extract.tcl]

@@ -1,0 +1,534 @@
+# Routing of the engineering change round with every other net held
+#
+# Run by flow/eco_route.tcl in OpenROAD's Python (openroad -python), one
+# session a step:
+#
+#   eco_held.py route   In a scratch database read from the changed
+#                       design's DEF, every routed net that the round did
+#                       not change becomes a special net whose shapes are
+#                       special wires, so that the detailed router treats
+#                       them as fixed and may neither rip up nor move them.
+#                       The router then routes the changed nets alone on
+#                       their global-route guides, and their wires are
+#                       written to a text file.
+#   eco_held.py apply   Reads the changed database, draws those wires into
+#                       it, checks that each changed net connects all its
+#                       pins, and saves the stage.
+#   eco_held.py check DB [cut]
+#                       Runs the connectivity check alone on a database;
+#                       with "cut", first removes one via from the first
+#                       listed net (the check must then fail).
+#   eco_held.py copytest DB
+#                       Copies the wire of every listed net through the
+#                       text format and back, and compares the encoded
+#                       wires entry by entry.
+#
+# A held net keeps the router's own shapes: every segment and via of its
+# wire and every patch rectangle. The changed database itself is never
+# routed, so its held nets keep their wires exactly.
+
+import os
+import sys
+
+import odb
+import openroad
+
+build_dir = os.environ["FLOW_BUILD_DIR"]
+work_dir = os.path.join(build_dir, "eco_route")
+threads = int(os.environ["FLOW_THREADS"])
+changed_file = os.path.join(build_dir, "reports", "eco.nets.txt")
+wires_file = os.path.join(work_dir, "wires.txt")
+guides_file = os.path.join(work_dir, "guides.txt")
+
+
+class Failure(Exception):
+    pass
+
+
+def read_changed():
+    if not os.path.exists(changed_file):
+        raise Failure(f"missing {changed_file}, the nets changed by the eco stage")
+    with open(changed_file) as channel:
+        return [line.strip() for line in channel if line.strip()]
+
+
+def start(threads_count):
+    # The design keeps a reference to the technology object, which must
+    # outlive it, so both stay in module globals.
+    global session_tech, session_design
+    session_tech = openroad.Tech()
+    session_design = openroad.Design(session_tech)
+    openroad.set_thread_count(threads_count)
+    return session_design
+
+
+def tcl(design, command):
+    return design.evalTclString(command)
+
+
+def wire_type_name(value):
+    # The decoder gives the wire type as a string or as an enumeration.
+    if isinstance(value, str):
+        return value
+    names = {0: "NONE", 1: "COVER", 2: "FIXED", 3: "ROUTED", 4: "SHIELD", 5: "NOSHIELD"}
+    if value not in names:
+        raise Failure(f"unknown wire type {value}")
+    return names[value]
+
+
+def decode(wire):
+    """Read a routed wire as a list of operations.
+
+    The detailed router writes each path with an explicit layer, optional
+    layer rule, points with or without extension, vias and patch
+    rectangles. Any other entry (a junction, a short, a virtual wire, a
+    pin reference, a property or a mask colour) stops the copy, since it
+    would not be carried across.
+    """
+    ops = []
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    while True:
+        op = decoder.next()
+        if op == decoder.END_DECODE:
+            break
+        if op == decoder.PATH:
+            layer = decoder.getLayer().getName()
+            kind = wire_type_name(decoder.getWireType())
+            rule = "-"
+            if decoder.peek() == decoder.RULE:
+                decoder.next()
+                rule = decoder.getRule().getNonDefaultRule().getName()
+            ops.append(("path", layer, kind, rule))
+        elif op == decoder.POINT:
+            x, y = decoder.getPoint()
+            ops.append(("point", x, y))
+        elif op == decoder.POINT_EXT:
+            x, y, ext = decoder.getPoint_ext()
+            ops.append(("pointx", x, y, ext))
+        elif op == decoder.TECH_VIA:
+            ops.append(("techvia", decoder.getTechVia().getName()))
+        elif op == decoder.VIA:
+            ops.append(("via", decoder.getVia().getName()))
+        elif op == decoder.RECT:
+            # The patch's offsets from the path's last point are the
+            # entry's data and the three operands after it.
+            index = decoder.getJunctionId()
+            ops.append(("rect",) + tuple(wire.getData(index + k) for k in range(4)))
+        else:
+            raise Failure(f"net {wire.getNet().getName()}: wire entry {op} is not carried across")
+        if op in (decoder.POINT, decoder.POINT_EXT) and decoder.getProperty() != 0:
+            raise Failure(f"net {wire.getNet().getName()}: a point carries a property")
+    return ops
+
+
+def find_rule(block, tech, name, layer):
+    rule = block.findNonDefaultRule(name)
+    if rule is None:
+        rule = tech.findNonDefaultRule(name)
+    if rule is None:
+        raise Failure(f"no non-default rule {name}")
+    layer_rule = rule.getLayerRule(layer)
+    if layer_rule is None:
+        raise Failure(f"rule {name} has no entry for {layer.getName()}")
+    return layer_rule
+
+
+def encode(net, ops):
+    """Draw a wire from its operations into a net that has none."""
+    block = net.getBlock()
+    tech = block.getTech()
+    if net.getWire() is not None:
+        raise Failure(f"net {net.getName()} already has a wire")
+    wire = odb.dbWire_create(net)
+    encoder = odb.dbWireEncoder()
+    encoder.begin(wire)
+    for op in ops:
+        if op[0] == "path":
+            layer = tech.findLayer(op[1])
+            if layer is None:
+                raise Failure(f"no layer {op[1]}")
+            if op[3] == "-":
+                encoder.newPath(layer, op[2])
+            else:
+                encoder.newPath(layer, op[2], find_rule(block, tech, op[3], layer))
+        elif op[0] == "point":
+            encoder.addPoint(op[1], op[2])
+        elif op[0] == "pointx":
+            encoder.addPoint(op[1], op[2], op[3], 0)
+        elif op[0] == "techvia":
+            via = tech.findVia(op[1])
+            if via is None:
+                raise Failure(f"no technology via {op[1]}")
+            encoder.addTechVia(via)
+        elif op[0] == "via":
+            via = block.findVia(op[1])
+            if via is None:
+                raise Failure(f"no design via {op[1]} in the changed database")
+            encoder.addVia(via)
+        elif op[0] == "rect":
+            encoder.addRect(*op[1:])
+        else:
+            raise Failure(f"unknown operation {op[0]}")
+    encoder.end()
+    return wire
+
+
+def write_wires(path, wires):
+    with open(path, "w") as channel:
+        for name, ops in wires:
+            channel.write(f"net {name}\n")
+            for op in ops:
+                channel.write(" ".join(str(field) for field in op) + "\n")
+            channel.write("end\n")
+
+
+def read_wires(path):
+    wires = []
+    name = None
+    ops = []
+    with open(path) as channel:
+        for number, line in enumerate(channel, 1):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "net" and name is None:
+                name = line.rstrip("\n")[4:]
+                ops = []
+            elif words[0] == "end" and name is not None:
+                wires.append((name, ops))
+                name = None
+            elif name is not None and words[0] in ("path", "techvia", "via"):
+                ops.append(tuple(words))
+            elif name is not None and words[0] in ("point", "pointx", "rect"):
+                ops.append((words[0],) + tuple(int(word) for word in words[1:]))
+            else:
+                raise Failure(f"{path}, line {number}: cannot read {line.strip()}")
+    if name is not None:
+        raise Failure(f"{path}: the wire of {name} has no end")
+    return wires
+
+
+def wire_shapes(wire):
+    """Return the segment and via shapes of a wire and its patches.
+
+    Segments and vias come from the database's own path iterator, which
+    applies each segment's width and extension; patches are read from the
+    encoded wire, at their offsets from the path's last point.
+    """
+    shapes = []
+    iterator = odb.dbWirePathItr()
+    iterator.begin(wire)
+    path = odb.dbWirePath()
+    path_shape = odb.dbWirePathShape()
+    while iterator.getNextPath(path):
+        while iterator.getNextShape(path_shape):
+            shape = path_shape.shape
+            if shape.isVia():
+                x, y = shape.getViaXY()
+                via = shape.getTechVia() or shape.getVia()
+                shapes.append(("via", via, x, y))
+            else:
+                shapes.append(("box", shape.getTechLayer(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    last = None
+    while True:
+        op = decoder.next()
+        if op == decoder.END_DECODE:
+            break
+        if op == decoder.POINT:
+            last = decoder.getPoint()
+        elif op == decoder.POINT_EXT:
+            last = decoder.getPoint_ext()[:2]
+        elif op == decoder.RECT:
+            index = decoder.getJunctionId()
+            dx1, dy1, dx2, dy2 = (wire.getData(index + k) for k in range(4))
+            shapes.append(("box", decoder.getLayer(), last[0] + dx1, last[1] + dy1, last[0] + dx2, last[1] + dy2))
+    return shapes
+
+
+def hold(net):
+    """Make a routed net special, with its shapes as special wires."""
+    wire = net.getWire()
+    shapes = wire_shapes(wire)
+    swire = odb.dbSWire_create(net, "ROUTED")
+    for shape in shapes:
+        if shape[0] == "via":
+            odb.dbSBox_create(swire, shape[1], shape[2], shape[3], "NONE")
+        else:
+            odb.dbSBox_create(swire, shape[1], shape[2], shape[3], shape[4], shape[5], "NONE")
+    odb.dbWire_destroy(wire)
+    net.setSpecial()
+    return len(shapes)
+
+
+# Connectivity of a net
+def via_boxes(via, x, y):
+    boxes = []
+    for box in via.getBoxes():
+        layer = box.getTechLayer()
+        if layer is None:
+            continue
+        boxes.append((layer.getName(), box.xMin() + x, box.yMin() + y, box.xMax() + x, box.yMax() + y))
+    return boxes
+
+
+def touch(a, b):
+    return a[0] == b[0] and a[1] <= b[3] and b[1] <= a[3] and a[2] <= b[4] and b[2] <= a[4]
+
+
+def pin_boxes(iterm):
+    boxes = []
+    for layer, rect in iterm.getGeometries():
+        boxes.append((layer.getName(), rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax()))
+    if not boxes:
+        raise Failure(f"pin {iterm.getInst().getName()}/{iterm.getMTerm().getName()} has no shapes")
+    return boxes
+
+
+def net_opens(net):
+    """List the pins of a net that its wire does not join to the rest.
+
+    Every shape of the wire (segments, patches, and each via's boxes on
+    its three layers) is a node; nodes on one layer that overlap or abut
+    are joined, and a via joins its own boxes. Each pin joins the nodes
+    that its shapes touch. The net is open when its pins fall into more
+    than one group.
+    """
+    wire = net.getWire()
+    pins = [iterm for iterm in net.getITerms()]
+    if wire is None:
+        return [f"{net.getName()} has no wire"] if len(pins) + len(net.getBTerms()) > 1 else []
+    nodes = []
+    groups = []
+    for shape in wire_shapes(wire):
+        if shape[0] == "via":
+            boxes = via_boxes(shape[1], shape[2], shape[3])
+        else:
+            boxes = [(shape[1].getName(),) + tuple(shape[2:])]
+        group = len(groups)
+        groups.append(group)
+        for box in boxes:
+            nodes.append((box, group))
+    parent = list(range(len(groups) + len(pins)))
+
+    def find(item):
+        while parent[item] != item:
+            parent[item] = parent[parent[item]]
+            item = parent[item]
+        return item
+
+    def join(a, b):
+        a, b = find(a), find(b)
+        if a != b:
+            parent[max(a, b)] = min(a, b)
+
+    for i in range(len(nodes)):
+        for j in range(i + 1, len(nodes)):
+            if nodes[i][1] != nodes[j][1] and touch(nodes[i][0], nodes[j][0]):
+                join(nodes[i][1], nodes[j][1])
+    for k, iterm in enumerate(pins):
+        for box in pin_boxes(iterm):
+            for node in nodes:
+                if touch(box, node[0]):
+                    join(len(groups) + k, node[1])
+    if net.getBTerms():
+        raise Failure(f"{net.getName()} reaches a port, which the check does not cover")
+    roots = {find(len(groups) + k) for k in range(len(pins))}
+    if len(roots) <= 1:
+        return []
+    first = find(len(groups))
+    return [f"{net.getName()}: {iterm.getInst().getName()}/{iterm.getMTerm().getName()} is not joined to "
+            f"{pins[0].getInst().getName()}/{pins[0].getMTerm().getName()}"
+            for k, iterm in enumerate(pins) if find(len(groups) + k) != first]
+
+
+def check_opens(block, names):
+    problems = []
+    for name in names:
+        net = block.findNet(name)
+        if net is None:
+            problems.append(f"no net {name}")
+            continue
+        problems.extend(net_opens(net))
+    return problems
+
+
+def count_markers(report):
+    if not os.path.exists(report):
+        raise Failure(f"missing {report}, the router's markers")
+    with open(report) as channel:
+        return sum(1 for line in channel if line.startswith("violation type:"))
+
+
+def route():
+    changed = read_changed()
+    design = start(threads)
+    for lef in os.environ["FLOW_LEF_FILES"].split():
+        tcl(design, f"read_lef {lef}")
+    tcl(design, f"read_def {work_dir}/changed.def")
+    block = openroad.get_db_block()
+
+    # Hold every routed net that the round did not change
+    wanted = set(changed)
+    held = 0
+    shapes = 0
+    for net in list(block.getNets()):
+        if net.isSpecial() or net.getName() in wanted or net.getWire() is None:
+            continue
+        shapes += hold(net)
+        held += 1
+    print(f"eco_held: {held} nets held with {shapes} shapes")
+
+    # Give the changed nets their global-route guides
+    layers = {layer.getName(): layer for layer in block.getTech().getLayers()}
+    net = None
+    count = 0
+    with open(guides_file) as channel:
+        for line in channel:
+            words = line.split()
+            if words[0] == "net":
+                net = block.findNet(line.rstrip("\n")[4:])
+                if net is None or net.getName() not in wanted:
+                    raise Failure(f"guides for an unlisted net: {line.strip()}")
+                if net.getWire() is not None:
+                    raise Failure(f"changed net {net.getName()} has a wire")
+            else:
+                layer, via_layer = layers[words[0]], layers.get(words[1])
+                box = odb.Rect(*(int(word) for word in words[2:6]))
+                guide = odb.dbGuide_create(net, layer, via_layer, box, words[6] == "1")
+                guide.setIsConnectedToTerm(words[7] == "1")
+                guide.setIsJumper(words[8] == "1")
+                count += 1
+    print(f"eco_held: {count} guides on {len(changed)} changed nets")
+
+    # Route the changed nets
+    # The flow's own settings: signal and clock layers, and at most 20
+    # rounds, as in the detailed-routing stage.
+    tcl(design, "set_routing_layers -signal M2-M7 -clock M6-M7")
+    report = os.path.join(work_dir, "route.drc.rpt")
+    if os.path.exists(report):
+        os.remove(report)
+    tcl(design, f"detailed_route -output_drc {report} -output_maze {work_dir}/route.maze.log "
+                f"-droute_end_iter 20 -verbose 1")
+    markers = count_markers(report)
+    print(f"eco_held: {markers} markers after routing the changed nets")
+
+    # Check and write the wires
+    problems = check_opens(block, changed)
+    for problem in problems:
+        print(f"eco_held: open {problem}")
+    wires = []
+    for name in changed:
+        net = block.findNet(name)
+        if net.getWire() is None:
+            raise Failure(f"the router left {name} without a wire")
+        wires.append((name, decode(net.getWire())))
+    write_wires(wires_file, wires)
+    print(f"eco_held: {len(wires)} wires written")
+    if markers > 0:
+        raise Failure(f"the changed nets leave {markers} router markers")
+    if problems:
+        raise Failure(f"{len(problems)} pins of changed nets are not joined")
+
+
+def apply():
+    changed = read_changed()
+    design = start(threads)
+    tcl(design, f"read_db {build_dir}/eco.odb")
+    block = openroad.get_db_block()
+    wires = read_wires(wires_file)
+    names = [name for name, ops in wires]
+    if sorted(names) != sorted(changed):
+        raise Failure("the routed wires do not match the changed nets")
+    for name, ops in wires:
+        net = block.findNet(name)
+        if net is None:
+            raise Failure(f"no net {name} in the changed database")
+        encode(net, ops)
+    problems = check_opens(block, changed)
+    for problem in problems:
+        print(f"eco_held: open {problem}")
+    if problems:
+        raise Failure(f"{len(problems)} pins of changed nets are not joined")
+    print(f"eco_held: {len(wires)} wires drawn, every changed net joins its pins")
+    tcl(design, f"check_antennas -report_file {build_dir}/reports/eco_route.antennas.rpt")
+    if tcl(design, "design_is_routed") != "1":
+        raise Failure("the design has unrouted nets")
+    tcl(design, "add_global_connection -net VDD -pin_pattern {^VDD$} -power")
+    tcl(design, "add_global_connection -net VSS -pin_pattern {^VSS$} -ground")
+    tcl(design, "global_connect")
+    tcl(design, f"write_db {build_dir}/eco_route.odb")
+
+
+def check(database, cut):
+    changed = read_changed()
+    design = start(threads)
+    tcl(design, f"read_db {database}")
+    block = openroad.get_db_block()
+    if cut:
+        net = block.findNet(changed[0])
+        ops = decode(net.getWire())
+        index = next(i for i, op in enumerate(ops) if op[0] in ("techvia", "via"))
+        print(f"eco_held: removing {ops[index][1]} from {changed[0]}")
+        odb.dbWire_destroy(net.getWire())
+        encode(net, ops[:index] + ops[index + 1:])
+    problems = check_opens(block, changed)
+    for problem in problems:
+        print(f"eco_held: open {problem}")
+    if problems:
+        raise Failure(f"{len(problems)} pins of changed nets are not joined")
+    print(f"eco_held: every one of {len(changed)} changed nets joins its pins")
+
+
+def copytest(database):
+    changed = read_changed()
+    design = start(threads)
+    tcl(design, f"read_db {database}")
+    block = openroad.get_db_block()
+    path = os.path.join(work_dir, "copytest.txt")
+    before = {}
+    wires = []
+    for net in block.getNets():
+        if net.isSpecial() or net.getWire() is None:
+            continue
+        wire = net.getWire()
+        before[net.getName()] = [(wire.getOpcode(i), wire.getData(i)) for i in range(wire.length())]
+        wires.append((net.getName(), decode(wire)))
+    write_wires(path, wires)
+    differ = 0
+    for name, ops in read_wires(path):
+        net = block.findNet(name)
+        odb.dbWire_destroy(net.getWire())
+        wire = encode(net, ops)
+        after = [(wire.getOpcode(i), wire.getData(i)) for i in range(wire.length())]
+        if after != before[name]:
+            differ += 1
+            if differ <= 5:
+                print(f"eco_held: copy of {name} differs")
+    print(f"eco_held: {len(wires)} wires copied, {differ} differ")
+    if differ:
+        raise Failure(f"{differ} copied wires differ")
+
+
+def main():
+    os.makedirs(work_dir, exist_ok=True)
+    try:
+        step = sys.argv[1] if len(sys.argv) > 1 else ""
+        if step == "route":
+            route()
+        elif step == "apply":
+            apply()
+        elif step == "check" and len(sys.argv) in (3, 4):
+            check(sys.argv[2], len(sys.argv) == 4 and sys.argv[3] == "cut")
+        elif step == "copytest" and len(sys.argv) == 3:
+            copytest(sys.argv[2])
+        else:
+            raise Failure("usage: eco_held.py route | apply | check DB [cut] | copytest DB")
+    except Failure as failure:
+        print(f"eco_held: error: {failure}", file=sys.stderr)
+        sys.exit(1)
+
+
+main()
