@@ -125,9 +125,9 @@ layout: views
 gds:
 	flow/gds.sh build/flow/final.odb build/flow/final.gds
 
-# Engineering change round on the routed database, and the wires it kept
+# The flow through the engineering change round (as make layout), and the wires it kept
 eco: views
-	FLOW_ECO=1 tclsh flow/run.tcl -to final
+	tclsh flow/run.tcl -to final
 
 eco-compare:
 	ROUTES_BEFORE=$(FLOW_BUILD_DIR)/detail_route.odb ROUTES_AFTER=$(FLOW_BUILD_DIR)/eco_route.odb \

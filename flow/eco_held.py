@@ -18,10 +18,12 @@
 #                       Runs the connectivity check alone on a database;
 #                       with "cut", first removes one via from the first
 #                       listed net (the check must then fail).
-#   eco_held.py copytest DB
-#                       Copies the wire of every listed net through the
+#   eco_held.py copytest DB [damage]
+#                       Copies the wire of every routed net through the
 #                       text format and back, and compares the encoded
-#                       wires entry by entry.
+#                       wires entry by entry; with "damage", first drops
+#                       the last entry of one wire (the test must then
+#                       fail).
 #
 # A held net keeps the router's own shapes: every segment and via of its
 # wire and every patch rectangle. The changed database itself is never
@@ -482,7 +484,7 @@ def check(database, cut):
     print(f"eco_held: every one of {len(changed)} changed nets joins its pins")
 
 
-def copytest(database):
+def copytest(database, damage):
     changed = read_changed()
     design = start(threads)
     tcl(design, f"read_db {database}")
@@ -496,6 +498,10 @@ def copytest(database):
         wire = net.getWire()
         before[net.getName()] = [(wire.getOpcode(i), wire.getData(i)) for i in range(wire.length())]
         wires.append((net.getName(), decode(wire)))
+    if damage:
+        # Drop the last entry of the first wire, so that the test must fail
+        print(f"eco_held: dropping {wires[0][1][-1][0]} from the copy of {wires[0][0]}")
+        wires[0] = (wires[0][0], wires[0][1][:-1])
     write_wires(path, wires)
     differ = 0
     for name, ops in read_wires(path):
@@ -522,10 +528,10 @@ def main():
             apply()
         elif step == "check" and len(sys.argv) in (3, 4):
             check(sys.argv[2], len(sys.argv) == 4 and sys.argv[3] == "cut")
-        elif step == "copytest" and len(sys.argv) == 3:
-            copytest(sys.argv[2])
+        elif step == "copytest" and len(sys.argv) in (3, 4):
+            copytest(sys.argv[2], len(sys.argv) == 4 and sys.argv[3] == "damage")
         else:
-            raise Failure("usage: eco_held.py route | apply | check DB [cut] | copytest DB")
+            raise Failure("usage: eco_held.py route | apply | check DB [cut] | copytest DB [damage]")
     except Failure as failure:
         print(f"eco_held: error: {failure}", file=sys.stderr)
         sys.exit(1)

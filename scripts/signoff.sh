@@ -42,6 +42,9 @@ bump_sources() {
 }
 
 # Build the layout from the RTL
+# The flow ends with the engineering change round on the routed database
+# (stages eco and eco_route), which makes the last setup and hold repairs
+# at the extracted figures.
 step views make --no-print-directory views
 step layout tclsh flow/run.tcl -to final
 step bumps bump_sources
@@ -76,7 +79,8 @@ step checks_damaged bash -c 'tests/cases/hold_buffer_names.sh &&
     tests/cases/scan_shift_damaged.sh &&
     tests/cases/gds_check_damaged.sh build/flow/final.def &&
     tests/cases/sram_views_check.sh &&
-    tests/cases/layout_report_damaged.sh build/flow/final.odb'
+    tests/cases/layout_report_damaged.sh build/flow/final.odb &&
+    tests/cases/eco_held_damaged.sh build/flow/eco_route.odb'
 
 wait "$signoff_pid"
 record signoff $? $((SECONDS - signoff_started))
