@@ -41,6 +41,8 @@ threads = int(os.environ["FLOW_THREADS"])
 changed_file = os.path.join(build_dir, "reports", "eco.nets.txt")
 wires_file = os.path.join(work_dir, "wires.txt")
 guides_file = os.path.join(work_dir, "guides.txt")
+blocks_file = os.path.join(work_dir, "blocks.txt")
+status_file = os.path.join(work_dir, "markers.txt")
 
 
 class Failure(Exception):
@@ -357,6 +359,74 @@ def check_opens(block, names):
     return problems
 
 
+def read_blocks():
+    blocks = []
+    if os.path.exists(blocks_file):
+        with open(blocks_file) as channel:
+            for line in channel:
+                words = line.split()
+                if len(words) != 5:
+                    raise Failure(f"{blocks_file}: cannot read {line.strip()}")
+                blocks.append((words[0], tuple(int(word) for word in words[1:])))
+    return blocks
+
+
+def read_markers(report, units):
+    """Read a router report: each marker's type, nets, layer and box."""
+    markers = []
+    with open(report) as channel:
+        text = channel.read()
+    for chunk in text.split("violation type:")[1:]:
+        lines = chunk.strip().split("\n")
+        kind = lines[0].strip()
+        nets = []
+        box = None
+        layer = None
+        for line in lines[1:]:
+            line = line.strip()
+            if line.startswith("srcs:"):
+                nets = [word[4:] for word in line.split()[1:] if word.startswith("net:")]
+            elif line.startswith("bbox ="):
+                numbers = [float(number) for number in
+                           line.replace("(", " ").replace(")", " ").replace(",", " ").replace("-", " ").split()[2:6]]
+                box = tuple(int(round(number * units)) for number in numbers)
+                layer = line.split("on Layer")[1].strip()
+        if box is None or layer is None:
+            raise Failure(f"{report}: cannot read the marker {chunk.strip()[:200]}")
+        markers.append((kind, nets, layer, box))
+    return markers
+
+
+def window_markers(design, block, names):
+    units = block.getDbUnitsPerMicron()
+    wanted = set(names)
+    found = []
+    seen = set()
+    for index, name in enumerate(names):
+        boxes = []
+        for shape in wire_shapes(block.findNet(name).getWire()):
+            if shape[0] == "via":
+                boxes.extend(box[1:] for box in via_boxes(shape[1], shape[2], shape[3]))
+            else:
+                boxes.append(shape[2:])
+        window = [min(box[0] for box in boxes) - units, min(box[1] for box in boxes) - units,
+                  max(box[2] for box in boxes) + units, max(box[3] for box in boxes) + units]
+        report = os.path.join(work_dir, f"window_{index}.rpt")
+        if os.path.exists(report):
+            os.remove(report)
+        tcl(design, f"drt::check_drc -box {{{' '.join(str(v) for v in window)}}} "
+                    f"-output_file {report} -marker_name eco_window_{index}")
+        if not os.path.exists(report):
+            raise Failure(f"the rule check of {name}'s window wrote no report")
+        for marker in read_markers(report, units):
+            key = (marker[0], marker[2], marker[3])
+            if key not in seen and wanted.intersection(marker[1]):
+                seen.add(key)
+                found.append(marker)
+    print(f"eco_held: {len(names)} windows checked")
+    return found
+
+
 def count_markers(report):
     if not os.path.exists(report):
         raise Failure(f"missing {report}, the router's markers")
@@ -404,6 +474,19 @@ def route():
                 guide.setIsJumper(words[8] == "1")
                 count += 1
     print(f"eco_held: {count} guides on {len(changed)} changed nets")
+
+    # Keep the changed nets off the places of earlier markers
+    # The router does not check a changed net's corners against the
+    # special wiring of a held net (Corner Spacing on M2 and M3 was missed
+    # so), which the check after the copy finds. A later pass puts a
+    # routing obstruction over each such marker, widened by 10 nm, in this
+    # scratch database only, so that the changed net is drawn clear of it.
+    blocks = read_blocks()
+    for layer_name, box in blocks:
+        layer = layers[layer_name]
+        odb.dbObstruction_create(block, layer, *box)
+    if blocks:
+        print(f"eco_held: {len(blocks)} obstructions over earlier markers")
 
     # Route the changed nets
     # The flow's own settings: signal and clock layers, and at most 20
@@ -455,6 +538,24 @@ def apply():
     if problems:
         raise Failure(f"{len(problems)} pins of changed nets are not joined")
     print(f"eco_held: {len(wires)} wires drawn, every changed net joins its pins")
+
+    # Check the rules around each changed net
+    # The sign-off routing check's own checker (drt::check_drc) runs on a
+    # window of 1 um around each changed net's wire, here where every net
+    # is a plain net again. A marker that names a changed net fails the
+    # pass; its place is added to the obstructions of the next pass.
+    markers = window_markers(design, block, changed)
+    with open(status_file, "w") as channel:
+        channel.write(f"{len(markers)}\n")
+    if markers:
+        blocks = read_blocks()
+        with open(blocks_file, "a") as channel:
+            for kind, nets, layer, box in markers:
+                print(f"eco_held: marker {kind} on {layer} at {box}: {' '.join(nets)}")
+                channel.write(f"{layer} {box[0] - 10} {box[1] - 10} {box[2] + 10} {box[3] + 10}\n")
+        print(f"eco_held: {len(markers)} markers on changed nets, nothing saved")
+        return
+    print("eco_held: no marker on a changed net")
     tcl(design, f"check_antennas -report_file {build_dir}/reports/eco_route.antennas.rpt")
     if tcl(design, "design_is_routed") != "1":
         raise Failure("the design has unrouted nets")

@@ -54,11 +54,29 @@ if {[llength $changed] > 0} {
   }
   close $channel
 
+  # Route, copy and check, up to four passes
+  # The check after the copy runs the sign-off routing check's own checker
+  # around each changed net. A pass that leaves a marker on a changed net
+  # saves nothing; the next pass routes again from the changed database
+  # with an obstruction over each marker so far.
   set start [clock seconds]
-  foreach step {route apply} {
-    exec openroad -python -no_init -no_splash -exit $flow_dir/eco_held.py $step \
-      >@ stdout 2>@ stderr
-    puts "eco_route: $step done at [expr {[clock seconds] - $start}] s"
+  set passes 4
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    foreach step {route apply} {
+      exec openroad -python -no_init -no_splash -exit $flow_dir/eco_held.py $step \
+        >@ stdout 2>@ stderr
+      puts "eco_route: pass $pass, $step done at [expr {[clock seconds] - $start}] s"
+    }
+    set channel [open $work_dir/markers.txt]
+    set markers [string trim [read $channel]]
+    close $channel
+    if {$markers == 0} {
+      break
+    }
+    puts "eco_route: pass $pass leaves $markers markers on changed nets"
+  }
+  if {$markers != 0} {
+    error "$passes passes leave $markers markers on changed nets"
   }
 } else {
   # Nothing changed, so the database goes on as it is
