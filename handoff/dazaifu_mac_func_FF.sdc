@@ -63,7 +63,7 @@ if {[llength $lite_gate]} {
 # Count budgets from the clock arrival
 # Sign-off counts each port budget from the clock arrival at the register
 # nearest the mean arrival. At FF in this database:
-#   clk_main   235.7 ps late,  203.7 ps early at gen_lane[2].u_lane.u_acc.high_data6[27]$_DFFE_PP_/CLK (mean 219.7 ps)
+#   clk_main   235.3 ps late,  204.1 ps early at gen_lane[0].u_lane.u_acc.hold[95]$_DFFE_PP_/CLK (mean 219.7 ps)
 #   clk_lite   239.7 ps late,  207.9 ps early at u_regfile.w_data[24]$_DFFE_PP_/CLK (mean 223.8 ps)
 # A max input delay adds the late arrival to the budget and a min input
 # delay the early one, and an output delay subtracts them. The AXI4-Lite
@@ -72,14 +72,14 @@ if {[llength $lite_gate]} {
 # Time AXI4-Stream on clk_main
 set stream_inputs [get_ports -filter "direction == input" {s_axis_* m_axis_*}]
 set stream_outputs [get_ports -filter "direction == output" {s_axis_* m_axis_*}]
-set_input_delay -clock clk_main -max 595.7 $stream_inputs ;# 360 + 235.7
-set_input_delay -clock clk_main -min 203.7 $stream_inputs ;# 0 + 203.7
-set_output_delay -clock clk_main -max 144.3 $stream_outputs ;# 380 - 235.7
-set_output_delay -clock clk_main -min -203.7 $stream_outputs ;# 0 - 203.7
+set_input_delay -clock clk_main -max 595.3 $stream_inputs ;# 360 + 235.3
+set_input_delay -clock clk_main -min 204.1 $stream_inputs ;# 0 + 204.1
+set_output_delay -clock clk_main -max 144.7 $stream_outputs ;# 380 - 235.3
+set_output_delay -clock clk_main -min -204.1 $stream_outputs ;# 0 - 204.1
 
 # Time lite_phase on clk_main
-set_input_delay -clock clk_main -max 595.7 [get_ports lite_phase] ;# 360 + 235.7
-set_input_delay -clock clk_main -min 203.7 [get_ports lite_phase] ;# 0 + 203.7
+set_input_delay -clock clk_main -max 595.3 [get_ports lite_phase] ;# 360 + 235.3
+set_input_delay -clock clk_main -min 204.1 [get_ports lite_phase] ;# 0 + 204.1
 
 # Time AXI4-Lite and irq on the 550 MHz clock
 set lite_inputs [get_ports -filter "direction == input" s_axil_*]
@@ -94,8 +94,8 @@ set_output_delay -clock clk_lite_virtual -min -207.9 $lite_outputs ;# 0 - 207.9
 # each path to its synchronizer to one main period, counted from the late
 # arrival above, and the min delay keeps the hold check of shift sign-off.
 set reset_ports [get_ports {aresetn lite_aresetn}]
-set_input_delay -clock clk_main -max 235.7 $reset_ports ;# 0 + 235.7
-set_input_delay -clock clk_main -min 203.7 $reset_ports ;# 0 + 203.7
+set_input_delay -clock clk_main -max 235.3 $reset_ports ;# 0 + 235.3
+set_input_delay -clock clk_main -min 204.1 $reset_ports ;# 0 + 204.1
 if {[llength $lite_gate]} {
   set_max_delay -ignore_clock_latency 909 -from $reset_ports
 } else {
@@ -109,9 +109,9 @@ if {[llength $lite_gate]} {
 # They are constant in this mode. The delays are those of the flow
 # constraints, which give the chain ends their hold checks.
 set scan_controls [get_ports {scan_en test_mode}]
-set_input_delay -clock clk_main -max 235.7 $scan_controls ;# 0 + 235.7
-set_input_delay -clock clk_main -min 203.7 $scan_controls ;# 0 + 203.7
-set_input_delay -clock clk_main -max 235.7 [get_ports scan_in*] ;# 0 + 235.7
-set_input_delay -clock clk_main -min 203.7 [get_ports scan_in*] ;# 0 + 203.7
-set_output_delay -clock clk_main -max -235.7 [get_ports scan_out*] ;# 0 - 235.7
-set_output_delay -clock clk_main -min -203.7 [get_ports scan_out*] ;# 0 - 203.7
+set_input_delay -clock clk_main -max 235.3 $scan_controls ;# 0 + 235.3
+set_input_delay -clock clk_main -min 204.1 $scan_controls ;# 0 + 204.1
+set_input_delay -clock clk_main -max 235.3 [get_ports scan_in*] ;# 0 + 235.3
+set_input_delay -clock clk_main -min 204.1 [get_ports scan_in*] ;# 0 + 204.1
+set_output_delay -clock clk_main -max -235.3 [get_ports scan_out*] ;# 0 - 235.3
+set_output_delay -clock clk_main -min -204.1 [get_ports scan_out*] ;# 0 - 204.1
