@@ -73,18 +73,16 @@ the release leaves open is below.
 
 ## What is open
 
-* The engineering change round (`make eco`, `runs/eco_stage.rst`) is not
-  part of `make signoff`, so the released layout has not been through it.
-  On the released layout it added one setup buffer and eleven hold buffers
-  (sign-off setup from +1.7 ps to +9.4 ps, hold unchanged at +2.8 ps), but
-  its marker rounds drew a held gated clock net again with three Rect Only
-  markers on M7, and the stage stopped. A second routing pass for such
-  nets cleared the markers and left another clock net open, which only the
-  sign-off run found. The router flags that gated clock net in the routed
-  database itself as soon as it reads it back, with no edit near it, so
-  the round must judge its markers against such a read-back, hold the
-  clock nets, and check for opens before it can join `make signoff`. Its
-  routing stage peaks at 16 GB.
+* The engineering change round (`runs/eco_stage.rst`) repairs hold with
+  the flow constraints only. Sign-off's worst hold after it is unchanged at
+  +2.8 ps at FF in `shift`, on a port path (`s_axil_arvalid` to
+  `u_regfile.s_axil_rdata[31]`) that `shift` times against `clk_scan`;
+  `func` at FF reads +8.2 ps. The round routes its nets with every other
+  net held as special wiring, against which the router does not check
+  corner spacing, so it checks windows around the changed nets with the
+  router's checker and routes again clear of each marker (three passes on
+  the released layout). A rule that only the kit's deck holds is seen
+  there only by the sampled sign-off DRC.
 * The margins are small: setup +1.7 ps at SS, hold +2.8 ps at FF, and the
   insertion delay 344.3 ps against 350 ps.
 * DRC ran on sampled windows only: the sign-off run's draw of 120 of the
@@ -151,14 +149,14 @@ detailed placement. An earlier clean checkout, of commit 221228b, took
 | `make proof` | the multiplier proof and the sequencer mutant proof (sby, smtbmc with z3) |
 | `make views` | SRAM timing views with internal latency, and their check |
 | `make place` | synthesis and the flow stages through detailed placement |
-| `make layout` | every flow stage to the final database, netlist, SPEF and GDS |
+| `make layout` | every flow stage to the final database, netlist, SPEF and GDS, the engineering change round included (`FLOW_ECO=0` leaves it out) |
 | `make checks` | the own checks of clock tree, hold buffers, cells and input-to-output paths |
 | `make netsim` | the four-state and scan shift simulations of the final netlist |
 | `make handoff` | LEF, late and early Liberty for each corner, netlists, SPEF and SDCs in `build/handoff/`, from the database in `FLOW_BUILD_DIR` (default `build/flow`) |
 | `make handoff-update` | `make handoff`, then the LEF, Liberty and SDC files copied into `handoff/` |
 | `make check-handoff` | the hand-off views read back as the chip would, and the damaged views that it must fail on |
 | `make bumps` | the bump sources of the drop analysis, written from the final database |
-| `make eco` | the flow with the engineering change round on the routed database (`runs/eco_stage.rst`); `make eco-compare` lists the wires it changed |
+| `make eco` | the same flow as `make layout`, which ends with the engineering change round on the routed database (`runs/eco_stage.rst`); `make eco-compare` lists the wires it changed |
 | `make clock-report` | the clock tree traced from the `clk` port at SS, TT and FF; `make clock-record` also writes `runs/clock_tree_report.txt` |
 | `make hold-report`, `make setup-report` | worst hold and setup paths by class, with the hold buffers of each class; `make hold-record` also writes `runs/hold_closure.rst` |
 | `make signoff` | the layout where its inputs changed, `signoff run`, the own checks and simulations, and the tests that show each own check failing |
