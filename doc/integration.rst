@@ -8,11 +8,12 @@ to place, connect, clock, reset, power and time a tile in the chip. Its
 behaviour at the ports and registers is given in *Dazaifu-MAC interface*,
 and its design in *Dazaifu-MAC specification*.
 
-Figures marked "release run" come from release 1.0, one ``make signoff``
-from a clean checkout of commit 9abe96d, whose sign-off run and
+Figures marked "release run" come from release 1.1, one ``make signoff``
+from a clean checkout of commit d709a0f, whose sign-off run and
 ``signoff run --release`` on the same build gave SIGNOFF PASS. Its
-layout equals that of the earlier clean build of commit bd81c9e byte for
-byte. The hand-off views in ``handoff/`` are the ones that
+layout is that of release 1.0 (commit 9abe96d) with the one setup buffer
+and eleven hold buffers of the engineering change round on the routed
+database; the clock tree is unchanged. The hand-off views in ``handoff/`` are the ones that
 run built, and ``make check-handoff`` read them back in the same run. The
 figures are refreshed from each new layout by the targets named with them.
 
@@ -396,9 +397,12 @@ The tile's sign-off leaves these to the chip:
   internal clock latency and derated by 10%. Every timing figure that
   crosses an SRAM is an estimate until you re-time the tile with corner
   views of the macros.
-- Sign-off ran the DRC deck on sampled windows only. Six draws of 120 of
-  the die's 600 windows passed on the release run's build, and they
-  overlap. Run the full deck on the chip's GDS over the tile.
+- Sign-off ran the DRC deck on sampled windows only. On the release run's
+  layout three draws of 120 of the die's 600 windows passed (sign-off,
+  ``--release`` and one more), and release 1.0's layout, which differs only
+  by the engineering change round's 12 buffers and their 24 nets, passed
+  six. The draws overlap. Run the full deck on the chip's GDS over the
+  tile.
 - The static drop covers the tile's own 3% with the bump array of
   `Power`_. Add the drop of your package, bumps and upper grid, and analyse
   the tile again if your bumps lie elsewhere.

@@ -15,11 +15,12 @@ not fit. Throughput scales with the number of lanes. What you see at the
 ports and registers is given in *Dazaifu-MAC interface*. This document
 describes how the tile is built and derives its main sizes and margins.
 
-Figures marked "release run" come from release 1.0, one ``make signoff``
-from a clean checkout of commit 9abe96d, whose sign-off run and
+Figures marked "release run" come from release 1.1, one ``make signoff``
+from a clean checkout of commit d709a0f, whose sign-off run and
 ``signoff run --release`` on the same build gave SIGNOFF PASS. Its
-layout equals that of the earlier clean build of commit bd81c9e byte for
-byte. The run is recorded in ``runs/release_run.rst``.
+layout is that of release 1.0 (commit 9abe96d) with the one setup buffer
+and eleven hold buffers of the engineering change round on the routed
+database; the clock tree is unchanged. The run is recorded in ``runs/release_run.rst``.
 
 .. list-table:: Build figures
    :header-rows: 1

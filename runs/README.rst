@@ -222,6 +222,24 @@ the global route itself. DRC is the detailed router's count of markers.
      - 0
      - 0
      - 30,955
+   * - ECO round with held nets on the release layout (commit 8ae8617, eco_stage.rst)
+     - 3
+     - eco_route, final
+     - 9.2 (extracted)
+     - 0.0
+     - 2.8
+     - 0
+     - 0
+     - 30,956
+   * - Fourth clean rebuild, one make signoff with the ECO round (commit d709a0f, release_run.rst)
+     - 3
+     - final
+     - 9.2 (extracted)
+     - 0.0
+     - 2.8
+     - 0
+     - 0
+     - 30,956
 
 Area is the design area, standard cells, taps and macros together, at the
 last stage that the run reached. The records below give the cause and the
@@ -248,14 +266,20 @@ fix behind each change.
   had changed, started over on every net (2,504,836 markers at the end of
   its first round) and was stopped. Slew is repaired at global route with
   a 20% margin instead, and the ECO stage record gives the engineering
-  change round that replaced that stage and why it is not yet part of
-  ``make signoff``.
+  change round that replaced that stage, how it came to route its nets
+  with every other net held, and its runs on the release layout.
 
 The flow runs every stage on 8 threads. The clean rebuild of commit
 9abe96d in a new clone, beside other runs, wrote every stage database from
 synthesis to detailed routing byte for byte equal to that of the release
 run of commit bd81c9e, whose flow scripts differ only in the speed of the
-lane ownership walk. Earlier runs of the same scripts had differed (the
+lane ownership walk. The clean rebuild of commit d709a0f wrote the
+databases through the tree stage byte for byte equal to those again; from
+global routing on its databases differ from those of release 1.0's build
+in the order of some internal lists while every cell and wire is equal
+(``scripts/compare_routes.tcl`` on the routed databases), and its final
+netlist and DEF equal those of the engineering change round's first run on
+release 1.0's build byte for byte. Earlier runs of the same scripts had differed (the
 timing-driven placer once gave -169.2 ps after detailed placement where the
 run before gave -75.7 ps), and the cause of that difference was not found.
 

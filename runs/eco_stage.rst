@@ -465,7 +465,20 @@ constraints::
     worst slack min 8.2
     tns max 0.0
 
-CLEAN_RUN_PLACEHOLDER
+The views written again from this layout by ``make handoff-update`` were
+committed (commit dbfc9d7), and a complete ``signoff run --record`` on the
+build then gave::
+
+    PASS  routing      6 of 6 items passed, 917 s
+    PASS  drc          3 of 3 items passed
+    figures: ... cell_area_um2=9682 ... power_mw=169.75 ... setup_slack_ns=0.009189 hold_slack_ns=0.002811 ...
+    SIGNOFF PASS dazaifu_mac: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+It wrote ``runs/signoff.csv``. Setup gained 7.5 ps from the one setup
+buffer. The round's eleven hold buffers moved ``func`` at FF from +3.8 ps
+to +8.2 ps; sign-off's hold figure is that of ``shift`` at FF, which did
+not move (see What is open). The clean rebuild with the round, one
+``make signoff`` of commit d709a0f, is recorded in ``release_run.rst``.
 
 
 What is open

@@ -191,3 +191,80 @@ five more draws were taken on the same build, each with ``signoff run
 The draws overlap, and how many distinct windows they covered was not
 counted.
 
+
+Fourth rebuild, commit d709a0f (release run)
+--------------------------------------------
+
+Commit d709a0f ends the flow with the engineering change round on the
+routed database (``runs/eco_stage.rst``) and commits the hand-off views
+written from the round's first run on release 1.0's build. ``make signoff``
+was run once in a new clone of it, with ``build/`` pointing at an empty
+folder. The first part of the run shared the machine with a CI run of the
+same commit at low priority.
+
+The layout is the round's first run again (see ``runs/eco_stage.rst``):
+the databases through the tree stage are byte for byte those of release
+1.0's build; from global routing on the databases differ from them in the
+order of some internal lists, while ``scripts/compare_routes.tcl`` finds
+every cell and wire of the routed database equal and every stage log
+equal but for times and paths. ``eco`` made the same repairs, ``eco_route``
+the same three passes, and the final netlist and DEF equal those of the
+round's first run byte for byte. The hand-off views built by the run equal
+the committed ones, so ``rebuilt`` passed in the same command.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Step
+     - Time
+   * - Layout, synthesis to the final database (8 threads)
+     - 5,968 s (detailed route 2,201 s, ECO round 172 s and 1,283 s,
+       global placement 813 s)
+   * - Hand-off views
+     - 522 s
+   * - Sign-off run, beside the own checks
+     - 2,814 s to its last check
+   * - Own checks (137 s), four-state (22 s) and scan shift (669 s)
+       simulations, read-back of the hand-off views (1,008 s), clock-tree
+       and hold reports (218 s)
+     - 2,054 s
+   * - Damaged-input tests
+     - 760 s (the ECO round's own tests included)
+   * - ``make signoff`` in all
+     - 9,307 s (ended with 13 of 13 steps passed)
+
+The sign-off run gave::
+
+    PASS  rebuilt      13 of 13 items passed, 1 s
+    PASS  routing      6 of 6 items passed, 1036 s
+    PASS  drc          3 of 3 items passed, 1665 s
+    PASS  record       17 of 17 items passed, 0 s
+    figures: ... cell_area_um2=9682 ... power_mw=169.75 ... setup_slack_ns=0.009189 hold_slack_ns=0.002811 ...
+    SIGNOFF PASS dazaifu_mac: 30 passed; not applicable: frozen, antenna, levels, faults
+
+``record`` compared with the figures of release 1.0 (setup +1.7 ps), which
+lie within 2%; ``runs/signoff.csv`` now holds those of the round's first
+run, equal to these. The own checks gave skew 67.2 ps at SS, 53.2 ps at TT
+and 52.6 ps at FF, insertion 344.3 ps for ``clk_main`` and 322.1 ps for
+``clk_lite`` (as release 1.0), 54.21% utilization, 0.93% hold buffers (885)
+and 8.1% SLVT (5,310 of 65,921 cells), and the read-back of the models
+passed::
+
+    ok    model/SS: 482 slacks within 5.0 ps, largest difference +2.2 ps (m_axis_tready setup)
+    ok    model/TT: 482 slacks within 5.0 ps, largest difference +1.6 ps (s_axis_tdata[9] setup)
+    ok    model/FF: 482 slacks within 5.0 ps, largest difference +1.3 ps (s_axis_tdata[22] setup)
+
+``signoff run --release`` on the same build, started once the hand-off
+views were built and run beside the rest of ``make signoff`` in a folder of
+its own, took 2,235 s and gave::
+
+    PASS  routing      6 of 6 items passed, 1178 s
+    PASS  drc          3 of 3 items passed, 2224 s
+    SIGNOFF PASS dazaifu_mac: 30 passed; not applicable: frozen, antenna, levels, faults
+
+This build is release 1.1. One more DRC draw, ``signoff run --only drc
+--seed 1``, ran on the build of the round's first run, whose final DEF and
+netlist equal this build's, and passed (1,189 s); draws 2 and 3 were
+started beside it and stopped, since with the other runs they overloaded
+the machine.

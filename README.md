@@ -14,13 +14,20 @@ and results move on 64-bit AXI4-Stream, control on 32-bit AXI4-Lite.
 Figures come from the runs named in the last column. `runs/README.rst` has
 the table of flow runs and a record of each run that decided something.
 "Release run" is one `make signoff` from a clean checkout of commit
-9abe96d, with `build/` empty at first (`runs/release_run.rst`): synthesis
-to GDS, the hand-off views, `signoff run`, the own checks and simulations,
-and the tests that show each own check failing. It wrote every stage
-database byte for byte equal to those of the earlier clean build of commit
-bd81c9e, whose `signoff run --record` wrote `runs/signoff.csv`. The
-clock-tree report and the hold record in `runs/` were written from the
-release run's build.
+d709a0f, with `build/` empty at first (`runs/release_run.rst`): synthesis
+to GDS with the engineering change round on the routed database, the
+hand-off views, `signoff run`, the own checks and simulations, and the
+tests that show each own check failing. Its layout is that of release 1.0
+(commit 9abe96d) with the round's 1 setup and 11 hold buffers. The round
+was first run on release 1.0's build, whose `signoff run --record` on it
+wrote `runs/signoff.csv` and whose hand-off views are committed. The
+release run wrote the same layout: its stage databases through the tree
+stage are byte for byte those of release 1.0, and from global routing on
+every cell and wire is equal (`scripts/compare_routes.tcl` on the routed
+database) while the files differ in the order of some internal lists; its
+final netlist and DEF equal those of the round's first run byte for byte.
+The clock-tree report and the hold record in `runs/` were written from
+the release run's build.
 Every timing figure that crosses an SRAM rests on typical-only SRAM views,
 so it is an estimate.
 
@@ -30,19 +37,19 @@ so it is an estimate.
 | Back-to-back 2,048-bit products, worst lane | at most 4,320 cycles (4,311 for 0.95) | 4,096 cycles, checked exactly | release run, bench test=workload |
 | Limb products per cycle | at least 0.95 | 1.000 | same |
 | Cells after synthesis | about 50,000 (ceiling 100,000) | 62,401 with `LANES` = 3 (82,866 with 4) | release run, size |
-| Setup slack, SS, extracted | 0 or more | +1.7 ps, in func and shift | release run, slack |
-| Hold slack, FF, extracted | 0 or more | +2.8 ps, in func and shift | release run, slack |
+| Setup slack, SS, extracted | 0 or more | +9.2 ps (func; shift +1,683.5 ps) | release run, slack |
+| Hold slack, FF, extracted | 0 or more | +2.8 ps in shift, +8.2 ps in func | release run, slack |
 | Port skew at port registers | within 5% of the period | 35.6 ps, passes | release run, clocks |
 | Clock skew, SRAM latency counted | at most 80 ps | 67.2 ps SS, 53.2 ps TT, 52.6 ps FF | own check, release run |
 | Insertion delay from `clk` | at most 350 ps, 420 ps for `clk_lite` (SS) | 344.3 ps, 322.1 ps for `clk_lite` | own check, release run |
-| Hold buffers | under 10% of cell area | 0.92% (874 buffers) | same |
-| SLVT share of cells | at most 35% | 8.1% (5,310 of 65,909) | same |
+| Hold buffers | under 10% of cell area | 0.93% (885 buffers) | same |
+| SLVT share of cells | at most 35% | 8.1% (5,310 of 65,921) | same |
 | Utilization, routed | 54% | 54.21% | same |
 | Outline | 1.5:1 at 54%, die at most 59,400 um2 | core 293.76 x 194.4 um, die 298.08 x 198.72 um (59,234 um2) | release run, goals |
 | Global-route overflow | 0 | 0 | release run, layout |
 | Router markers | 0 | 0 | release run, routing |
 | Static IR drop | within 3% per rail | 1.96% at most | release run, ir |
-| DRC | no class of error beyond a stock block's | passes on each of six draws of 120 of the 600 windows | release run, drc, and `--seed` 1 to 5 on its build |
+| DRC | no class of error beyond a stock block's | passes on each draw of 120 of the 600 windows | release run, drc; `--release`; `--seed 1` on the round's first run |
 | LVS | clean | passes | release run, lvs |
 | Equivalence, RTL match, crossings | pass | pass | release run |
 | Gate-level bench, coverage | pass, 90% | pass, 100% lines and branches | release run |
@@ -58,18 +65,25 @@ The sign-off run inside the release run's `make signoff` ended with
 levels, faults`, with `rebuilt` holding the committed hand-off views to the
 ones just built and `record` holding the figures to `runs/signoff.csv`.
 Every own check, simulation and damaged-input test of the release run
-passed.
+passed, the round's own (`tests/cases/eco_held_damaged.sh`) included.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 9abe96d, signed off by the release run above and by
-`signoff run --release` on the same build (`SIGNOFF PASS dazaifu_mac: 30
-passed; not applicable: frozen, antenna, levels, faults`, 1,578 s). The GDS, the
-netlists, the LEF, the Liberty models, the SPEF and the SDCs of
-`build/handoff/` come from its final database, and the LEF, Liberty and
-SDC files in `handoff/` are those views. `doc/integration.rst` tells the
-chip team how to use them. Nothing is listed in `signoff/pending`. What
-the release leaves open is below.
+Release 1.1 is commit d709a0f, signed off by the release run above and by
+`signoff run --release` on the same build (`SIGNOFF PASS dazaifu_mac: 30 passed; not applicable: frozen, antenna,
+levels, faults`, 2,235 s). It is release
+1.0's layout after the engineering change round on the routed database,
+which every flow run to the final database now makes: one setup buffer and
+eleven hold buffers, whose 24 nets are routed with every other net held
+(`runs/eco_stage.rst`). The GDS, the netlists, the LEF, the Liberty
+models, the SPEF and the SDCs of `build/handoff/` come from its final
+database, and the LEF, Liberty and SDC files in `handoff/` are those
+views. `doc/integration.rst` tells the chip team how to use them. Nothing
+is listed in `signoff/pending`. What the release leaves open is below.
+
+Release 1.0 is commit 9abe96d (`runs/release_run.rst`, third rebuild): the
+same layout without the round, signed off with setup +1.7 ps and hold
++2.8 ps.
 
 ## What is open
 
@@ -83,12 +97,17 @@ the release leaves open is below.
   router's checker and routes again clear of each marker (three passes on
   the released layout). A rule that only the kit's deck holds is seen
   there only by the sampled sign-off DRC.
-* The margins are small: setup +1.7 ps at SS, hold +2.8 ps at FF, and the
-  insertion delay 344.3 ps against 350 ps.
-* DRC ran on sampled windows only: the sign-off run's draw of 120 of the
-  die's 600 windows and five more draws (`signoff run --only drc --seed`
-  1 to 5) on the release run's build, all passing. The draws overlap, and
-  the windows that no draw took have not been run through the deck.
+* The margins are small: setup +9.2 ps at SS, hold +2.8 ps at FF (in
+  `shift`), and the insertion delay 344.3 ps against 350 ps.
+* DRC ran on sampled windows only. On the release run's layout: the
+  sign-off run's draw of 120 of the die's 600 windows, that of
+  `--release`, and one more draw (`signoff run --only drc --seed 1`, on
+  the build of the round's first run, whose GDS has the same cells and
+  wires), all passing. Release 1.0's layout passed five more draws. The
+  draws overlap, and the windows that no draw took have not been run
+  through the deck; the sign-off routing check, which reads the whole die,
+  found the round's first corner-spacing markers, and the DRC draw only one
+  of them.
 * Every SRAM timing figure rests on typical-only views with a 10% derate.
 * The plan's double-width trunk is drawn at triple width, because the
   kit's rules M6.W.3 and M7.W.3 forbid a width that is an even multiple of
@@ -133,12 +152,13 @@ The flow runs beside the other checks, and each of its databases is checked
 as soon as it is written, so the flow sets the length of a run.
 `scripts/ci.sh` keeps the log of each step in `build/ci/` and ends with a
 table of the steps with their start and length. From a clean checkout of
-commit 1f624f3, with an empty `HOME`, `.ci/run` passed 15 of 15 steps in
-1,242 s, run at low priority beside a `signoff run --release` and the
-last steps of a `make signoff`. The flow through stitching took 935 s of
-it (synthesis 127 s before it), and the floorplan tests 120 s after
-detailed placement. An earlier clean checkout, of commit 221228b, took
-1,085 s beside a layout run's routing.
+commit d709a0f, with an empty `HOME` and an otherwise empty environment,
+`.ci/run` passed 15 of 15 steps in 1,483 s, run at low priority beside the
+placement, tree and routing stages of the release run's `make signoff`.
+The flow through stitching took 1,134 s of it (synthesis 143 s before it),
+and the floorplan tests 134 s after detailed placement. Earlier clean
+checkouts took 1,242 s (commit 1f624f3, beside a `signoff run --release`)
+and 1,085 s (commit 221228b, beside a layout run's routing).
 
 | Target | What it does |
 |---|---|
