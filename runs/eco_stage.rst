@@ -507,5 +507,6 @@ What is open
   bring.
 
 The first routing scheme's figures above (16 GB, about 25 minutes a round)
-no longer apply: the held-net round routed in under five minutes a pass at
-2.3 GB.
+no longer apply: the held-net stage took 1,484 s for its three passes on
+the round's first run and 1,283 s in the release run, its router peaking
+at 2.3 GB.
