@@ -97,6 +97,8 @@ same layout without the round, signed off with setup +1.7 ps and hold
   router's checker and routes again clear of each marker (three passes on
   the released layout). A rule that only the kit's deck holds is seen
   there only by the sampled sign-off DRC.
+* CI takes about 23 minutes (1,368 s on an idle machine) against its aim
+  of 20, most of it the flow through scan stitching (1,032 s).
 * The margins are small: setup +9.2 ps at SS, hold +2.8 ps at FF (in
   `shift`), and the insertion delay 344.3 ps against 350 ps.
 * DRC ran on sampled windows only. On the release run's layout: the
@@ -152,13 +154,13 @@ The flow runs beside the other checks, and each of its databases is checked
 as soon as it is written, so the flow sets the length of a run.
 `scripts/ci.sh` keeps the log of each step in `build/ci/` and ends with a
 table of the steps with their start and length. From a clean checkout of
-commit d709a0f, with an empty `HOME` and an otherwise empty environment,
-`.ci/run` passed 15 of 15 steps in 1,483 s, run at low priority beside the
-placement, tree and routing stages of the release run's `make signoff`.
-The flow through stitching took 1,134 s of it (synthesis 143 s before it),
-and the floorplan tests 134 s after detailed placement. Earlier clean
-checkouts took 1,242 s (commit 1f624f3, beside a `signoff run --release`)
-and 1,085 s (commit 221228b, beside a layout run's routing).
+commit c5ee14b, with an empty `HOME` and an otherwise empty environment,
+on a machine with no other run, `.ci/run` passed 15 of 15 steps in
+1,368 s, over the aim of 20 minutes. The flow through stitching took
+1,032 s of it (synthesis 146 s before it), and the floorplan tests 122 s
+after detailed placement. A clean checkout of commit d709a0f took 1,483 s
+at low priority beside the release run's `make signoff`, and earlier ones
+1,242 s (commit 1f624f3) and 1,085 s (commit 221228b) beside other runs.
 
 | Target | What it does |
 |---|---|
