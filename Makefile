@@ -2,8 +2,29 @@
 
 SHELL := /bin/bash
 NAME := dazaifu_mac
-CONFIG := signoff/$(NAME).toml
 SIGNOFF_JOBS ?= 6
+
+# Pick the sign-off level
+# LEVEL=dazaifu_mac (1.1 GHz, the default) or LEVEL=dazaifu_mac_1g2
+# (1.2 GHz). Each level builds in its own folder, and its design description
+# gives the main period that the constraints read.
+LEVEL ?= dazaifu_mac
+CONFIG := signoff/$(LEVEL).toml
+ifeq ($(LEVEL),dazaifu_mac)
+LEVEL_BUILD := build
+DESIGN_JSON := design.json
+else
+LEVEL_BUILD := build/$(LEVEL)
+DESIGN_JSON := designs/$(LEVEL).json
+endif
+MAIN_PERIOD_PS := $(shell python3 -c 'import json, sys; print("%g" % (json.load(open(sys.argv[1]))["clocks"][0]["period_ns"] * 1000.0))' $(DESIGN_JSON))
+ifeq ($(MAIN_PERIOD_PS),)
+$(error level $(LEVEL) has no main period in $(DESIGN_JSON))
+endif
+FLOW_BUILD_DIR ?= $(LEVEL_BUILD)/flow
+HANDOFF_DIR ?= $(LEVEL_BUILD)/handoff
+export FLOW_LEVEL := $(LEVEL)
+export MAIN_PERIOD_PS
 
 .PHONY: ci model bench four-lane proof views synth place layout gds bumps checks netsim handoff picture signoff help
 .PHONY: handoff-update check-handoff
@@ -47,7 +68,7 @@ ci-lock:
 
 # Testbench, RTL checks and mutants under sign-off
 ci-function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(LEVEL_BUILD)/signoff/function
 
 # Four-lane configuration
 four-lane:
@@ -73,7 +94,7 @@ ci-views:
 
 # Constraints read on a synthesized netlist
 ci-sdc:
-	SDC_NETLIST=build/flow/orfs/results/asap7/$(NAME)/base/1_2_yosys.v tests/cases/sdc_check.sh
+	SDC_NETLIST=$(FLOW_BUILD_DIR)/orfs/results/asap7/$(NAME)/base/1_2_yosys.v tests/cases/sdc_check.sh
 
 # Flow through placement
 synth: views
@@ -98,24 +119,24 @@ ci-detail_place:
 # It is taken after scan stitching, because early sign-off leaves the scan
 # outputs and the exceptions' matches unjudged while chains are open.
 ci-early:
-	signoff run $(CONFIG) --early build/flow/stitch.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
+	signoff run $(CONFIG) --early $(FLOW_BUILD_DIR)/stitch.odb -j $(SIGNOFF_JOBS) --out $(LEVEL_BUILD)/signoff/early
 
 # Floorplan and scan targets on the legalized database
 # Global placement leaves cells inside the macro keep-outs, so the check
 # reads the database of detailed placement.
 ci-floorplan:
-	CHECK_DATABASE=build/flow/detail_place.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+	CHECK_DATABASE=$(FLOW_BUILD_DIR)/detail_place.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 ci-floorplan_tests:
-	tests/cases/check_floorplan_damaged.sh build/flow/detail_place.odb
+	tests/cases/check_floorplan_damaged.sh $(FLOW_BUILD_DIR)/detail_place.odb
 
 # Flow constraint checks on damaged constraints
 ci-constraints:
-	tests/cases/flow_constraint_checks.sh build/flow/detail_place.odb
+	tests/cases/flow_constraint_checks.sh $(FLOW_BUILD_DIR)/detail_place.odb
 
 # Netlist simulations on the synthesized netlist and a small chain
 ci-netsim:
-	scripts/four_state_sim.sh build/flow/synth.v
+	scripts/four_state_sim.sh $(FLOW_BUILD_DIR)/synth.v
 	tests/cases/scan_shift_damaged.sh
 
 # Whole flow to the final database and GDS
@@ -123,7 +144,7 @@ layout: views
 	tclsh flow/run.tcl -to final
 
 gds:
-	flow/gds.sh build/flow/final.odb build/flow/final.gds
+	flow/gds.sh $(FLOW_BUILD_DIR)/final.odb $(FLOW_BUILD_DIR)/final.gds
 
 # The flow through the engineering change round (as make layout), and the wires it kept
 eco: views
@@ -143,13 +164,13 @@ checks:
 	scripts/run_checks.sh -j 4
 
 netsim:
-	scripts/four_state_sim.sh build/flow/final.v
-	scripts/scan_shift_sim.sh build/flow/final.v
+	scripts/four_state_sim.sh $(FLOW_BUILD_DIR)/final.v
+	scripts/scan_shift_sim.sh $(FLOW_BUILD_DIR)/final.v
 
 # Clock tree, hold and setup closure reports of a finished layout
 # LAYOUT_RUN names the run in the headers. The record targets also write
 # the excerpt and the figures under runs/.
-LAYOUT_DIR ?= build/flow
+LAYOUT_DIR ?= $(FLOW_BUILD_DIR)
 LAYOUT_REPORTS ?= $(LAYOUT_DIR)/reports
 LAYOUT_RUN ?= layout run of commit $(shell git rev-parse --short HEAD)
 LAYOUT_OPTIONS = --layout $(LAYOUT_DIR) --reports $(LAYOUT_REPORTS) --run "$(LAYOUT_RUN)"
@@ -174,8 +195,6 @@ layout-report-test:
 
 # Hand-off views
 # FLOW_BUILD_DIR names the folder of the final database.
-FLOW_BUILD_DIR ?= build/flow
-HANDOFF_DIR ?= build/handoff
 
 handoff:
 	FLOW_BUILD_DIR=$(FLOW_BUILD_DIR) HANDOFF_DIR=$(HANDOFF_DIR) openroad -no_init -no_splash -exit -threads 4 flow/handoff.tcl
@@ -203,7 +222,7 @@ ci-bench_random: bench-random
 # Placement and routed pictures
 picture:
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
-	PICTURE_ODB=build/flow/final.odb PICTURE_PNG=runs/routed.png PICTURE_RESOLUTION=0.45 QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
+	PICTURE_ODB=$(FLOW_BUILD_DIR)/final.odb PICTURE_PNG=runs/routed.png PICTURE_RESOLUTION=0.45 QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
 
 # Whole sign-off
 # The layout is rebuilt where its inputs changed, then the sign-off command

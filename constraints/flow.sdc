@@ -1,12 +1,24 @@
 # Dazaifu-MAC flow constraints
 
+# Read the grade's main period
+# One set of constraints serves both speed grades. MAIN_PERIOD_PS comes from
+# the grade: the sign-off configuration sets it for each mode, and the flow
+# driver and the project's scripts take it from the grade's design
+# description (909 ps for dazaifu_mac, 833 ps for dazaifu_mac_1g2). Every
+# period-dependent number below is derived from it.
+if {![info exists ::env(MAIN_PERIOD_PS)] || ![string is double -strict $::env(MAIN_PERIOD_PS)]} {
+  error "MAIN_PERIOD_PS must give the main clock's period in ps"
+}
+set main_period $::env(MAIN_PERIOD_PS)
+
 # Create the main clock
-create_clock -name clk_main -period 909 [get_ports clk]
+create_clock -name clk_main -period $main_period [get_ports clk]
 
 # Create the lite clock
 # The lite gate passes only every other rising edge of clk_main, so clk_lite
 # is a generated clock on the gate output. Edges 1, 2 and 5 of clk_main give
-# the 1,818 ps waveform, and the gate's CLK-to-GCLK arc carries the latency.
+# its waveform of two main periods, and the gate's CLK-to-GCLK arc carries
+# the latency.
 set lite_gate [get_cells -hierarchical -filter "ref_name =~ ICG*" *u_lite_gate*]
 set lite_clock_pin [get_pins -of_objects $lite_gate -filter "lib_pin_name == GCLK"]
 create_generated_clock -name clk_lite -source [get_ports clk] -master_clock clk_main \
@@ -63,7 +75,7 @@ set_output_delay {*}$lite_edge -min 0 $lite_outputs
 set reset_ports [get_ports {aresetn lite_aresetn}]
 set_input_delay {*}$main_edge -max 0 $reset_ports
 set_input_delay {*}$main_edge -min 0 $reset_ports
-set_max_delay -ignore_clock_latency 909 -from $reset_ports
+set_max_delay -ignore_clock_latency $main_period -from $reset_ports
 
 # Time the scan controls on clk_main
 # scan_en and test_mode stay free here, since OpenSTA passes no edge through

@@ -3,9 +3,47 @@
 
 set flow_dir [file dirname [file normalize [info script]]]
 set repo [file dirname $flow_dir]
-set build_dir $repo/build/flow
+
+# Pick the speed grade
+# FLOW_LEVEL names the sign-off level: dazaifu_mac (1.1 GHz, the default,
+# built in build/flow from design.json) or dazaifu_mac_1g2 (1.2 GHz, built
+# in build/dazaifu_mac_1g2/flow from designs/dazaifu_mac_1g2.json). The
+# grade's design description gives the main period and the RTL defines, and
+# flow/LEVEL.tcl, where it exists, the grade's own flow settings.
+set level dazaifu_mac
+if {[info exists env(FLOW_LEVEL)] && $env(FLOW_LEVEL) ne ""} {
+  set level $env(FLOW_LEVEL)
+}
+if {$level eq "dazaifu_mac"} {
+  set design_json $repo/design.json
+  set build_dir $repo/build/flow
+} else {
+  set design_json $repo/designs/$level.json
+  set build_dir $repo/build/$level/flow
+}
+if {![file exists $design_json]} {
+  puts stderr "no design description for level $level ($design_json)"
+  exit 1
+}
 if {[info exists env(FLOW_BUILD_DIR)]} {
   set build_dir [file normalize $env(FLOW_BUILD_DIR)]
+}
+set description [split [exec python3 -c {
+import json, sys
+design = json.load(open(sys.argv[1]))
+print("%g" % (design["clocks"][0]["period_ns"] * 1000.0))
+print(" ".join(design.get("defines") or []))
+} $design_json] \n]
+set period_ps [lindex $description 0]
+set defines [lindex $description 1]
+if {[info exists env(MAIN_PERIOD_PS)] && $env(MAIN_PERIOD_PS) ne $period_ps} {
+  puts stderr "MAIN_PERIOD_PS is $env(MAIN_PERIOD_PS) ps, but level $level has $period_ps ps"
+  exit 1
+}
+set env(MAIN_PERIOD_PS) $period_ps
+set grade_settings $flow_dir/$level.tcl
+if {![file exists $grade_settings]} {
+  set grade_settings ""
 }
 set threads 8
 set stages {synth floorplan scan pdn global_place stitch detail_place cts global_route fill detail_route final}
@@ -44,6 +82,13 @@ if {$last_stage ni $stages || ($forced ne "" && $forced ni $stages)} {
 file mkdir $build_dir/logs $build_dir/reports
 
 # Ask the synthesis make for its settings
+# The grade's period goes to ABC and its defines to the RTL reader, ahead
+# of the overrides from the command line.
+set grade_overrides [list ABC_CLOCK_PERIOD_IN_PS=$period_ps]
+if {[llength $defines]} {
+  lappend grade_overrides "VERILOG_DEFINES=[join [lmap define $defines {string cat -D $define}]]"
+}
+set make_overrides [concat $grade_overrides $make_overrides]
 set orfs_make [list make -f $::env(FLOW_HOME)/Makefile DESIGN_CONFIG=$flow_dir/config.mk \
   WORK_HOME=$build_dir/orfs NUM_CORES=$threads {*}$make_overrides]
 set names {VERILOG_FILES SDC_FILE LIB_FILES BC_NLDM_LIB_FILES TECH_LEF SC_LEF ADDITIONAL_LEFS ADDITIONAL_LIBS RESULTS_DIR PLATFORM_DIR DONT_USE_CELLS}
@@ -94,6 +139,9 @@ proc stage_inputs {stage} {
     lappend inputs [content_hash [concat $flow_dir/config.mk [dict get $settings VERILOG_FILES]]]
   } else {
     lappend inputs [content_hash [list $flow_dir/setup.tcl $flow_dir/$stage.tcl]]
+    if {$::grade_settings ne ""} {
+      lappend inputs [content_hash $::grade_settings]
+    }
     if {$stage eq "final"} {
       lappend inputs [content_hash [list $flow_dir/gds.sh [file dirname $flow_dir]/scripts/check_gds.py]]
     }
@@ -159,6 +207,8 @@ set env(FLOW_FAST_LIB_FILES) [concat [dict get $settings BC_NLDM_LIB_FILES] [dic
 set env(FLOW_LEF_FILES) [concat [dict get $settings TECH_LEF] [dict get $settings SC_LEF] [dict get $settings ADDITIONAL_LEFS]]
 set env(PLATFORM_DIR) [dict get $settings PLATFORM_DIR]
 set env(FLOW_DONT_USE) [dict get $settings DONT_USE_CELLS]
+set env(FLOW_LEVEL) $level
+set env(FLOW_GRADE_SETTINGS) $grade_settings
 
 # Run the stages in order
 set upstream ""

@@ -131,3 +131,15 @@ proc report_stage_timing {stage {parasitics placement}} {
   report_tns -digits 1
   report_worst_slack -min -digits 1
 }
+
+# Read the grade's flow settings
+# The driver names flow/LEVEL.tcl of the grade being built, where one
+# exists; the 1.1 GHz grade has none, so its stages run as released.
+set grade_settings ""
+if {[info exists ::env(FLOW_GRADE_SETTINGS)]} {
+  set grade_settings $::env(FLOW_GRADE_SETTINGS)
+}
+if {$grade_settings ne ""} {
+  puts "grade settings $grade_settings"
+  source $grade_settings
+}

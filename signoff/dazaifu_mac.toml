@@ -9,13 +9,17 @@ odb = "build/flow/final.odb"
 gds = "build/flow/final.gds"
 
 # Modes
+# Both modes read the main period of the grade, from which the constraints
+# derive every period-dependent number.
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { MAIN_PERIOD_PS = "909" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { MAIN_PERIOD_PS = "909" }
 
 # SRAM views with the internal clock latency
 [[macro]]
