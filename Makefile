@@ -29,8 +29,8 @@ export MAIN_PERIOD_PS
 .PHONY: ci model bench four-lane proof views synth place layout gds bumps checks netsim handoff picture signoff help
 .PHONY: handoff-update check-handoff
 .PHONY: eco eco-compare
-.PHONY: clock-report clock-record hold-report hold-record setup-report layout-report-test
-.PHONY: ci-lock ci-model ci-function ci-four_lane ci-proof ci-views ci-sdc ci-netsim
+.PHONY: clock-report clock-record hold-report hold-record setup-report setup-classes layout-report-test
+.PHONY: ci-lock ci-model ci-function ci-function_1g2 ci-four_lane ci-proof ci-views ci-sdc ci-netsim
 .PHONY: ci-synth ci-stitch ci-detail_place ci-early ci-floorplan ci-floorplan_tests ci-constraints
 
 help:
@@ -51,6 +51,8 @@ help:
 	@echo "make clock-report  clock tree traced from the clk port at SS, TT and FF (clock-record: and runs/)"
 	@echo "make hold-report   hold slack and hold buffers by path class (hold-record: and runs/)"
 	@echo "make setup-report  setup slack by path class at SS and TT, with the stages of each worst path"
+	@echo "make setup-classes worst setup slack of each path class at SS (STAGE=global_route: on that stage)"
+	@echo "LEVEL=dazaifu_mac_1g2 builds and checks the 1.2 GHz grade in build/dazaifu_mac_1g2/"
 	@echo "make signoff     the layout from a clean checkout, the sign-off run and the own checks"
 
 ci:
@@ -69,6 +71,10 @@ ci-lock:
 # Testbench, RTL checks and mutants under sign-off
 ci-function:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(LEVEL_BUILD)/signoff/function
+
+# Lock, design description and testbench of the 1.2 GHz grade
+ci-function_1g2:
+	signoff run signoff/dazaifu_mac_1g2.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/dazaifu_mac_1g2/signoff/function
 
 # Four-lane configuration
 four-lane:
@@ -189,6 +195,14 @@ hold-record:
 
 setup-report:
 	scripts/layout_report.sh setup_closure $(LAYOUT_OPTIONS)
+
+# Worst setup slack by path class at SS, on the final database with its
+# SPEF, or on a stage database (STAGE=global_route) with its global routes
+STAGE ?= final
+setup-classes:
+	CHECK_DATABASE=$(LAYOUT_DIR)/$(STAGE).odb CHECK_REPORTS=$(LAYOUT_REPORTS) CHECK_THREADS=4 \
+	  CHECK_SPEF=$(if $(filter final,$(STAGE)),$(LAYOUT_DIR)/final.spef,global_route) \
+	  openroad -no_init -no_splash -exit scripts/setup_classes.tcl
 
 layout-report-test:
 	tests/cases/layout_report_damaged.sh $(LAYOUT_DIR)/final.odb

@@ -10,7 +10,11 @@ column names the testbench run, proof or sign-off check that must show the
 fix. C1 and C2 were found later by reading the design. F1 to F3 come from
 the review of the floorplan change after the first full pass, which
 derived the outline from the 54% target and kept a blocked gap between
-stacked macros. The design as it stands is described in *Dazaifu-MAC
+stacked macros. S1 to S5 come from the review of the 1.2 GHz speed grade,
+which recomputed the grade's budgets against its draft limits. Each was
+fixed in the specification or in the grade's limits before the limits were
+locked. No sign-off of the grade has been run yet, so none of their checks
+has a result. The design as it stands is described in *Dazaifu-MAC
 specification*.
 
 .. list-table::
@@ -217,3 +221,67 @@ specification*.
      - The floorplan check of the pin position, which fails on a copy with
        the pin over the channel. The insertion delay traced from the
        ``clk`` port in the clock-tree report.
+   * - S1
+     - The draft scaled the chip's side of every port delay with the period,
+       to about 330 ps on a stream input and 871 and 917 ps on AXI4-Lite.
+       The router, the AXI4-Lite controller and the ``lite_phase`` net do
+       not move, so a router that still needs 360 ps misses at chip level
+       by 30 ps, and AXI4-Lite by 79 ps in and 83 ps out.
+     - Serious
+     - The grade's limits keep the 1.1 GHz delays of the chip's side (360,
+       380, 950 and 1,000 ps), which ``flow.sdc`` gives in both grades. The
+       tile takes the whole cut, with 443 and 423 ps on the stream and 686
+       and 636 ps on AXI4-Lite.
+     - Sign-off port timing of ``dazaifu_mac_1g2`` in ``func`` at SS. Not
+       yet run.
+   * - S2
+     - The draft budget from a falling-edge SRAM input register to its
+       SRAM, 416.5 - 30 - 10 = 376.5 ps, left out that the SRAM clock pin is
+       clocked L ahead of the mean register arrival, so the register
+       launches L after the pin. The budget is 336.5 ps. The rise-to-fall
+       half cycle into those registers (386.5 ps) was not listed, though the
+       first full sign-off's worst setup path ended there, at lane 2's
+       operand SRAM B address, and lane 2's read address crosses about
+       180 um in it.
+     - Moderate
+     - Both half-cycle classes are in the specification's budgets and are
+       read first at closure. The 1.1 GHz figure is corrected the same way
+       (374.5 ps). A miss on the address path is met by issuing the address
+       a cycle earlier into a register in the operand slice, which keeps
+       cycle 0.
+     - The grade's setup report by path class at SS, written by
+       ``scripts/setup_classes.tcl``, with both half-cycle classes listed.
+       Not yet run.
+   * - S3
+     - The draft limits held only the die area (at most 59,400 um2), which
+       a smaller or reshaped die also meets, and nothing compared the
+       grade's pins with the released LEF. The fixed die also limits
+       growth: at 55% the core takes only about 450 um2 more.
+     - Moderate
+     - The grade's limits hold the die's width and height at 298.08 by
+       198.72 um. Every pin's name, layer and rectangle must match the
+       released LEF, and SLVT comes before upsizing at closure.
+     - Sign-off ``goals`` of ``dazaifu_mac_1g2`` (die width and height),
+       and the project's pin comparison against the released LEF, seen to
+       fail on a moved pin. Not yet run.
+   * - S4
+     - The release's worst hold path, +2.8 ps at FF in ``shift``
+       (``s_axil_arvalid`` to the AXI4-Lite read data), is repaired by the
+       flow only in ``func``, where it reads 16 ps better. Faster cells on
+       a new layout can take 3 ps off it, and the hold-buffer share does
+       not show that.
+     - Moderate
+     - The specification requires the grade's hold to be repaired at FF in
+       a ``shift`` session as well as a ``func`` one, and recorded by mode
+       and path class.
+     - Sign-off hold of ``dazaifu_mac_1g2`` in ``shift`` at FF, and the
+       grade's hold record. Not yet run.
+   * - S5
+     - The flow constraints wrote the reset bound as a literal 909 ps, and
+       the draft limits set no ``max_delay_ns``, so a build of the grade
+       that kept 909 ps passed with a bound longer than one main cycle.
+     - Minor
+     - ``flow.sdc`` derives the bound from ``MAIN_PERIOD_PS``, and the
+       grade's limits set ``max_delay_ns = 0.833``.
+     - Sign-off ``sdc`` of ``dazaifu_mac_1g2``, with the longest
+       ``set_max_delay`` within 0.833 ns. Not yet run.

@@ -6,8 +6,11 @@ homomorphic-encryption accelerator. It computes the full product of two
 unsigned operands of up to 8,192 bits, for Montgomery multiplication in RSA
 and ECC and for CRT reconstruction in homomorphic encryption. The tile has
 ``LANES`` lanes, and each lane builds one product at a time from 32-bit limbs.
-It is built in ASAP7 for a 1.1 GHz clock and hardened flat as the level
-``dazaifu_mac``.
+It is built in ASAP7 and hardened flat. Two speed grades are built from the
+same RTL, top module and scripts: the 1.1 GHz grade, level ``dazaifu_mac``,
+and the 1.2 GHz grade, level ``dazaifu_mac_1g2`` (see `Speed grades`_).
+Figures in this document are those of the 1.1 GHz grade unless a section
+says otherwise.
 
 You set the lane count with the parameter ``LANES``. Four lanes are planned,
 and three is the only other value, for use if synthesis shows that four do
@@ -15,7 +18,8 @@ not fit. Throughput scales with the number of lanes. What you see at the
 ports and registers is given in *Dazaifu-MAC interface*. This document
 describes how the tile is built and derives its main sizes and margins.
 
-Figures marked "release run" come from release 1.1, one ``make signoff``
+Figures marked "release run" are of the 1.1 GHz grade and come from
+release 1.1, one ``make signoff``
 from a clean checkout of commit d709a0f, whose sign-off run and
 ``signoff run --release`` on the same build gave SIGNOFF PASS. Its
 layout is that of release 1.0 (commit 9abe96d) with the one setup buffer
@@ -308,8 +312,8 @@ timing.
 Every stream input passes a skid register, and ``s_axis_tready`` comes from a
 register. No output depends combinationally on an input, because an
 input-to-output path would have only 909 - 360 - 380 - 30 = 139 ps at the
-slow corner, less than the port buffers and a lane select take before any
-wire.
+slow corner (63 ps in the 1.2 GHz grade), less than the port buffers and a
+lane select take before any wire.
 
 Signals between ``clk_main`` and ``clk_lite`` are timed as synchronous paths
 of one main period. A signal from the main domain to the lite domain must be
@@ -340,6 +344,10 @@ Clocks and modes
      - shift
      - Port ``clk``
      - 10 ns
+
+These are the periods of the 1.1 GHz grade. The 1.2 GHz grade's are given
+in `Speed grades`_, where the chip's lite clock runs at 600 MHz. What this
+document says of the 550 MHz clock holds for that clock.
 
 ``clk_lite`` is ``clk_main`` through an integrated clock gate that passes
 every other rising edge. The gate's enable is ``lite_phase`` registered twice
@@ -467,7 +475,10 @@ chip enable) is clocked on the falling edge of the SRAM's clock and sits in
 the wrapper beside the macro pins. Each SRAM input then has half a cycle of
 hold margin and needs no hold buffer. The setup paths on either side of these
 registers are half a cycle long and contain only a register, a select and a
-short wire.
+short wire. Each SRAM clock pin is clocked ahead of the mean register
+arrival by the macro's internal latency L (see below and `Clock
+distribution`_), so a falling-edge input register launches about L after
+the edge at its SRAM's pin, and the setup path into the macro loses L.
 
 .. list-table:: Half-cycle paths at a 256x128 input (909 ps clock)
    :header-rows: 1
@@ -481,10 +492,11 @@ short wire.
      - 454.5 - 30 = 424.5 ps, less the register's setup
    * - SRAM input register to macro, setup
      - Fall to rise
-     - 454.5 - 30 - 10 = 414.5 ps
+     - 454.5 - 30 - 10 - 40 = 374.5 ps
    * - SRAM input register to macro, hold
      - Fall to previous rise
-     - 454.5 - 8 - 90 = 356.5 ps
+     - 454.5 - 8 - 90 = 356.5 ps, not counting the L by which the register
+       launches late
 
 Without these registers the 2,800 SRAM inputs of four lanes (16 x 138 on
 the banks, 8 x 74 on the operand buffers) would each need about 90 ps of
@@ -844,12 +856,185 @@ from the first run.
    * - ``final``
      - Database, DEF, netlist, extracted SPEF and the merged GDS.
 
-Each stage saves its database in ``build/flow/`` and runs again only when the
+Each stage saves its database in ``build/flow/`` (``build/dazaifu_mac_1g2/flow/``
+for the 1.2 GHz grade) and runs again only when the
 content of one of its inputs changes. A lane's cells are the registers,
 gate and banks named for that lane, and every unnamed cell whose fan-out
 reaches only them. Global placement keeps them in the lane's channel over the
 full core height, and the region is removed before legalization, so that
 repair and clock buffers can go anywhere.
+
+
+Speed grades
+------------
+
+The 1.2 GHz grade serves chips whose DDR5-4800 channels run the controller
+clock at 1.2 GHz (1:2). It is built from the same RTL, the same top module
+``dazaifu_mac`` and the same scripts as the 1.1 GHz grade, and it is a
+sign-off level of its own, ``dazaifu_mac_1g2``, with its own locked limits.
+The 1.1 GHz grade stays as released. No layout of the 1.2 GHz grade has been
+built yet, so this section gives its targets and budgets and no result.
+
+.. list-table:: Speed grades
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - 1.1 GHz grade
+     - 1.2 GHz grade
+   * - Sign-off level
+     - ``dazaifu_mac``
+     - ``dazaifu_mac_1g2``
+   * - ``clk_main``
+     - 909 ps
+     - 833 ps
+   * - ``clk_lite`` (chip's lite clock)
+     - 1,818 ps (550 MHz)
+     - 1,666 ps (600 MHz)
+   * - ``clk_scan``
+     - 10 ns
+     - 10 ns
+   * - Reset bound to the synchronizers, one main period
+     - 909 ps
+     - 833 ps
+   * - SRAM power for the drop analysis, 256x128 and 256x64
+     - 4.5 and 2.5 mW
+     - 4.91 and 2.73 mW
+   * - Build folder
+     - ``build/``
+     - ``build/dazaifu_mac_1g2/``
+
+The SRAM power is scaled with the clock, by 1.2 / 1.1, which gives 75.3 mW
+for the 18 macros in place of 69 mW. Every other target is the same in both
+grades: port delays, uncertainty, OCV, corners, insertion delay, skew,
+hold-buffer share, SLVT share, layers and static drop.
+
+The chip's side of every port keeps its 1.1 GHz delay (360 and 380 ps on
+AXI4-Stream and ``lite_phase``, 950 and 1,000 ps on AXI4-Lite, 3 ns in
+shift), because the router, the AXI4-Lite controller and the clock
+generator's ``lite_phase`` net stay where they are and their wires do not get
+shorter. The tile's part of each port path takes the whole cut. The
+insertion delay (350 ps, 420 ps for ``clk_lite``) and the skew (80 ps with
+L) are absolute figures, because the chip balances its sixteen tiles to the
+same clock.
+
+The outline and the pins are those of the 1.1 GHz grade, so that the chip's
+floorplan takes either grade in the same place. The die is 298.08 by
+198.72 um, and every pin has the released layer, position and size. Only
+the obstructions of the grade's LEF may differ. The limits hold the die's
+width and height as well as its area, and every pin's name, layer and
+rectangle must match the released LEF.
+
+The two fixed latencies stand in both grades. A limb product reaches its
+columns at most eight cycles after its operands are read, and the
+resolution pass carries into the next column in one cycle. The schedule of
+`Latency and throughput`_ already uses all eight cycles, so no stage can be
+added to the multiplier or the window path. Throughput in cycles is the
+same (at most 4,320 cycles for each 2,048-bit product, at least 0.95 limb
+products a cycle), and both grades must pass the same testbench unchanged.
+
+Budgets by path class
+~~~~~~~~~~~~~~~~~~~~~
+
+With T the main period, each budget below counts 30 ps of setup uncertainty
+(8 ps for hold) and the SRAM timing views with L (see `SRAMs`_). The SRAM clock to
+output is derated by 10% (258 ps with L, 284 ps derated), and the 5% OCV on
+cells and nets falls on the paths themselves. Because each SRAM clock pin is
+clocked L ahead of the mean register arrival, a falling-edge SRAM input
+register launches about L after its SRAM's pin edge. Each budget covers the
+register delays, logic and wire of the path, and the figures are for a
+256x128 (L = 40 ps, setup 10 ps, hold 90 ps).
+
+.. list-table:: Budgets by path class
+   :header-rows: 1
+   :widths: 40 24 18 18
+
+   * - Path class
+     - Budget
+     - 1.1 GHz
+     - 1.2 GHz
+   * - Register to register
+     - T - 30, less skew
+     - 879 ps
+     - 803 ps
+   * - SRAM read data to the window registers, after the macro
+     - T - 30 - 284
+     - About 595 ps
+     - About 519 ps
+   * - Lane logic (rising edge) to a falling-edge SRAM input register
+     - T/2 - 30
+     - 424.5 ps
+     - 386.5 ps
+   * - Falling-edge SRAM input register to its SRAM
+     - T/2 - 30 - 10 - L
+     - 374.5 ps
+     - 336.5 ps
+   * - SRAM input hold from the falling edge
+     - T/2 - 8 - 90
+     - 356.5 ps
+     - 318.5 ps
+   * - Stream input to its skid register
+     - T - 360 - 30
+     - 519 ps
+     - 443 ps
+   * - Register to stream output
+     - T - 380 - 30
+     - 499 ps
+     - 423 ps
+   * - AXI4-Lite input to its register
+     - 2T - 950 - 30
+     - 838 ps
+     - 686 ps
+   * - Register to AXI4-Lite output
+     - 2T - 1,000 - 30
+     - 788 ps
+     - 636 ps
+   * - Resets to their synchronizers
+     - T
+     - 909 ps
+     - 833 ps
+
+The half-cycle classes are the ones to read first. The worst setup path of
+the first full sign-off at 909 ps ended at lane 2's operand SRAM B address
+input (``runs/signoff_first.rst``), and the read address of the easternmost
+lane travels about 180 um west to the operand slice in half a cycle. If
+that path misses, the sequencer can issue the address a cycle earlier into a
+register in the operand slice, so that cycle 0 of the schedule stays where
+it is.
+
+Closure of the 1.2 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release run closed setup at +9.2 ps with 8.1% SLVT cells. At 833 ps a
+full-cycle path loses 76 ps and a half-cycle path 38 ps, so the grade's
+worst paths must gain about that much. Setup is closed in this order:
+
+#. Read the worst paths of each class at 833 ps on the released floorplan
+   at global route.
+#. Move the critical classes to SLVT, within 35% of cells, since it costs no
+   area.
+#. Size and buffer within the area that the fixed die leaves. The core of
+   57,107 um2 holds 30,956 um2 in the release run (54.2%).
+#. Restructure logic within the same cycle, where a class's report shows
+   that no physical fix reaches it.
+
+An RTL change for the grade must be switched by a define that only the
+grade's design description sets, so that the 1.1 GHz grade's netlist does
+not change.
+
+Faster cells shorten hold paths too. The release run's worst hold path
+(+2.8 ps at FF, ``s_axil_arvalid`` to the AXI4-Lite read data) is a port
+path of ``shift``, timed against ``clk_scan``. The flow's repair sees it
+only in ``func``, where it reads 16 ps better (``runs/hold_closure.rst``).
+The grade's hold must therefore be repaired at FF in a ``shift`` session as
+well as a ``func`` one, and recorded by mode and path class. The hold
+buffers must stay under 10% of cell area.
+
+To build the grade, give make ``LEVEL=dazaifu_mac_1g2`` (the default is
+``LEVEL=dazaifu_mac``). The constraints read the main period from
+``MAIN_PERIOD_PS``, which make and the flow driver take from the grade's
+design description and the sign-off configuration sets for each mode (see
+*Dazaifu-MAC constraints*).
 
 
 Verification

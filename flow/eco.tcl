@@ -24,33 +24,8 @@ read_constraints
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# Describe the pins of a net
-# The description holds each pin's cell, master, location and orientation,
-# so a net changes with any cell on it that is added, resized or moved.
-proc pin_description {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
-      [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-
 # Record the nets and cells before the edits
-set pins_before [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set pins_before [$net getName] [pin_description $net]
-  }
-}
-set masters_before [dict create]
-foreach inst [$block getInsts] {
-  dict set masters_before [$inst getName] [[$inst getMaster] getName]
-}
+record_eco_state
 
 # Start the incremental global route
 # The global router takes its routes from the guides saved with the
@@ -99,48 +74,12 @@ repair_timing -hold -hold_margin 8 -max_buffer_percent 10
 set_dont_use $::env(FLOW_DONT_USE)
 progress repaired
 
-# Legalize the new and resized cells
-# Every other cell is locked, so that it keeps its place and its nets keep
-# their wires.
-set locked {}
-set new_cells 0
-set resized_cells 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters_before $name]} {
-    incr new_cells
-  } elseif {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
-    incr resized_cells
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-puts "eco: $new_cells cells added, $resized_cells resized"
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Destroy the wires of the changed nets
-set changed {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [pin_description $net]} {
-    lappend changed $name
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
+# Legalize the new and resized cells, and cut the changed nets
+legalize_eco_cells eco
+set changed [cut_changed_nets eco]
 set channel [open $build_dir/reports/eco.nets.txt w]
 puts -nonewline $channel [join [lsort $changed] \n]
 close $channel
-puts "eco: [llength $changed] nets changed"
 
 # Route the changed nets globally
 global_route -end_incremental -congestion_report_file $build_dir/reports/eco.congestion.rpt
@@ -149,14 +88,7 @@ progress "routed globally"
 # Fill the rows again
 # The fillers go in before detailed routing, as in the fill stage, so that
 # the router sees their shapes.
-set fillers {}
-foreach flavour {L SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fillers ${cell}_ASAP7_75t_$flavour
-  }
-}
-filler_placement $fillers
-check_placement -verbose
+refill_rows
 
 connect_supplies
 save_stage eco

@@ -38,7 +38,8 @@ import openroad
 build_dir = os.environ["FLOW_BUILD_DIR"]
 work_dir = os.path.join(build_dir, "eco_route")
 threads = int(os.environ["FLOW_THREADS"])
-changed_file = os.path.join(build_dir, "reports", "eco.nets.txt")
+eco_stage = os.environ.get("FLOW_ECO_STAGE", "eco")
+changed_file = os.path.join(build_dir, "reports", f"{eco_stage}.nets.txt")
 wires_file = os.path.join(work_dir, "wires.txt")
 guides_file = os.path.join(work_dir, "guides.txt")
 blocks_file = os.path.join(work_dir, "blocks.txt")
@@ -51,7 +52,7 @@ class Failure(Exception):
 
 def read_changed():
     if not os.path.exists(changed_file):
-        raise Failure(f"missing {changed_file}, the nets changed by the eco stage")
+        raise Failure(f"missing {changed_file}, the nets changed by the {eco_stage} stage")
     with open(changed_file) as channel:
         return [line.strip() for line in channel if line.strip()]
 
@@ -521,7 +522,7 @@ def route():
 def apply():
     changed = read_changed()
     design = start(threads)
-    tcl(design, f"read_db {build_dir}/eco.odb")
+    tcl(design, f"read_db {build_dir}/{eco_stage}.odb")
     block = openroad.get_db_block()
     wires = read_wires(wires_file)
     names = [name for name, ops in wires]

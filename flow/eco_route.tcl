@@ -3,9 +3,12 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 # Read the nets that the round changed
-set changed_file $build_dir/reports/eco.nets.txt
+# FLOW_ECO_STAGE names the round's last stage before routing: eco, or
+# eco_shift where the grade repairs hold in scan shift too.
+set eco_stage $::env(FLOW_ECO_STAGE)
+set changed_file $build_dir/reports/$eco_stage.nets.txt
 if {![file exists $changed_file]} {
-  error "missing $changed_file, the nets changed by the eco stage"
+  error "missing $changed_file, the nets changed by the $eco_stage stage"
 }
 set channel [open $changed_file]
 set changed [split [string trim [read $channel]] \n]
@@ -29,7 +32,7 @@ file mkdir $work_dir
 # wires are then drawn into this database, whose other wires stay exactly
 # as routed, and each changed net is checked to join all its pins.
 if {[llength $changed] > 0} {
-  read_db $build_dir/eco.odb
+  read_db $build_dir/$eco_stage.odb
   set block [ord::get_db_block]
   write_def $work_dir/changed.def
   set channel [open $work_dir/guides.txt w]
@@ -81,5 +84,5 @@ if {[llength $changed] > 0} {
 } else {
   # Nothing changed, so the database goes on as it is
   puts "eco_route: no net changed, so nothing is routed"
-  file copy -force $build_dir/eco.odb $build_dir/eco_route.odb
+  file copy -force $build_dir/$eco_stage.odb $build_dir/eco_route.odb
 }

@@ -53,6 +53,20 @@ set stages {synth floorplan scan pdn global_place stitch detail_place cts global
 # (see flow/README.rst), unless FLOW_ECO is 0.
 if {![info exists env(FLOW_ECO)] || $env(FLOW_ECO) ne "0"} {
   set stages [linsert $stages end-1 eco eco_route]
+  set env(FLOW_ECO_STAGE) eco
+}
+
+# Add the grade's hold repair in scan shift
+# A grade whose settings set shift_hold_repair to 1 repairs hold in a shift
+# session too, after the functional repairs of the round.
+if {$grade_settings ne "" && "eco" in $stages} {
+  set grade_reader [interp create]
+  $grade_reader eval [list source $grade_settings]
+  if {[$grade_reader eval {info exists shift_hold_repair}] && [$grade_reader eval {set shift_hold_repair}]} {
+    set stages [linsert $stages [expr {[lsearch $stages eco] + 1}] eco_shift]
+    set env(FLOW_ECO_STAGE) eco_shift
+  }
+  interp delete $grade_reader
 }
 
 proc usage {} {

@@ -132,6 +132,96 @@ proc report_stage_timing {stage {parasitics placement}} {
   report_worst_slack -min -digits 1
 }
 
+# Describe the pins of a net
+# The description holds each pin's cell, master, location and orientation,
+# so a net changes with any cell on it that is added, resized or moved.
+proc pin_description {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
+      [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+# Record the nets and cells before an engineering change
+proc record_eco_state {} {
+  set block [ord::get_db_block]
+  set ::pins_before [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set ::pins_before [$net getName] [pin_description $net]
+    }
+  }
+  set ::masters_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set ::masters_before [$inst getName] [[$inst getMaster] getName]
+  }
+}
+
+# Legalize the new and resized cells of a change
+# Every other cell is locked, so that it keeps its place and its nets keep
+# their wires.
+proc legalize_eco_cells {label} {
+  set block [ord::get_db_block]
+  set locked {}
+  set new_cells 0
+  set resized_cells 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::masters_before $name]} {
+      incr new_cells
+    } elseif {[dict get $::masters_before $name] ne [[$inst getMaster] getName]} {
+      incr resized_cells
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  puts "$label: $new_cells cells added, $resized_cells resized"
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# Destroy the wires of the nets that a change touched
+proc cut_changed_nets {label} {
+  set block [ord::get_db_block]
+  set changed {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $::pins_before $name] || [dict get $::pins_before $name] ne [pin_description $net]} {
+      lappend changed $name
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  puts "$label: [llength $changed] nets changed"
+  return $changed
+}
+
+# Fill the rows after a change
+proc refill_rows {} {
+  set fillers {}
+  foreach flavour {L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+      lappend fillers ${cell}_ASAP7_75t_$flavour
+    }
+  }
+  filler_placement $fillers
+  check_placement -verbose
+}
+
 # Read the grade's flow settings
 # The driver names flow/LEVEL.tcl of the grade being built, where one
 # exists; the 1.1 GHz grade has none, so its stages run as released.

@@ -121,4 +121,11 @@ if [ "$failed" -gt 0 ]; then
 fi
 
 # Summarize the sessions
-tclsh "$summary" "$reports" "$layout" "$run_label" "$record"
+# Name the layout by its path inside the build folder
+# A record must not carry the absolute path of the machine that made it.
+shown=$layout
+case $shown in
+    /*/build/*) shown=build/${shown#*/build/} ;;
+    /*) shown=${shown#"$PWD"/} ;;
+esac
+tclsh "$summary" "$reports" "$shown" "$run_label" "$record"

@@ -3,23 +3,28 @@
 set -u
 cd "$(dirname "$0")/.."
 
-log_dir=build/signoff_logs
-mkdir -p "$log_dir"
+usage() {
+    echo "usage: scripts/signoff.sh [LEVEL ...]   (default: dazaifu_mac dazaifu_mac_1g2)" >&2
+    exit 2
+}
+levels=("$@")
+[ ${#levels[@]} -eq 0 ] && levels=(dazaifu_mac dazaifu_mac_1g2)
+for level in "${levels[@]}"; do
+    [ -f "signoff/$level.toml" ] || usage
+done
 jobs=${SIGNOFF_JOBS:-6}
-passed=0
-failed=0
-failures=()
+mkdir -p build/signoff_logs
 
 # Record the outcome of one step
 record() {
     local name=$1 status=$2 seconds=$3
     if [ "$status" -eq 0 ]; then
         passed=$((passed + 1))
-        echo "=== ${name}: PASS (${seconds} s)"
+        echo "=== ${prefix}${name}: PASS (${seconds} s)"
     else
         failed=$((failed + 1))
         failures+=("$name")
-        echo "=== ${name}: FAIL (${seconds} s), last lines of $log_dir/${name}.log:"
+        echo "=== ${prefix}${name}: FAIL (${seconds} s), last lines of $log_dir/${name}.log:"
         tail -n 30 "$log_dir/${name}.log"
     fi
 }
@@ -29,63 +34,118 @@ step() {
     local name=$1
     shift
     local started=$SECONDS
-    echo "=== ${name}: $*"
+    echo "=== ${prefix}${name}: $*"
     "$@" > "$log_dir/${name}.log" 2>&1
     record "$name" $? $((SECONDS - started))
 }
 
 # Compare the committed bump sources with the database's
+# Both grades have the same die and grid, so they share one file.
 bump_sources() {
-    mkdir -p build/bumps
-    BUMP_OUTPUT=build/bumps/power.toml openroad -no_init -no_splash -exit scripts/bump_sources.tcl &&
-        diff -u signoff/dazaifu_mac.power.toml build/bumps/power.toml
+    mkdir -p "$LEVEL_BUILD/bumps"
+    BUMP_ODB=$FLOW_BUILD_DIR/final.odb BUMP_OUTPUT=$LEVEL_BUILD/bumps/power.toml \
+        openroad -no_init -no_splash -exit scripts/bump_sources.tcl &&
+        diff -u signoff/dazaifu_mac.power.toml "$LEVEL_BUILD/bumps/power.toml"
 }
 
-# Build the layout from the RTL
-# The flow ends with the engineering change round on the routed database
-# (stages eco and eco_route), which makes the last setup and hold repairs
-# at the extracted figures.
-step views make --no-print-directory views
-step layout tclsh flow/run.tcl -to final
-step bumps bump_sources
-
-# Build the hand-off views
-# The sign-off command holds the committed views to these, so they come
-# first.
-step handoff make --no-print-directory handoff
-
-# Start the sign-off command beside the project's own checks
-echo "=== signoff: signoff run signoff/dazaifu_mac.toml -j $jobs (in the background)"
-signoff_started=$SECONDS
-signoff run signoff/dazaifu_mac.toml -j "$jobs" > "$log_dir/signoff.log" 2>&1 &
-signoff_pid=$!
-
-# Run the project's own checks
-step sram_views python3 scripts/check_sram_views.py
-step checks scripts/run_checks.sh -j 4
-step four_state scripts/four_state_sim.sh build/flow/final.v
-step scan_shift scripts/scan_shift_sim.sh build/flow/final.v
-step handoff_read_back make --no-print-directory check-handoff
-step clock_report make --no-print-directory clock-report
-step hold_report make --no-print-directory hold-report
-
 # Show each own check failing on a damaged input
-step checks_damaged bash -c 'tests/cases/hold_buffer_names.sh &&
-    tests/cases/check_clock_tree_damaged.sh build/flow/final.odb &&
-    tests/cases/check_hold_buffers_damaged.sh build/flow/final.odb &&
-    tests/cases/check_cells_damaged.sh build/flow/final.odb &&
-    tests/cases/check_io_paths_damaged.sh build/flow/final.odb &&
-    tests/cases/four_state_damaged.sh build/flow/final.v &&
-    tests/cases/scan_shift_damaged.sh &&
-    tests/cases/gds_check_damaged.sh build/flow/final.def &&
-    tests/cases/sram_views_check.sh &&
-    tests/cases/layout_report_damaged.sh build/flow/final.odb &&
-    tests/cases/eco_held_damaged.sh build/flow/eco_route.odb'
+damaged_checks() {
+    local database=$FLOW_BUILD_DIR/final.odb
+    tests/cases/hold_buffer_names.sh &&
+        tests/cases/check_clock_tree_damaged.sh "$database" &&
+        tests/cases/check_hold_buffers_damaged.sh "$database" &&
+        tests/cases/check_cells_damaged.sh "$database" &&
+        tests/cases/check_io_paths_damaged.sh "$database" &&
+        tests/cases/four_state_damaged.sh "$FLOW_BUILD_DIR/final.v" &&
+        tests/cases/scan_shift_damaged.sh &&
+        tests/cases/gds_check_damaged.sh "$FLOW_BUILD_DIR/final.def" &&
+        tests/cases/sram_views_check.sh &&
+        tests/cases/layout_report_damaged.sh "$database" &&
+        tests/cases/eco_held_damaged.sh "$FLOW_BUILD_DIR/eco_route.odb" &&
+        tests/cases/check_pins_damaged.sh
+}
 
-wait "$signoff_pid"
-record signoff $? $((SECONDS - signoff_started))
-grep -h "^SIGNOFF" "$log_dir/signoff.log" || true
+# Sign off one level
+# The layout is rebuilt where its inputs changed, the hand-off views are
+# built, and the sign-off command then runs beside the project's own
+# checks.
+sign_off_level() {
+    LEVEL=$1
+    # shellcheck source=scripts/level.sh
+    source scripts/level.sh || exit 1
+    prefix="$LEVEL "
+    log_dir=build/signoff_logs/$LEVEL
+    mkdir -p "$log_dir"
+    passed=0
+    failed=0
+    failures=()
+    export CHECK_DATABASE=$FLOW_BUILD_DIR/final.odb CHECK_REPORTS=$LEVEL_BUILD/checks
 
-echo "failed steps: ${failures[*]:-none}"
-echo "signoff: ${passed} passed, ${failed} failed"
-[ "$failed" -eq 0 ]
+    # Build the layout from the RTL
+    # The flow ends with the engineering change round on the routed
+    # database, which makes the last setup and hold repairs at the
+    # extracted figures.
+    step layout tclsh flow/run.tcl -to final
+    step bumps bump_sources
+
+    # Build the hand-off views
+    # The sign-off command holds the committed views to these, so they come
+    # first.
+    step handoff make --no-print-directory handoff LEVEL="$LEVEL"
+
+    echo "=== ${prefix}signoff: signoff run $CONFIG -j $jobs (in the background)"
+    local signoff_started=$SECONDS
+    signoff run "$CONFIG" -j "$jobs" > "$log_dir/signoff.log" 2>&1 &
+    local signoff_pid=$!
+
+    # Run the project's own checks
+    step checks scripts/run_checks.sh -j 4
+    step four_state scripts/four_state_sim.sh "$FLOW_BUILD_DIR/final.v"
+    step scan_shift scripts/scan_shift_sim.sh "$FLOW_BUILD_DIR/final.v"
+    step handoff_read_back make --no-print-directory check-handoff LEVEL="$LEVEL"
+    step pins make --no-print-directory check-pins LEVEL="$LEVEL"
+    step clock_report make --no-print-directory clock-report LEVEL="$LEVEL"
+    step hold_report make --no-print-directory hold-report LEVEL="$LEVEL"
+    step setup_classes make --no-print-directory setup-classes LEVEL="$LEVEL"
+    step checks_damaged damaged_checks
+
+    wait "$signoff_pid"
+    record signoff $? $((SECONDS - signoff_started))
+    grep -h "^SIGNOFF" "$log_dir/signoff.log" || true
+    echo "=== ${prefix}failed steps: ${failures[*]:-none}"
+    echo "=== ${prefix}${passed} passed, ${failed} failed"
+    [ "$failed" -eq 0 ]
+}
+
+# Write the SRAM views that both levels read
+prefix=""
+log_dir=build/signoff_logs
+passed=0
+failed=0
+failures=()
+step views make --no-print-directory views
+step sram_views python3 scripts/check_sram_views.py
+[ "$failed" -eq 0 ] || exit 1
+
+# Sign off every level
+# The levels run side by side, each in a shell of its own that prints its
+# own summary, unless SIGNOFF_SEQUENTIAL is 1.
+pids=()
+status=0
+for level in "${levels[@]}"; do
+    if [ "${SIGNOFF_SEQUENTIAL:-0}" = 1 ]; then
+        ( sign_off_level "$level" ) > >(tee "build/signoff_logs/$level.summary.log") 2>&1 || status=1
+    else
+        ( sign_off_level "$level" ) > >(tee "build/signoff_logs/$level.summary.log") 2>&1 &
+        pids+=($!)
+    fi
+done
+for pid in "${pids[@]}"; do
+    wait "$pid" || status=1
+done
+if [ "$status" -eq 0 ]; then
+    echo "signoff: every level passed"
+else
+    echo "signoff: a level failed"
+fi
+exit "$status"

@@ -3,6 +3,12 @@
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
+# Take the grade's period from its level when make has not set it
+if [ -z "${MAIN_PERIOD_PS:-}" ]; then
+    MAIN_PERIOD_PS=$(source scripts/level.sh && echo "$MAIN_PERIOD_PS") || exit 1
+    export MAIN_PERIOD_PS
+fi
+
 database=${1:-build/flow/detail_place.odb}
 work=$(mktemp -d /tmp/flow_constraints.XXXXXX)
 passed=0

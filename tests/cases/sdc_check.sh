@@ -3,6 +3,12 @@
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
+
+# Take the grade's period from its level when make has not set it
+if [ -z "${MAIN_PERIOD_PS:-}" ]; then
+    MAIN_PERIOD_PS=$(cd "$root" && source scripts/level.sh && echo "$MAIN_PERIOD_PS") || exit 1
+    export MAIN_PERIOD_PS
+fi
 out=${SDC_BUILD:-$root/build/constraints/tests/sdc}
 platform=$FLOW_HOME/platforms/asap7
 mkdir -p "$out"
