@@ -12,9 +12,11 @@ LEVEL ?= dazaifu_mac
 CONFIG := signoff/$(LEVEL).toml
 ifeq ($(LEVEL),dazaifu_mac)
 LEVEL_BUILD := build
+LEVEL_RUNS := runs
 DESIGN_JSON := design.json
 else
 LEVEL_BUILD := build/$(LEVEL)
+LEVEL_RUNS := runs/$(LEVEL)
 DESIGN_JSON := designs/$(LEVEL).json
 endif
 MAIN_PERIOD_PS := $(shell python3 -c 'import json, sys; print("%g" % (json.load(open(sys.argv[1]))["clocks"][0]["period_ns"] * 1000.0))' $(DESIGN_JSON))
@@ -185,13 +187,13 @@ clock-report:
 	scripts/layout_report.sh clock_tree $(LAYOUT_OPTIONS)
 
 clock-record:
-	scripts/layout_report.sh clock_tree $(LAYOUT_OPTIONS) --record runs/clock_tree_report.txt
+	scripts/layout_report.sh clock_tree $(LAYOUT_OPTIONS) --record $(LEVEL_RUNS)/clock_tree_report.txt
 
 hold-report:
 	scripts/layout_report.sh hold_closure $(LAYOUT_OPTIONS)
 
 hold-record:
-	scripts/layout_report.sh hold_closure $(LAYOUT_OPTIONS) --record runs/hold_closure.rst
+	scripts/layout_report.sh hold_closure $(LAYOUT_OPTIONS) --record $(LEVEL_RUNS)/hold_closure.rst
 
 setup-report:
 	scripts/layout_report.sh setup_closure $(LAYOUT_OPTIONS)
