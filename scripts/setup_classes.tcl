@@ -22,9 +22,15 @@ set parasitics [setting CHECK_SPEF global_route]
 
 run_check setup_classes ${mode}_$corner {
   load_database
-  load_timing $corner $mode 0
+  suppress_message STA 1212
+  foreach file [corner_libraries $corner] {
+    read_liberty $file
+  }
+
+  # Load the parasitics before the constraints
+  # The port budgets count from the mean register arrival once the tree is
+  # marked as built, and that arrival needs the clock nets' parasitics.
   if {$parasitics eq "global_route"} {
-    # Route again as the flow's global_route stage does
     source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
     set_layer_rc -layer M8 -resistance 8.4e-3
     set_layer_rc -layer M9 -resistance 8.9e-3
@@ -41,6 +47,11 @@ run_check setup_classes ${mode}_$corner {
     read_spef $parasitics
     say "parasitics: $parasitics"
   }
+  set sdc constraints/$mode.sdc
+  say "corner $corner, mode $mode, constraints $sdc"
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
   say "main period [get_property [get_clocks clk_main] period] ps"
 
   # Sort the registers
