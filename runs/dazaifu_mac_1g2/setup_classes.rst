@@ -1,5 +1,5 @@
-1.2 GHz trial on the released floorplan
-========================================
+Setup by path class, 1.2 GHz grade
+==================================
 
 The flow of commit 1a4b5b5 was run at 833 ps (level ``dazaifu_mac_1g2``)
 from synthesis to global routing, on the released floorplan and with no
@@ -158,8 +158,81 @@ the leaves, at about 310 ps. The enable paths lose that difference, 189 ps
 on the worst one, and still keep 265.5 ps at 833 ps, so the class needs no
 change.
 
+Final layouts
+-------------
+
+``make setup-classes`` on each final database with its SPEF (SS,
+``func``) gives the classes of the routed layouts after the engineering
+change round: the release 1.1 layout at 909 ps, and the grade's layout run
+of commit 29ad16f at 833 ps, whose sign-off run read +8.6 ps of setup.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Class
+     - 909 ps
+     - 833 ps
+     - Lost
+   * - Register to register
+     - +36.4
+     - +8.7
+     - 27.7
+   * - SRAM read data to the window registers
+     - +411.6
+     - +319.1
+     - 92.5
+   * - SRAM read data to the column registers
+     - +376.5
+     - +311.5
+     - 65.0
+   * - Rising edge to a falling-edge SRAM input register
+     - +36.9
+     - +8.7
+     - 28.2
+   * - Falling-edge SRAM input register to its SRAM
+     - +9.2
+     - +8.6
+     - 0.6
+   * - Clock-gate enables
+     - +282.0
+     - +281.7
+     - 0.3
+   * - Multiplier stages (from a multiplier register)
+     - +342.2
+     - +293.2
+     - 49.0
+   * - Carry resolution (from a resolution register)
+     - +38.9
+     - +10.1
+     - 28.8
+   * - Sequencer (from a sequencer register)
+     - +49.0
+     - +22.8
+     - 26.2
+   * - Stream and AXI4-Lite inputs
+     - +136.2
+     - +70.7
+     - 65.5
+   * - Stream and AXI4-Lite outputs
+     - +190.2
+     - +62.5
+     - 127.7
+   * - Resets
+     - +363.4
+     - +301.0
+     - 62.4
+
+The worst path of the grade at SS is lane 2's operand B
+``macro_address[7]`` to its SRAM (+8.6 ps), and the rising-edge paths into
+the falling-edge registers follow at +8.7 ps (lane 1's ``retire[115]`` to
+bank 0's ``macro_write_data[115]``). Both half-cycle classes keep their
+slack by the flow's sizing and buffering, with 8.1% SLVT cells; neither
+the register placement nor the RTL was changed for the grade.
+
 Not done in this run
 --------------------
 
 No detailed routing, extraction or sign-off was run on either trial, and
-no class was timed at TT or FF.
+no class was timed at TT or FF in this report; the sign-off runs time
+every corner.
