@@ -14,10 +14,12 @@ ifeq ($(LEVEL),dazaifu_mac)
 LEVEL_BUILD := build
 LEVEL_RUNS := runs
 DESIGN_JSON := design.json
+LEVEL_HANDOFF := handoff
 else
 LEVEL_BUILD := build/$(LEVEL)
 LEVEL_RUNS := runs/$(LEVEL)
 DESIGN_JSON := designs/$(LEVEL).json
+LEVEL_HANDOFF := handoff/$(LEVEL)
 endif
 MAIN_PERIOD_PS := $(shell python3 -c 'import json, sys; print("%g" % (json.load(open(sys.argv[1]))["clocks"][0]["period_ns"] * 1000.0))' $(DESIGN_JSON))
 ifeq ($(MAIN_PERIOD_PS),)
@@ -29,7 +31,7 @@ export FLOW_LEVEL := $(LEVEL)
 export MAIN_PERIOD_PS
 
 .PHONY: ci model bench four-lane proof views synth place layout gds bumps checks netsim handoff picture signoff help
-.PHONY: handoff-update check-handoff
+.PHONY: handoff-update check-handoff check-pins
 .PHONY: eco eco-compare
 .PHONY: clock-report clock-record hold-report hold-record setup-report setup-classes layout-report-test
 .PHONY: ci-lock ci-model ci-function ci-function_1g2 ci-four_lane ci-proof ci-views ci-sdc ci-netsim
@@ -48,8 +50,9 @@ help:
 	@echo "make checks      the project's own timing and area checks on the final database"
 	@echo "make netsim      four-state and scan shift simulations of the final netlist"
 	@echo "make handoff     LEF, Liberty, netlist, SPEF and SDC for integration"
-	@echo "make handoff-update  the hand-off views, copied into handoff/ for commit"
+	@echo "make handoff-update  the hand-off views, copied into handoff/ (handoff/LEVEL/ for a grade) for commit"
 	@echo "make check-handoff   read-back of the hand-off views, and its damaged cases"
+	@echo "make check-pins  the level's abstract against the released pins, and its damaged cases"
 	@echo "make clock-report  clock tree traced from the clk port at SS, TT and FF (clock-record: and runs/)"
 	@echo "make hold-report   hold slack and hold buffers by path class (hold-record: and runs/)"
 	@echo "make setup-report  setup slack by path class at SS and TT, with the stages of each worst path"
@@ -210,18 +213,28 @@ layout-report-test:
 	tests/cases/layout_report_damaged.sh $(LAYOUT_DIR)/final.odb
 
 # Hand-off views
-# FLOW_BUILD_DIR names the folder of the final database.
+# FLOW_BUILD_DIR names the folder of the final database. Every file name
+# starts with the level, and a grade's committed views have a folder of
+# their own in handoff/.
 
 handoff:
 	FLOW_BUILD_DIR=$(FLOW_BUILD_DIR) HANDOFF_DIR=$(HANDOFF_DIR) openroad -no_init -no_splash -exit -threads 4 flow/handoff.tcl
 
 handoff-update: handoff
-	rm -f handoff/$(NAME)*.lef handoff/$(NAME)*.lib handoff/$(NAME)*.sdc
-	cp $(HANDOFF_DIR)/$(NAME).lef $(HANDOFF_DIR)/$(NAME)_*.lib $(HANDOFF_DIR)/$(NAME)_*.sdc handoff/
+	mkdir -p $(LEVEL_HANDOFF)
+	rm -f $(LEVEL_HANDOFF)/$(LEVEL).lef $(LEVEL_HANDOFF)/$(LEVEL)_*.lib $(LEVEL_HANDOFF)/$(LEVEL)_*.sdc
+	cp $(HANDOFF_DIR)/$(LEVEL).lef $(HANDOFF_DIR)/$(LEVEL)_*.lib $(HANDOFF_DIR)/$(LEVEL)_*.sdc $(LEVEL_HANDOFF)/
 
 check-handoff:
 	FLOW_BUILD_DIR=$(FLOW_BUILD_DIR) HANDOFF_DIR=$(HANDOFF_DIR) tclsh scripts/check_handoff.tcl
 	FLOW_BUILD_DIR=$(FLOW_BUILD_DIR) HANDOFF_DIR=$(HANDOFF_DIR) tests/cases/check_handoff_damaged.sh
+
+# Pins of the level's abstract against the released abstract
+# Both grades must fit the same place in the chip, so only the
+# obstructions may differ.
+check-pins:
+	python3 scripts/check_pins.py handoff/$(NAME).lef $(HANDOFF_DIR)/$(LEVEL).lef
+	tests/cases/check_pins_damaged.sh handoff/$(NAME).lef
 
 # Testbench runs on the RTL
 bench:

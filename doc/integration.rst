@@ -332,6 +332,14 @@ Hand-off views
 timing models and the constraints into ``handoff/``. ``make check-handoff``
 reads the views back as a chip would.
 
+The 1.2 GHz grade has the same views, built with ``LEVEL=dazaifu_mac_1g2``
+into ``build/dazaifu_mac_1g2/handoff/`` and committed in
+``handoff/dazaifu_mac_1g2/``. Its file names begin with ``dazaifu_mac_1g2``
+where the table below has ``dazaifu_mac``, while the LEF macro and the
+Liberty cell keep the name ``dazaifu_mac``. ``make check-pins
+LEVEL=dazaifu_mac_1g2`` compares its size and pins with the released
+abstract.
+
 .. list-table::
    :header-rows: 1
    :widths: 20 34 46
@@ -352,6 +360,11 @@ reads the views back as a chip would.
      - Timing models at SS (0.63 V, 100 C), TT and FF (0.77 V, 0 C): the
        late model for max and the early model for min analysis, with the
        tile's derates in their arcs.
+   * - Liberty, shift
+     - ``dazaifu_mac_shift_SS.lib``, ``dazaifu_mac_shift_SS_min.lib``,
+       and the same for TT and FF
+     - The same for scan shift on ``clk_scan``, with ``test_mode`` and the
+       scan flops held as in the shift SDC.
    * - Netlist
      - ``dazaifu_mac.v``, ``dazaifu_mac_pg.v``
      - The final netlist without taps, fill and decap, and with every cell
@@ -364,8 +377,8 @@ reads the views back as a chip would.
      - ``dazaifu_mac_func_SS.sdc``, ``dazaifu_mac_shift_SS.sdc``, and the
        same for TT and FF
      - Constraints for each mode and corner, every budget a number from
-       the ``clk`` pin. The functional file reads on the netlist and on a
-       chip around the timing model.
+       the ``clk`` pin. Each file reads on the netlist and on a chip around
+       the timing model of its mode.
 
 Read both models of a corner (``read_liberty -max`` and ``read_liberty
 -min`` in OpenSTA) and time the model with a propagated clock. With an
@@ -374,8 +387,8 @@ path, as a balanced tree would, and the budgets no longer count from the
 pin. The models cannot tell the ``clk`` edges on which ``clk_lite`` rises
 from the others, so the AXI4-Lite paths between the tile and the 550 MHz
 domain take two ``clk`` periods for setup and hold on the launching edge,
-as the functional SDC sets them. The models describe the functional mode
-only, and scan shift is timed on the netlist.
+as the functional SDC sets them. Time scan shift with the shift models and
+the shift SDC, which reads on them as on the netlist.
 
 The models are characterized at the slew that the BUFx4 driver of the
 hand-off SDCs gives each input (27 ps at ``clk`` at SS). If you drive
@@ -406,5 +419,3 @@ The tile's sign-off leaves these to the chip:
 - The static drop covers the tile's own 3% with the bump array of
   `Power`_. Add the drop of your package, bumps and upper grid, and analyse
   the tile again if your bumps lie elsewhere.
-- The timing models cover the functional mode only. Time scan shift with
-  the tile's netlist and the shift SDC.

@@ -12,12 +12,28 @@ proc setting {name default} {
   return $default
 }
 
-set handoff_dir [file normalize [setting HANDOFF_DIR $repo/build/handoff]]
-set build_dir [file normalize [setting FLOW_BUILD_DIR $repo/build/flow]]
+# Take the level and its main period
+# File names start with the level, and the cell keeps the design's name.
+set level [setting FLOW_LEVEL $design]
+if {![info exists ::env(MAIN_PERIOD_PS)] || ![string is double -strict $::env(MAIN_PERIOD_PS)]} {
+  error "MAIN_PERIOD_PS must give the main clock's period in ps"
+}
+set main_period $::env(MAIN_PERIOD_PS)
+set level_build [expr {$level eq $design ? "$repo/build" : "$repo/build/$level"}]
+
+set handoff_dir [file normalize [setting HANDOFF_DIR $level_build/handoff]]
+set build_dir [file normalize [setting FLOW_BUILD_DIR $level_build/flow]]
 set work_dir [file normalize [setting CHECK_HANDOFF_WORK $handoff_dir/check]]
 set corners [setting CHECK_HANDOFF_CORNERS {SS TT FF}]
+set modes [setting CHECK_HANDOFF_MODES {func shift}]
 set tolerance [setting CHECK_HANDOFF_TOLERANCE 5.0]
 set role [setting CHECK_HANDOFF_ROLE driver]
+
+# Name a mode's timing model
+proc model_name {mode corner} {
+  global level
+  return [expr {$mode eq "func" ? "${level}_$corner" : "${level}_${mode}_$corner"}]
+}
 
 # Ask the synthesis make for a setting at one corner
 # The make corners WC, TC and BC are the kit's SS, TT and FF.
@@ -80,18 +96,19 @@ switch $role {
     # once more after it, because OpenSTA times a load set after read_spef
     # wrongly until then.
     set corner $::env(CHECK_HANDOFF_CORNER)
+    set mode $::env(CHECK_HANDOFF_MODE)
     read_cell_views $corner
-    read_verilog $handoff_dir/$design.v
+    read_verilog $handoff_dir/$level.v
     link_design $design
     if {$role eq "signoff"} {
-      read_spef $handoff_dir/${design}_$corner.spef
+      read_spef $handoff_dir/${level}_$corner.spef
       set ::clock_tree_built 1
-      read_sdc $repo/constraints/func.sdc
+      read_sdc $repo/constraints/$mode.sdc
       set_propagated_clock [all_clocks]
     } else {
-      read_sdc $handoff_dir/${design}_func_$corner.sdc
+      read_sdc $handoff_dir/${level}_${mode}_$corner.sdc
     }
-    read_spef $handoff_dir/${design}_$corner.spef
+    read_spef $handoff_dir/${level}_$corner.spef
     write_port_slacks $::env(CHECK_HANDOFF_OUT)
   }
 
@@ -100,12 +117,13 @@ switch $role {
     # The chip's ports carry the tile's names, so the hand-off SDC reads
     # unchanged. The kit's views give the driving cell.
     set corner $::env(CHECK_HANDOFF_CORNER)
+    set mode $::env(CHECK_HANDOFF_MODE)
     read_cell_views $corner
-    read_liberty -max $handoff_dir/${design}_$corner.lib
-    read_liberty -min $handoff_dir/${design}_${corner}_min.lib
+    read_liberty -max $handoff_dir/[model_name $mode $corner].lib
+    read_liberty -min $handoff_dir/[model_name $mode $corner]_min.lib
     read_verilog $work_dir/chip.v
     link_design ${design}_chip
-    read_sdc $handoff_dir/${design}_func_$corner.sdc
+    read_sdc $handoff_dir/${level}_${mode}_$corner.sdc
     write_port_slacks $::env(CHECK_HANDOFF_OUT)
     report_checks -path_delay max -group_path_count 3 -digits 1
   }
@@ -120,7 +138,7 @@ switch $role {
       }
     }
     read_db $build_dir/final.odb
-    read_lef -library $handoff_dir/$design.lef
+    read_lef -library $handoff_dir/$level.lef
     set block [ord::get_db_block]
     set master NULL
     foreach lib [[ord::get_db] getLibs] {
@@ -226,7 +244,7 @@ switch $role {
       incr [expr {$ok ? "::passes" : "::failures"}]
     }
     puts "check_handoff: views in $handoff_dir"
-    foreach file [list $design.v $design.lef] {
+    foreach file [list $level.v $level.lef] {
       if {![file exists $handoff_dir/$file]} {
         puts "FAIL  cannot run: missing $handoff_dir/$file"
         puts "check_handoff: 0 passed, 1 failed"
@@ -264,7 +282,7 @@ switch $role {
 
     # Write a chip around the timing model
     # Its ports are the tile's, taken from the netlist's declarations.
-    set channel [open $handoff_dir/$design.v]
+    set channel [open $handoff_dir/$level.v]
     set declarations {}
     set names {}
     while {[gets $channel line] >= 0} {
@@ -284,7 +302,7 @@ switch $role {
     puts "check_handoff: chip of [llength $names] ports around the model"
 
     # Read the abstract in OpenROAD
-    if {[session openroad lef lef [list FLOW_BUILD_DIR $build_dir HANDOFF_DIR $handoff_dir]]} {
+    if {[session openroad lef lef [list FLOW_BUILD_DIR $build_dir HANDOFF_DIR $handoff_dir FLOW_LEVEL $level]]} {
       puts [exec grep -E {^(ok|FAIL) } $work_dir/lef.log]
       incr passes
     } else {
@@ -292,84 +310,93 @@ switch $role {
     }
 
     foreach corner $corners {
-      set ran 1
-      foreach role {netlist model signoff} {
-        set settings [list HANDOFF_DIR $handoff_dir CHECK_HANDOFF_CORNER $corner CHECK_HANDOFF_OUT $work_dir/${role}_$corner.txt]
-        if {![session sta $role ${role}_$corner $settings]} {
-          result $role/$corner 0 "the session failed"
-          set ran 0
+      foreach mode $modes {
+        set ran 1
+        foreach role {netlist model signoff} {
+          set settings [list HANDOFF_DIR $handoff_dir FLOW_LEVEL $level CHECK_HANDOFF_CORNER $corner CHECK_HANDOFF_MODE $mode \
+            CHECK_HANDOFF_OUT $work_dir/${role}_${mode}_$corner.txt]
+          if {![session sta $role ${role}_${mode}_$corner $settings]} {
+            result $role/$mode/$corner 0 "the session failed"
+            set ran 0
+          }
         }
-      }
-      if {!$ran} {
-        continue
-      }
-      set flat [port_slacks $work_dir/netlist_$corner.txt]
-      set model [port_slacks $work_dir/model_$corner.txt]
-      set signoff [port_slacks $work_dir/signoff_$corner.txt]
-
-      # Compare the model with the netlist
-      # The resets are asynchronous: the netlist bounds them to their
-      # synchronizers, and the model context leaves them to no clock.
-      set compared 0
-      set worst {0 none}
-      set problems {}
-      dict for {port values} $flat {
-        if {![dict exists $model $port]} {
-          lappend problems "$port missing from the model"
+        if {!$ran} {
           continue
         }
-        foreach check {setup hold} flat_slack $values model_slack [dict get $model $port] {
-          if {$port in {aresetn lite_aresetn} && $model_slack eq "none"} {
-            continue
-          }
-          if {$flat_slack eq "none" || $model_slack eq "none"} {
-            if {$flat_slack ne $model_slack} {
-              lappend problems "$port $check $flat_slack in the netlist, $model_slack in the model"
-            }
-            continue
-          }
-          incr compared
-          set difference [expr {$model_slack - $flat_slack}]
-          if {abs($difference) > abs([lindex $worst 0])} {
-            set worst [list $difference "$port $check"]
-          }
-          if {abs($difference) > $tolerance} {
-            lappend problems [format "%s %s %.1f ps in the model, %.1f ps in the netlist" $port $check $model_slack $flat_slack]
-          }
-        }
-      }
-      result model/$corner [expr {[llength $problems] == 0 && $compared > 0}] \
-        [format "%d slacks within %.1f ps, largest difference %+.1f ps (%s)%s" $compared $tolerance {*}$worst \
-          [expr {[llength $problems] ? ", [llength $problems] problems, first: [join [lrange $problems 0 4] {; }]" : ""}]]
+        set flat [port_slacks $work_dir/netlist_${mode}_$corner.txt]
+        set model [port_slacks $work_dir/model_${mode}_$corner.txt]
+        set signoff [port_slacks $work_dir/signoff_${mode}_$corner.txt]
 
-      # Compare the hand-off SDC with the sign-off SDC
-      # The numbers lose the reconvergence credit that a reference pin
-      # shares with the capturing registers, so they may only be the more
-      # pessimistic, and by no more than a tenth of the main period. The
-      # numbers are measured in OpenROAD on the database, which puts the
-      # reference arrival up to a picosecond from OpenSTA's on the netlist.
-      set worst {0 none}
-      set problems {}
-      dict for {port values} $signoff {
-        foreach check {setup hold} signoff_slack $values flat_slack [dict get $flat $port] {
-          if {$signoff_slack eq "none" || $flat_slack eq "none"} {
-            if {$signoff_slack ne $flat_slack} {
-              lappend problems "$port $check $flat_slack with the hand-off SDC, $signoff_slack with sign-off's"
-            }
+        # Compare the model with the netlist
+        # The resets are asynchronous in func: the netlist bounds them to
+        # their synchronizers, and the model context leaves them to no clock.
+        # In shift they are ordinary inputs in both.
+        set compared 0
+        set worst {0 none}
+        set problems {}
+        dict for {port values} $flat {
+          if {![dict exists $model $port]} {
+            lappend problems "$port missing from the model"
             continue
           }
-          set difference [expr {$flat_slack - $signoff_slack}]
-          if {$difference < [lindex $worst 0]} {
-            set worst [list $difference "$port $check"]
-          }
-          if {$difference > 1.0 || $difference < -90.9} {
-            lappend problems [format "%s %s %.1f ps with the hand-off SDC, %.1f ps with sign-off's" $port $check $flat_slack $signoff_slack]
+          foreach check {setup hold} flat_slack $values model_slack [dict get $model $port] {
+            if {$mode eq "func" && $port in {aresetn lite_aresetn} && $model_slack eq "none"} {
+              continue
+            }
+            if {$flat_slack eq "none" || $model_slack eq "none"} {
+              if {$flat_slack ne $model_slack} {
+                lappend problems "$port $check $flat_slack in the netlist, $model_slack in the model"
+              }
+              continue
+            }
+            incr compared
+            set difference [expr {$model_slack - $flat_slack}]
+            if {abs($difference) > abs([lindex $worst 0])} {
+              set worst [list $difference "$port $check"]
+            }
+            if {abs($difference) > $tolerance} {
+              lappend problems [format "%s %s %.1f ps in the model, %.1f ps in the netlist" $port $check $model_slack $flat_slack]
+            }
           }
         }
+        result model/$mode/$corner [expr {[llength $problems] == 0 && $compared > 0}] \
+          [format "%d slacks within %.1f ps, largest difference %+.1f ps (%s)%s" $compared $tolerance {*}$worst \
+            [expr {[llength $problems] ? ", [llength $problems] problems, first: [join [lrange $problems 0 4] {; }]" : ""}]]
+
+        # Compare the hand-off SDC with the sign-off SDC
+        # The numbers lose the reconvergence credit that a reference pin
+        # shares with the capturing registers, so they may only be the more
+        # pessimistic, and by no more than a tenth of the main period. The
+        # numbers are measured in OpenROAD on the database, which puts the
+        # reference arrival up to a picosecond from OpenSTA's on the netlist.
+        set bound [expr {$main_period / 10.0}]
+        set worst {0 none}
+        set problems {}
+        dict for {port values} $signoff {
+          if {![dict exists $flat $port]} {
+            lappend problems "$port missing with the hand-off SDC"
+            continue
+          }
+          foreach check {setup hold} signoff_slack $values flat_slack [dict get $flat $port] {
+            if {$signoff_slack eq "none" || $flat_slack eq "none"} {
+              if {$signoff_slack ne $flat_slack} {
+                lappend problems "$port $check $flat_slack with the hand-off SDC, $signoff_slack with sign-off's"
+              }
+              continue
+            }
+            set difference [expr {$flat_slack - $signoff_slack}]
+            if {$difference < [lindex $worst 0]} {
+              set worst [list $difference "$port $check"]
+            }
+            if {$difference > 1.0 || $difference < -$bound} {
+              lappend problems [format "%s %s %.1f ps with the hand-off SDC, %.1f ps with sign-off's" $port $check $flat_slack $signoff_slack]
+            }
+          }
+        }
+        result sdc/$mode/$corner [expr {[llength $problems] == 0}] \
+          [format "no port slack over 1 ps above sign-off's or %.1f ps below, lowest by %.1f ps (%s)%s" $bound [expr {-[lindex $worst 0]}] [lindex $worst 1] \
+            [expr {[llength $problems] ? ", [llength $problems] problems, first: [join [lrange $problems 0 4] {; }]" : ""}]]
       }
-      result sdc/$corner [expr {[llength $problems] == 0}] \
-        [format "no port slack over 1 ps above sign-off's, lowest by %.1f ps (%s)%s" [expr {-[lindex $worst 0]}] [lindex $worst 1] \
-          [expr {[llength $problems] ? ", [llength $problems] problems, first: [join [lrange $problems 0 4] {; }]" : ""}]]
     }
     puts "check_handoff: $passes passed, $failures failed"
     exit [expr {$failures > 0}]

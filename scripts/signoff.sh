@@ -62,8 +62,7 @@ damaged_checks() {
         tests/cases/sram_views_check.sh &&
         tests/cases/layout_report_damaged.sh "$database" &&
         tests/cases/setup_classes_damaged.sh "$database" &&
-        tests/cases/eco_held_damaged.sh "$FLOW_BUILD_DIR/eco_route.odb" &&
-        tests/cases/check_pins_damaged.sh
+        tests/cases/eco_held_damaged.sh "$FLOW_BUILD_DIR/eco_route.odb"
 }
 
 # Sign off one level
