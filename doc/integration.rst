@@ -18,6 +18,60 @@ run built, and ``make check-handoff`` read them back in the same run. The
 figures are refreshed from each new layout by the targets named with them.
 
 
+Speed grades
+------------
+
+The tile comes in two grades from the same RTL and scripts: the 1.1 GHz
+grade (sign-off level ``dazaifu_mac``, views in ``handoff/``) for chips
+whose DDR5-4400 channels run the controller clock at 1.1 GHz, and the
+1.2 GHz grade (level ``dazaifu_mac_1g2``, views in
+``handoff/dazaifu_mac_1g2/``) for DDR5-4800 channels at 1.2 GHz. Both have
+the same die, pins, abstract macro name, cell name, ports and port delays,
+so either grade fits the same place in the chip's floorplan, and
+``make check-pins LEVEL=dazaifu_mac_1g2`` holds every pin of the grade's
+LEF to the released one. The rest of this note gives the 1.1 GHz figures
+where the grades differ.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 1.1 GHz grade
+     - 1.2 GHz grade
+   * - ``clk`` period
+     - 909 ps
+     - 833 ps
+   * - ``clk_lite`` period, and the chip clock that ``lite_phase`` follows
+     - 1,818 ps, 550 MHz
+     - 1,666 ps, 600 MHz
+   * - ``clk_main`` mean arrival at SS, TT, FF
+     - 316.7, 253.1, 219.7 ps
+     - 304.0, 243.4, 211.8 ps
+   * - ``clk_main`` register insertion at SS (limit 350 ps)
+     - 277.1 to 344.3 ps
+     - 273.8 to 326.8 ps
+   * - ``clk_lite`` register insertion at SS (limit 420 ps)
+     - 316.1 to 322.1 ps
+     - 294.3 to 302.2 ps
+   * - Skew at SS, SRAM latency counted (limit 80 ps)
+     - 67.2 ps
+     - 53.0 ps
+   * - Power on the workload (of which SRAMs)
+     - 169.8 mW (124.6 mW)
+     - 184.7 mW (135.7 mW)
+   * - Static drop, worst rail
+     - 1.96%
+     - 2.13%
+
+The 1.2 GHz figures come from the grade's layout run of commit 29ad16f and
+its sign-off run (``runs/dazaifu_mac_1g2/``). Drive ``lite_phase`` for the
+1.2 GHz grade from a register on the 1.2 GHz clock, high in the main cycle
+before each rising edge of the chip's 600 MHz clock, exactly as described
+under `Driving lite_phase`_ for 550 MHz. Balance the chip's tree to the
+grade's own mean arrival; the two grades differ by 12.7 ps at SS.
+
+
 Outline and placement
 ---------------------
 

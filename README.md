@@ -1,7 +1,8 @@
 # Dazaifu-MAC
 
 Dazaifu-MAC is the wide-integer multiply-accumulate tile of a public-key and
-homomorphic-encryption accelerator, built flat in ASAP7 for a 1.1 GHz clock.
+homomorphic-encryption accelerator, built flat in ASAP7 for a 1.1 GHz clock,
+with a 1.2 GHz grade of the same tile on the same die and pins.
 Each of its three lanes computes the full product of two unsigned operands of
 up to 8,192 bits from 32-bit limbs, with its own operand buffer, pipelined
 32 x 32 multiplier, banked column accumulator and carry resolution. Operands
@@ -85,8 +86,64 @@ Release 1.0 is commit 9abe96d (`runs/release_run.rst`, third rebuild): the
 same layout without the round, signed off with setup +1.7 ps and hold
 +2.8 ps.
 
+## 1.2 GHz grade
+
+The grade is the sign-off level `dazaifu_mac_1g2` (833 ps main clock,
+`signoff/dazaifu_mac_1g2.toml`, `designs/dazaifu_mac_1g2.json`), built
+from the same RTL, top module, constraints and scripts with
+`make ... LEVEL=dazaifu_mac_1g2` into `build/dazaifu_mac_1g2/`. Its flow
+differs only in the round's hold repair in a `shift` session
+(`flow/dazaifu_mac_1g2.tcl`). It is not released yet: its figures come
+from separate runs, not from one `make signoff` of both levels from a
+clean checkout. "Grade run" is the flow of commit 29ad16f from synthesis
+to the final database on an empty build folder (5,370 s on 8 threads),
+whose flow scripts equal those of later commits; "grade sign-off" is
+`signoff run signoff/dazaifu_mac_1g2.toml` on that build at commit 20dc691
+(SIGNOFF FAIL only on `rebuilt`, since no views were committed yet, and
+`record`, since `runs/signoff.csv` had no row of the level; 28 passed).
+The class figures are in `runs/dazaifu_mac_1g2/setup_classes.rst`.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Main clock | 833 ps (1.2 GHz) | every stage run at 833 ps | `designs/dazaifu_mac_1g2.json` |
+| Back-to-back 2,048-bit products, worst lane | at most 4,320 cycles | 4,096 cycles | grade sign-off, bench |
+| Setup slack, SS, extracted | 0 or more | +8.6 ps (func; shift +1,679.0 ps) | grade sign-off, slack |
+| Hold slack, FF, extracted | 0 or more | +8.1 ps in func and in shift | grade sign-off, slack |
+| Reset bound | one main period, 833 ps | 0.833 ns, passes | grade sign-off, sdc |
+| Port skew at port registers | within 5% of the period | 28.5 ps, passes | grade sign-off, clocks |
+| Clock skew, SRAM latency counted | at most 80 ps | 53.0 ps SS, 44.2 ps TT, 44.9 ps FF | own check, grade run |
+| Insertion delay from `clk` | at most 350 ps, 420 ps for `clk_lite` (SS) | 326.8 ps, 302.2 ps for `clk_lite` | same |
+| Hold buffers | under 10% of cell area | 0.80% (758 buffers) | same |
+| SLVT share of cells | at most 35% | 8.1% (5,330 of 65,739) | same |
+| Utilization, routed | reported | 54.18% | same |
+| Die | 298.08 x 198.72 um | 298.08 x 198.72 um | grade sign-off, goals |
+| Pins | those of the released LEF | see `make check-pins` below | own check |
+| Router markers, overflow | 0 | 0 | grade sign-off, routing |
+| Static IR drop (4.91 and 2.73 mW per SRAM) | within 3% per rail | 2.13% at most | grade sign-off, ir |
+| DRC, LVS | as the 1.1 GHz grade | pass (DRC on its draw of 120 windows) | grade sign-off |
+| Mutants caught, coverage | as the 1.1 GHz grade | 100% (30 of 30), 95% (19 of 20); 100% lines and branches | grade sign-off |
+| Power, workload at 833 ps | no limit | 184.7 mW, of which 135.7 mW in the SRAMs | grade sign-off, power |
+| Four-state simulation, scan shift | as the 1.1 GHz grade | pass; every chain, no mismatch | own simulations, grade run |
+
+The 1.1 GHz grade was built again with the scripts of commit b26afd1
+(the constraints reading the period from `MAIN_PERIOD_PS`, the round's
+procedures moved to `flow/setup.tcl`) on an empty build folder: its
+synthesized netlist, final netlist and final DEF equal release 1.1's byte
+for byte (6,227 s), and `signoff run signoff/dazaifu_mac.toml` on it gave
+`SIGNOFF PASS dazaifu_mac: 30 passed`, `rebuilt` and `record` included.
+
 ## What is open
 
+* Release 1.2 needs one `make signoff` from a clean checkout that builds
+  and signs off both levels, and `signoff run --release` on each level.
+  Neither has been run; the 1.2 GHz figures above come from separate runs.
+* Both half-cycle classes of the 1.2 GHz grade keep their slack by the
+  flow's sizing and buffering alone (+8.6 ps and +8.7 ps at SS). Their
+  cause stays: lane 2's operand address registers stand 232 to 246 um from
+  the SRAM pins that they drive. Moving them and their issue registers
+  beside the pins after placement lost 229 ps at the tree stage, because
+  the logic that they share with the stream input stayed behind, so the
+  move was dropped (`runs/dazaifu_mac_1g2/setup_classes.rst`).
 * The engineering change round (`runs/eco_stage.rst`) repairs hold with
   the flow constraints only. Sign-off's worst hold after it is unchanged at
   +2.8 ps at FF in `shift`, on a port path (`s_axil_arvalid` to
@@ -125,9 +182,11 @@ same layout without the round, signed off with setup +1.7 ps and hold
   a bench of your own that starts from random values must do the same. In
   RTL simulation a first reset of 4 to 15 cycles also passes, because the
   synchronizers' lost capture cycle is not modelled.
-* The hand-off models cover the functional mode only, and they hold for
-  drivers of about the slew of the hand-off constraints' BUFx4 (27 ps at
-  `clk` at SS). The AXI4-Lite input budgets in the hand-off SDC leave out
+* The hand-off models hold for drivers of about the slew of the hand-off
+  constraints' BUFx4 (27 ps at `clk` at SS). The shift models are measured
+  with that driver on every input, so their read-back against the netlist
+  with the same driver checks files, names, edges and constraints more
+  than the characterization itself. The AXI4-Lite input budgets in the hand-off SDC leave out
   26.8 ps at SS of clock credit that the tile's own timing takes
   (`constraints/README.rst`).
 
