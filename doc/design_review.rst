@@ -13,8 +13,9 @@ derived the outline from the 54% target and kept a blocked gap between
 stacked macros. S1 to S5 come from the review of the 1.2 GHz speed grade,
 which recomputed the grade's budgets against its draft limits. Each was
 fixed in the specification or in the grade's limits before the limits were
-locked. No sign-off of the grade has been run yet, so none of their checks
-has a result. The design as it stands is described in *Dazaifu-MAC
+locked. Their covering checks ran on the grade's layout run of commit
+29ad16f and its sign-off run, which is not yet a clean sign-off of the
+release. The design as it stands is described in *Dazaifu-MAC
 specification*.
 
 .. list-table::
@@ -232,8 +233,9 @@ specification*.
        380, 950 and 1,000 ps), which ``flow.sdc`` gives in both grades. The
        tile takes the whole cut, with 443 and 423 ps on the stream and 686
        and 636 ps on AXI4-Lite.
-     - Sign-off port timing of ``dazaifu_mac_1g2`` in ``func`` at SS. Not
-       yet run.
+     - Sign-off port timing of ``dazaifu_mac_1g2`` in ``func`` at SS:
+       passes on the grade's layout, with +70.7 ps on the worst input and
+       +62.5 ps on the worst output (``runs/dazaifu_mac_1g2/setup_classes.rst``).
    * - S2
      - The draft budget from a falling-edge SRAM input register to its
        SRAM, 416.5 - 30 - 10 = 376.5 ps, left out that the SRAM clock pin is
@@ -246,12 +248,13 @@ specification*.
      - Moderate
      - Both half-cycle classes are in the specification's budgets and are
        read first at closure. The 1.1 GHz figure is corrected the same way
-       (374.5 ps). A miss on the address path is met by issuing the address
-       a cycle earlier into a register in the operand slice, which keeps
-       cycle 0.
+       (374.5 ps). Neither class misses on the grade's layout, where the
+       flow's sizing and buffering keep them, so the address is not issued
+       earlier.
      - The grade's setup report by path class at SS, written by
-       ``scripts/setup_classes.tcl``, with both half-cycle classes listed.
-       Not yet run.
+       ``scripts/setup_classes.tcl``, with both half-cycle classes listed:
+       +8.7 ps into and +8.6 ps out of the falling-edge registers on the
+       grade's layout (``runs/dazaifu_mac_1g2/setup_classes.rst``).
    * - S3
      - The draft limits held only the die area (at most 59,400 um2), which
        a smaller or reshaped die also meets, and nothing compared the
@@ -263,7 +266,8 @@ specification*.
        released LEF, and SLVT comes before upsizing at closure.
      - Sign-off ``goals`` of ``dazaifu_mac_1g2`` (die width and height),
        and the project's pin comparison against the released LEF, seen to
-       fail on a moved pin. Not yet run.
+       fail on a moved pin (``make check-pins``): both pass on the grade's
+       layout, with the size and all 270 pins equal.
    * - S4
      - The release's worst hold path, +2.8 ps at FF in ``shift``
        (``s_axil_arvalid`` to the AXI4-Lite read data), is repaired by the
@@ -271,11 +275,12 @@ specification*.
        a new layout can take 3 ps off it, and the hold-buffer share does
        not show that.
      - Moderate
-     - The specification requires the grade's hold to be repaired at FF in
-       a ``shift`` session as well as a ``func`` one, and recorded by mode
-       and path class.
+     - The grade's engineering change round repairs hold at FF in a
+       ``shift`` session (stage ``eco_shift``) after its ``func`` repairs,
+       and the hold record gives both modes by path class.
      - Sign-off hold of ``dazaifu_mac_1g2`` in ``shift`` at FF, and the
-       grade's hold record. Not yet run.
+       grade's hold record: +8.1 ps at FF in both modes, and +9.8 ps on
+       the worst port path in ``shift`` (``runs/dazaifu_mac_1g2/hold_closure.rst``).
    * - S5
      - The flow constraints wrote the reset bound as a literal 909 ps, and
        the draft limits set no ``max_delay_ns``, so a build of the grade
@@ -284,4 +289,4 @@ specification*.
      - ``flow.sdc`` derives the bound from ``MAIN_PERIOD_PS``, and the
        grade's limits set ``max_delay_ns = 0.833``.
      - Sign-off ``sdc`` of ``dazaifu_mac_1g2``, with the longest
-       ``set_max_delay`` within 0.833 ns. Not yet run.
+       ``set_max_delay`` within 0.833 ns: passes, with 0.833 ns.

@@ -240,6 +240,42 @@ the global route itself. DRC is the detailed router's count of markers.
      - 0
      - 0
      - 30,956
+   * - Fifth clean rebuild, constraints reading the grade's period (commit b26afd1; final netlist and DEF equal release 1.1's)
+     - 3
+     - final
+     - 9.2 (extracted)
+     - 0.0
+     - 2.8
+     - 0
+     - 0
+     - 30,956
+   * - 1.2 GHz trial on the released floorplan, 833 ps (commit 1a4b5b5, dazaifu_mac_1g2/setup_classes.rst)
+     - 3
+     - global_route
+     - 7.4
+     - 0.0
+     - 8.4
+     - 0
+     - not run
+     - 30,941
+   * - 1.2 GHz trial, operand SRAM input registers moved beside their pins (dropped, dazaifu_mac_1g2/setup_classes.rst)
+     - 3
+     - cts
+     - -219.5
+     - -31,542.8
+     - 9.5
+     - not run
+     - not run
+     - not run
+   * - 1.2 GHz grade run, 833 ps (commit 29ad16f, dazaifu_mac_1g2/)
+     - 3
+     - final
+     - 8.6 (extracted)
+     - 0.0
+     - 8.1
+     - 0
+     - 0
+     - 30,942
 
 Area is the design area, standard cells, taps and macros together, at the
 last stage that the run reached. The records below give the cause and the
