@@ -98,9 +98,12 @@ from separate runs, not from one `make signoff` of both levels from a
 clean checkout. "Grade run" is the flow of commit 29ad16f from synthesis
 to the final database on an empty build folder (5,370 s on 8 threads),
 whose flow scripts equal those of later commits; "grade sign-off" is
-`signoff run signoff/dazaifu_mac_1g2.toml` on that build at commit 20dc691
-(SIGNOFF FAIL only on `rebuilt`, since no views were committed yet, and
-`record`, since `runs/signoff.csv` had no row of the level; 28 passed).
+`signoff run signoff/dazaifu_mac_1g2.toml --record` on that build at
+commit 8a99395, once its hand-off views were committed: `SIGNOFF PASS
+dazaifu_mac_1g2: 29 passed; not applicable: frozen, antenna, levels,
+faults, record`, which wrote the level's rows of `runs/signoff.csv`. An
+earlier run on the same build at commit 20dc691 had failed only `rebuilt`
+and `record`, before the views and rows existed.
 The class figures are in `runs/dazaifu_mac_1g2/setup_classes.rst`.
 
 | Target | Specification | Measured | Run |
@@ -117,7 +120,8 @@ The class figures are in `runs/dazaifu_mac_1g2/setup_classes.rst`.
 | SLVT share of cells | at most 35% | 8.1% (5,330 of 65,739) | same |
 | Utilization, routed | reported | 54.18% | same |
 | Die | 298.08 x 198.72 um | 298.08 x 198.72 um | grade sign-off, goals |
-| Pins | those of the released LEF | see `make check-pins` below | own check |
+| Pins | those of the released LEF | size and all 270 pins equal | own check (`make check-pins`), grade run |
+| Hand-off views read back | model within 5 ps of the netlist | func 2.2 ps SS, 1.6 ps TT, 1.3 ps FF; shift within 0.1 ps | own check, grade run |
 | Router markers, overflow | 0 | 0 | grade sign-off, routing |
 | Static IR drop (4.91 and 2.73 mW per SRAM) | within 3% per rail | 2.13% at most | grade sign-off, ir |
 | DRC, LVS | as the 1.1 GHz grade | pass (DRC on its draw of 120 windows) | grade sign-off |
