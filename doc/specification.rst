@@ -872,8 +872,9 @@ The 1.2 GHz grade serves chips whose DDR5-4800 channels run the controller
 clock at 1.2 GHz (1:2). It is built from the same RTL, the same top module
 ``dazaifu_mac`` and the same scripts as the 1.1 GHz grade, and it is a
 sign-off level of its own, ``dazaifu_mac_1g2``, with its own locked limits.
-The 1.1 GHz grade stays as released. No layout of the 1.2 GHz grade has been
-built yet, so this section gives its targets and budgets and no result.
+The 1.1 GHz grade stays as released. This section gives the grade's targets
+and budgets; its measured figures are in the README and in
+``runs/dazaifu_mac_1g2/``.
 
 .. list-table:: Speed grades
    :header-rows: 1
@@ -1026,9 +1027,16 @@ Faster cells shorten hold paths too. The release run's worst hold path
 (+2.8 ps at FF, ``s_axil_arvalid`` to the AXI4-Lite read data) is a port
 path of ``shift``, timed against ``clk_scan``. The flow's repair sees it
 only in ``func``, where it reads 16 ps better (``runs/hold_closure.rst``).
-The grade's hold must therefore be repaired at FF in a ``shift`` session as
-well as a ``func`` one, and recorded by mode and path class. The hold
-buffers must stay under 10% of cell area.
+The grade's hold is therefore repaired at FF in a ``shift`` session as well
+as a ``func`` one: its flow settings (``flow/dazaifu_mac_1g2.tcl``) add the
+stage ``eco_shift`` to the engineering change round, which repairs hold
+with the shift constraints after the functional repairs. Hold is recorded
+by mode and path class, and the hold buffers must stay under 10% of cell
+area.
+
+On the grade's layout the flow's sizing and buffering closed every class
+(lever 3 above), with the same SLVT share as the 1.1 GHz grade (8.1%), so
+neither the RTL nor the floorplan differs between the grades.
 
 To build the grade, give make ``LEVEL=dazaifu_mac_1g2`` (the default is
 ``LEVEL=dazaifu_mac``). The constraints read the main period from
