@@ -268,3 +268,24 @@ This build is release 1.1. One more DRC draw, ``signoff run --only drc
 netlist equal this build's, and passed (1,189 s); draws 2 and 3 were
 started beside it and stopped, since with the other runs they overloaded
 the machine.
+
+Fifth rebuild, commit b26afd1 (two grades)
+------------------------------------------
+
+Commit b26afd1 made the constraints read the main period from
+``MAIN_PERIOD_PS`` and moved the engineering change round's bookkeeping
+into procedures of ``flow/setup.tcl``, which changes every stage's inputs.
+The 1.1 GHz grade was therefore built again in a fresh clone on an empty
+build folder (``tclsh flow/run.tcl -to final``, 6,227 s on 8 threads beside
+the 1.2 GHz grade's runs). Its synthesized netlist, final netlist and final
+DEF equal those of the release 1.1 run byte for byte. ``make handoff`` on
+it rebuilt every functional view byte for byte, and ``signoff run
+signoff/dazaifu_mac.toml`` on the same build gave::
+
+    SIGNOFF PASS dazaifu_mac: 30 passed; not applicable: frozen, antenna, levels, faults
+
+with ``rebuilt`` and ``record`` among the passes. Once the shift models
+were added, ``make handoff-update`` on this build wrote them and the
+shift SDCs, ``signoff run --only rebuilt`` passed 19 of 19 items against
+the committed views, and ``make check-handoff`` passed 13 of 13 (shift
+models within 0.1 ps of the netlist) with its damaged cases.
