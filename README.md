@@ -202,7 +202,8 @@ The test command is:
 
 `.ci/run` installs the Debian packages that it needs and then runs it. It runs the
 checks of every landing: the locked limits, the reference model and its tests,
-`signoff run --only lock,design,bench,mutants,coverage`, the four-lane
+`signoff run --only lock,design,bench,mutants,coverage` of the 1.1 GHz
+grade and `--only lock,design,bench` of the 1.2 GHz grade, the four-lane
 testbench, the multiplier and sequencer mutant proofs, the SRAM view check, the constraints on the
 synthesized netlist, the four-state simulation of the synthesized netlist,
 the scan shift simulation of a small stitched netlist and the flow through
@@ -224,6 +225,15 @@ on a machine with no other run, `.ci/run` passed 15 of 15 steps in
 after detailed placement. A clean checkout of commit d709a0f took 1,483 s
 at low priority beside the release run's `make signoff`, and earlier ones
 1,242 s (commit 1f624f3) and 1,085 s (commit 221228b) beside other runs.
+A clean checkout of commit 8a99395, with the 1.2 GHz grade's checks,
+passed 16 of 16 in 1,442 s on a machine loaded by two handoff read-backs
+and a sign-off run (stitching 1,079 s). The floorplan tests now run their
+cases side by side (17 s in place of 122 s), so an idle run is expected
+near 1,270 s, still over the aim.
+
+Every make target takes `LEVEL=dazaifu_mac_1g2` to work on the 1.2 GHz
+grade in `build/dazaifu_mac_1g2/` (the default is `LEVEL=dazaifu_mac`), and
+`make signoff` signs off both levels side by side.
 
 | Target | What it does |
 |---|---|
@@ -238,13 +248,15 @@ at low priority beside the release run's `make signoff`, and earlier ones
 | `make checks` | the own checks of clock tree, hold buffers, cells and input-to-output paths |
 | `make netsim` | the four-state and scan shift simulations of the final netlist |
 | `make handoff` | LEF, late and early Liberty for each corner, netlists, SPEF and SDCs in `build/handoff/`, from the database in `FLOW_BUILD_DIR` (default `build/flow`) |
-| `make handoff-update` | `make handoff`, then the LEF, Liberty and SDC files copied into `handoff/` |
+| `make handoff-update` | `make handoff`, then the LEF, Liberty and SDC files copied into `handoff/` (`handoff/dazaifu_mac_1g2/` for the 1.2 GHz grade) |
+| `make check-pins` | the level's LEF against the released pins and size, and the damaged abstracts that it must fail on |
+| `make setup-classes` | the worst setup path of each path class at SS, on the final database or on a stage (`STAGE=global_route`) |
 | `make check-handoff` | the hand-off views read back as the chip would, and the damaged views that it must fail on |
 | `make bumps` | the bump sources of the drop analysis, written from the final database |
 | `make eco` | the same flow as `make layout`, which ends with the engineering change round on the routed database (`runs/eco_stage.rst`); `make eco-compare` lists the wires it changed |
 | `make clock-report` | the clock tree traced from the `clk` port at SS, TT and FF; `make clock-record` also writes `runs/clock_tree_report.txt` |
 | `make hold-report`, `make setup-report` | worst hold and setup paths by class, with the hold buffers of each class; `make hold-record` also writes `runs/hold_closure.rst` |
-| `make signoff` | the layout where its inputs changed, `signoff run`, the own checks and simulations, and the tests that show each own check failing |
+| `make signoff` | for each level, the layout where its inputs changed, `signoff run`, the own checks and simulations, and the tests that show each own check failing |
 
 ## Tools
 
