@@ -226,8 +226,9 @@ after detailed placement. A clean checkout of commit d709a0f took 1,483 s
 at low priority beside the release run's `make signoff`, and earlier ones
 1,242 s (commit 1f624f3) and 1,085 s (commit 221228b) beside other runs.
 A clean checkout of commit 8a99395, with the 1.2 GHz grade's checks,
-passed 16 of 16 in 1,442 s on a machine loaded by two handoff read-backs
-and a sign-off run (stitching 1,079 s). The floorplan tests now run their
+passed 16 of 16 in 1,442 s on a machine loaded by a two-level
+`make signoff`, two hand-off read-backs and a sign-off run (stitching
+1,079 s). The floorplan tests now run their
 cases side by side (17 s in place of 122 s), so an idle run is expected
 near 1,270 s, still over the aim.
 
