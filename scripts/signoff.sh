@@ -16,14 +16,14 @@ jobs=${SIGNOFF_JOBS:-6}
 mkdir -p build/signoff_logs
 
 # Record the outcome of one step
+# Each step also leaves a line in the level's step list, so that steps run
+# in background shells count too.
 record() {
     local name=$1 status=$2 seconds=$3
+    echo "$name $status $seconds" >> "$log_dir/steps.txt"
     if [ "$status" -eq 0 ]; then
-        passed=$((passed + 1))
         echo "=== ${prefix}${name}: PASS (${seconds} s)"
     else
-        failed=$((failed + 1))
-        failures+=("$name")
         echo "=== ${prefix}${name}: FAIL (${seconds} s), last lines of $log_dir/${name}.log:"
         tail -n 30 "$log_dir/${name}.log"
     fi
@@ -37,6 +37,16 @@ step() {
     echo "=== ${prefix}${name}: $*"
     "$@" > "$log_dir/${name}.log" 2>&1
     record "$name" $? $((SECONDS - started))
+}
+
+# Count the steps of a list
+summarize() {
+    local list=$1
+    local failures
+    failures=$(awk '$2 != 0 {print $1}' "$list" | tr '\n' ' ')
+    echo "=== ${prefix}failed steps: ${failures:-none}"
+    echo "=== ${prefix}$(awk '$2 == 0' "$list" | wc -l) passed, $(awk '$2 != 0' "$list" | wc -l) failed"
+    [ -z "$failures" ]
 }
 
 # Compare the committed bump sources with the database's
@@ -76,10 +86,10 @@ sign_off_level() {
     prefix="$LEVEL "
     log_dir=build/signoff_logs/$LEVEL
     mkdir -p "$log_dir"
-    passed=0
-    failed=0
-    failures=()
+    : > "$log_dir/steps.txt"
     export CHECK_DATABASE=$FLOW_BUILD_DIR/final.odb CHECK_REPORTS=$LEVEL_BUILD/checks
+    export NETSIM_BUILD=$PWD/$LEVEL_BUILD/netsim
+    export FOUR_STATE_BUILD=$NETSIM_BUILD/four_state SCAN_SHIFT_BUILD=$NETSIM_BUILD/scan_shift
 
     # Build the layout from the RTL
     # The flow ends with the engineering change round on the routed
@@ -98,34 +108,39 @@ sign_off_level() {
     signoff run "$CONFIG" -j "$jobs" > "$log_dir/signoff.log" 2>&1 &
     local signoff_pid=$!
 
-    # Run the project's own checks
+    # Run the project's own checks in three lanes
+    # The hand-off read-back and the scan shift simulation take most of the
+    # time, so each gets a lane of its own beside the rest.
+    (
+        step scan_shift scripts/scan_shift_sim.sh "$FLOW_BUILD_DIR/final.v"
+        step handoff_read_back make --no-print-directory check-handoff LEVEL="$LEVEL"
+    ) &
+    local read_back_pid=$!
+    (
+        step checks_damaged damaged_checks
+    ) &
+    local damaged_pid=$!
     step checks scripts/run_checks.sh -j 4
     step four_state scripts/four_state_sim.sh "$FLOW_BUILD_DIR/final.v"
-    step scan_shift scripts/scan_shift_sim.sh "$FLOW_BUILD_DIR/final.v"
-    step handoff_read_back make --no-print-directory check-handoff LEVEL="$LEVEL"
     step pins make --no-print-directory check-pins LEVEL="$LEVEL"
     step clock_report make --no-print-directory clock-report LEVEL="$LEVEL"
     step hold_report make --no-print-directory hold-report LEVEL="$LEVEL"
     step setup_classes make --no-print-directory setup-classes LEVEL="$LEVEL"
-    step checks_damaged damaged_checks
+    wait "$read_back_pid" "$damaged_pid"
 
     wait "$signoff_pid"
     record signoff $? $((SECONDS - signoff_started))
     grep -h "^SIGNOFF" "$log_dir/signoff.log" || true
-    echo "=== ${prefix}failed steps: ${failures[*]:-none}"
-    echo "=== ${prefix}${passed} passed, ${failed} failed"
-    [ "$failed" -eq 0 ]
+    summarize "$log_dir/steps.txt"
 }
 
 # Write the SRAM views that both levels read
 prefix=""
 log_dir=build/signoff_logs
-passed=0
-failed=0
-failures=()
+: > "$log_dir/steps.txt"
 step views make --no-print-directory views
 step sram_views python3 scripts/check_sram_views.py
-[ "$failed" -eq 0 ] || exit 1
+summarize "$log_dir/steps.txt" || exit 1
 
 # Sign off every level
 # The levels run side by side, each in a shell of its own that prints its

@@ -4,7 +4,7 @@ set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 netlist=${1:-$root/build/flow/final.v}
-work=$root/build/netsim/four_state_damaged
+work=${NETSIM_BUILD:-$root/build/netsim}/four_state_damaged
 passed=0
 failed=0
 

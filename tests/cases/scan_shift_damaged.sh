@@ -5,7 +5,7 @@ set -uo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 small=$root/tests/cases/scan_chains_small.v
 full=${1:-}
-work=$root/build/netsim/scan_damaged
+work=${NETSIM_BUILD:-$root/build/netsim}/scan_damaged
 passed=0
 failed=0
 rm -rf "$work"
