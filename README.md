@@ -103,7 +103,10 @@ commit 8a99395, once its hand-off views were committed: `SIGNOFF PASS
 dazaifu_mac_1g2: 29 passed; not applicable: frozen, antenna, levels,
 faults, record`, which wrote the level's rows of `runs/signoff.csv`. An
 earlier run on the same build at commit 20dc691 had failed only `rebuilt`
-and `record`, before the views and rows existed.
+and `record`, before the views and rows existed. `signoff run --release`
+on the same build then gave `SIGNOFF PASS dazaifu_mac_1g2: 30 passed; not
+applicable: frozen, antenna, levels, faults` (2,360 s), with `record`
+holding 17 of 17 figures.
 The class figures are in `runs/dazaifu_mac_1g2/setup_classes.rst`.
 
 | Target | Specification | Measured | Run |
@@ -228,9 +231,10 @@ at low priority beside the release run's `make signoff`, and earlier ones
 A clean checkout of commit 8a99395, with the 1.2 GHz grade's checks,
 passed 16 of 16 in 1,442 s on a machine loaded by a two-level
 `make signoff`, two hand-off read-backs and a sign-off run (stitching
-1,079 s). The floorplan tests now run their
-cases side by side (17 s in place of 122 s), so an idle run is expected
-near 1,270 s, still over the aim.
+1,079 s). Commit f5e1ed8, whose floorplan tests run their cases side by
+side, passed 16 of 16 in 1,430 s under the same kind of load (stitching
+1,115 s, floorplan tests 37 s in place of 122 s). No idle run has been
+measured since; one is expected near 1,270 s, still over the aim.
 
 Every make target takes `LEVEL=dazaifu_mac_1g2` to work on the 1.2 GHz
 grade in `build/dazaifu_mac_1g2/` (the default is `LEVEL=dazaifu_mac`), and
