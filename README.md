@@ -142,8 +142,15 @@ for byte (6,227 s), and `signoff run signoff/dazaifu_mac.toml` on it gave
 ## What is open
 
 * Release 1.2 needs one `make signoff` from a clean checkout that builds
-  and signs off both levels, and `signoff run --release` on each level.
-  Neither has been run; the 1.2 GHz figures above come from separate runs.
+  and signs off both levels, and `signoff run --release` on each level of
+  its build. One such `make signoff` (commit 4d31da4 in a fresh clone,
+  with `runs/signoff.csv` of commit 8a98f23) was started and not finished:
+  its 1.2 GHz layout took 6,323 s beside the 1.1 GHz one and equals the
+  grade run's final netlist and DEF byte for byte, and its sign-off steps
+  had not run. The 1.2 GHz figures above therefore come from separate runs
+  on the grade run's build, and `signoff run --release` of the 1.1 GHz
+  grade last ran on release 1.1's build, whose layout the fifth rebuild
+  matches byte for byte.
 * Both half-cycle classes of the 1.2 GHz grade keep their slack by the
   flow's sizing and buffering alone (+8.6 ps and +8.7 ps at SS). Their
   cause stays: lane 2's operand address registers stand 232 to 246 um from
