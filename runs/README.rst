@@ -267,6 +267,15 @@ the global route itself. DRC is the detailed router's count of markers.
      - not run
      - not run
      - not run
+   * - 1.2 GHz trial, the same cells fixed before global placement (placer diverged, GPL-0305)
+     - 3
+     - global_place
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
    * - 1.2 GHz grade run, 833 ps (commit 29ad16f, dazaifu_mac_1g2/)
      - 3
      - final

@@ -145,9 +145,14 @@ lane 2 to its operand A ``chip_enable`` (through the stream write logic,
 which stayed where the placer had put it) and to ``u_stream_in.lane_data``
 (the operand buffer's ready logic). Moving cells after placement leaves
 the logic that they share with the stream input behind, so the move was
-dropped. A fix of this class at its cause needs the cells placed with the
-move in force (fixed before a second global placement), or the address
-issued into a register of the operand buffer's own, as the plan suggests.
+dropped. A second trial fixed the same 1,106 cells at their places before
+global placement (the lane regions leaving them out), so that the placer
+would spread the rest around them; global placement diverged after 970 s
+(GPL-0305), because the fixed cells stand stacked where several of them
+take the height of one pin. A fix of this class at its cause still needs
+those cells spread along the macro edge before they are fixed, or the
+address issued into a register of the operand buffer's own, as the plan
+suggests.
 
 Clock-gate enables
 ------------------

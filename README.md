@@ -157,7 +157,9 @@ for byte (6,227 s), and `signoff run signoff/dazaifu_mac.toml` on it gave
   the SRAM pins that they drive. Moving them and their issue registers
   beside the pins after placement lost 229 ps at the tree stage, because
   the logic that they share with the stream input stayed behind, so the
-  move was dropped (`runs/dazaifu_mac_1g2/setup_classes.rst`).
+  move was dropped; fixing the same cells before global placement made the
+  placer diverge (GPL-0305), since they stood stacked
+  (`runs/dazaifu_mac_1g2/setup_classes.rst`).
 * The engineering change round (`runs/eco_stage.rst`) repairs hold with
   the flow constraints only. Sign-off's worst hold after it is unchanged at
   +2.8 ps at FF in `shift`, on a port path (`s_axil_arvalid` to
