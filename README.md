@@ -146,8 +146,9 @@ for byte (6,227 s), and `signoff run signoff/dazaifu_mac.toml` on it gave
   its build. One such `make signoff` (commit 4d31da4 in a fresh clone,
   with `runs/signoff.csv` of commit 8a98f23) was started and not finished:
   its 1.2 GHz layout took 6,323 s beside the 1.1 GHz one and equals the
-  grade run's final netlist and DEF byte for byte, and its sign-off steps
-  had not run. The 1.2 GHz figures above therefore come from separate runs
+  grade run's final netlist and DEF byte for byte, its 1.1 GHz layout
+  (7,107 s) equals release 1.1's byte for byte, and its hand-off and
+  sign-off steps had not ended. The 1.2 GHz figures above therefore come from separate runs
   on the grade run's build, and `signoff run --release` of the 1.1 GHz
   grade last ran on release 1.1's build, whose layout the fifth rebuild
   matches byte for byte.
