@@ -171,8 +171,8 @@ for byte (6,227 s), and `signoff run signoff/dazaifu_mac.toml` on it gave
   router's checker and routes again clear of each marker (three passes on
   the released layout). A rule that only the kit's deck holds is seen
   there only by the sampled sign-off DRC.
-* CI takes about 23 minutes (1,368 s on an idle machine) against its aim
-  of 20, most of it the flow through scan stitching (1,032 s).
+* CI is at its aim of 20 minutes with nothing to spare (1,208 s on an
+  idle machine), most of it the flow through scan stitching (969 s).
 * The margins are small: setup +9.2 ps at SS, hold +2.8 ps at FF (in
   `shift`), and the insertion delay 344.3 ps against 350 ps.
 * DRC ran on sampled windows only. On the release run's layout: the
@@ -243,8 +243,11 @@ passed 16 of 16 in 1,442 s on a machine loaded by a two-level
 `make signoff`, two hand-off read-backs and a sign-off run (stitching
 1,079 s). Commit f5e1ed8, whose floorplan tests run their cases side by
 side, passed 16 of 16 in 1,430 s under the same kind of load (stitching
-1,115 s, floorplan tests 37 s in place of 122 s). No idle run has been
-measured since; one is expected near 1,270 s, still over the aim.
+1,115 s, floorplan tests 37 s in place of 122 s). A clean checkout of
+commit 45ef203 on a machine with no other run passed 16 of 16 in 1,208 s
+(20 min 8 s with the package check), at the aim: synthesis 143 s,
+stitching 969 s, then early sign-off 82 s beside detailed placement 65 s
+and the floorplan tests 17 s.
 
 Every make target takes `LEVEL=dazaifu_mac_1g2` to work on the 1.2 GHz
 grade in `build/dazaifu_mac_1g2/` (the default is `LEVEL=dazaifu_mac`), and
