@@ -149,10 +149,31 @@ dropped. A second trial fixed the same 1,106 cells at their places before
 global placement (the lane regions leaving them out), so that the placer
 would spread the rest around them; global placement diverged after 970 s
 (GPL-0305), because the fixed cells stand stacked where several of them
-take the height of one pin. A fix of this class at its cause still needs
-those cells spread along the macro edge before they are fixed, or the
-address issued into a register of the operand buffer's own, as the plan
-suggests.
+take the height of one pin.
+
+A third trial (flow of commit f5e1ed8 with an experimental step, 4
+threads) put the same 1,106 cells into placement regions of their own
+during global placement: one strip 8 um wide along the pin edge of each
+operand SRAM, over the macro's height (10.5% of each strip filled), taken
+out of the lane regions and removed again after global placement, like
+them. Global placement converged (764 s). On the tree stage's database,
+against the grade run's at the same stage, 20 operand SRAM input
+registers stood farther than 30 um from their pins, at most 42.9 um
+(against 56, at most 246.3 um), but all falling-edge SRAM input registers
+farther than 30 um rose from 538 to 769 and their mean distance from
+20.5 um to 27.7 um, because bank input registers of lanes 1 and 2 moved
+away from their pins (up to 126.2 um). The tree stage's
+repair ended at -97.4 ps (against +9.5 ps without the strips), on the
+rising-to-falling half cycle from the ``lane_reset`` registers of lanes 1
+and 2 to the chip and write enables of their banks and operand SRAMs:
+each drives both, about 200 um apart, and lane 2's clock arrived 58 ps later than without
+the strips (433.2 ps against 375.0 ps at the tree stage). Global routing's
+repair went from -122.4 ps to -92.2 ps on the same paths, and the run was
+stopped there. A fix of the address class at its cause therefore also
+needs the lane reset brought to the operand SRAMs by a register of their
+own (an RTL change behind the grade's define), or the address issued into
+a register of the operand buffer's own, as the plan suggests; neither has
+been tried.
 
 Clock-gate enables
 ------------------
