@@ -14,8 +14,10 @@ stacked macros. S1 to S5 come from the review of the 1.2 GHz speed grade,
 which recomputed the grade's budgets against its draft limits. Each was
 fixed in the specification or in the grade's limits before the limits were
 locked. Their covering checks ran on the grade's layout run of commit
-29ad16f and its sign-off run, which is not yet a clean sign-off of the
-release. The design as it stands is described in *Dazaifu-MAC
+29ad16f and its sign-off run, and again in the release 1.2 run, a
+``make signoff`` of both grades from a clean checkout of commit 680cd21
+whose 1.2 GHz layout equals the grade run's byte for byte and whose
+sign-off run and own checks gave the same figures. The design as it stands is described in *Dazaifu-MAC
 specification*.
 
 .. list-table::

@@ -65,7 +65,8 @@ where the grades differ.
      - 2.13%
 
 The 1.2 GHz figures come from the grade's layout run of commit 29ad16f and
-its sign-off run (``runs/dazaifu_mac_1g2/``). Drive ``lite_phase`` for the
+its sign-off run (``runs/dazaifu_mac_1g2/``), and the release 1.2 run gave
+the same figures on the same layout. Release 1.2 holds both grades. Drive ``lite_phase`` for the
 1.2 GHz grade from a register on the 1.2 GHz clock, high in the main cycle
 before each rising edge of the chip's 600 MHz clock, exactly as described
 under `Driving lite_phase`_ for 550 MHz. Balance the chip's tree to the

@@ -285,6 +285,24 @@ the global route itself. DRC is the detailed router's count of markers.
      - 0
      - 0
      - 30,942
+   * - 1.2 GHz trial, the same cells in placement strips along the operand SRAM pin edges (stopped in global routing's repair at -92.2 ps, dazaifu_mac_1g2/setup_classes.rst)
+     - 3
+     - cts
+     - -97.4
+     - -0.6
+     - -1.8
+     - not run
+     - not run
+     - 30,868
+   * - Sixth clean rebuild, release 1.2 run, both grades side by side (commit 680cd21; each final netlist and DEF equal to release 1.1's and the grade run's)
+     - 3
+     - final
+     - 9.2 and 8.6 (extracted)
+     - 0.0
+     - 2.8 and 8.1
+     - 0
+     - 0
+     - 30,956 and 30,942
 
 Area is the design area, standard cells, taps and macros together, at the
 last stage that the run reached. The records below give the cause and the

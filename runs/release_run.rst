@@ -289,3 +289,120 @@ were added, ``make handoff-update`` on this build wrote them and the
 shift SDCs, ``signoff run --only rebuilt`` passed 19 of 19 items against
 the committed views, and ``make check-handoff`` passed 13 of 13 (shift
 models within 0.1 ps of the netlist) with its damaged cases.
+
+Sixth rebuild, commit 680cd21 (release 1.2 run)
+-----------------------------------------------
+
+``make signoff`` was run once in a new clone of commit 680cd21, with
+``build/`` pointing at an empty folder, and built and signed off both
+levels side by side (``scripts/signoff.sh``): the layout of each level
+from synthesis, its hand-off views, then its sign-off run beside its own
+checks, simulations and damaged-input tests, in three lanes a level. A
+trial flow run at 4 threads and low priority shared the machine for about
+40 minutes of the first hour.
+
+Both layouts are those signed off before. The 1.1 GHz grade's final
+netlist and DEF equal those of release 1.1 byte for byte, and the 1.2 GHz
+grade's equal those of the grade run (flow of commit 29ad16f). The hand-off
+views built by the run equal the committed ones, so ``rebuilt`` passed in
+the same command at both levels, and ``record`` held both levels' figures
+to ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Step
+     - 1.1 GHz grade
+     - 1.2 GHz grade
+   * - Layout, synthesis to the final database (8 threads each)
+     - 6,230 s (global placement 857 s, detailed route 2,542 s, ECO
+       round 184 s and 1,201 s)
+     - 5,450 s (global placement 868 s, detailed route 2,476 s, ECO
+       round 186 s, shift hold repair 117 s and routing 360 s)
+   * - Hand-off views
+     - 829 s
+     - 805 s
+   * - Sign-off run, beside the own steps
+     - 2,503 s
+     - 2,424 s
+   * - Own checks, four-state and scan shift simulations, pins, clock-tree,
+       hold and setup-class reports
+     - 152 s, 19 s, 658 s, 12 s, 80 s, 188 s, 76 s
+     - 120 s, 17 s, 501 s, 8 s, 56 s, 163 s, 61 s
+   * - Read-back of the hand-off views, damaged-input tests
+     - 1,845 s, 1,005 s
+     - 1,923 s, 923 s
+   * - Steps passed
+     - 13 of 13
+     - 13 of 13
+
+``make signoff`` ended after 9,566 s with ``signoff: every level passed``.
+The sign-off runs gave::
+
+    PASS  rebuilt      19 of 19 items passed, 2 s
+    PASS  routing      6 of 6 items passed, 886 s
+    PASS  drc          3 of 3 items passed, 1664 s
+    PASS  record       17 of 17 items passed, 0 s
+    figures: ... cell_area_um2=9682 ... power_mw=169.75 period_ns=0.909 setup_slack_ns=0.009189 hold_slack_ns=0.002811 ...
+    SIGNOFF PASS dazaifu_mac: 30 passed; not applicable: frozen, antenna, levels, faults
+
+    PASS  rebuilt      19 of 19 items passed, 2 s
+    PASS  routing      6 of 6 items passed, 1035 s
+    PASS  drc          3 of 3 items passed, 1607 s
+    PASS  record       17 of 17 items passed, 0 s
+    figures: ... cell_area_um2=9668.1 ... power_mw=184.73 period_ns=0.833 setup_slack_ns=0.008565 hold_slack_ns=0.008104 ...
+    SIGNOFF PASS dazaifu_mac_1g2: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The own checks gave the figures of the earlier runs of each layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Own check
+     - 1.1 GHz grade
+     - 1.2 GHz grade
+   * - Skew at SS, TT, FF (SRAM latency counted)
+     - 67.2, 53.2, 52.6 ps
+     - 53.0, 44.2, 44.9 ps
+   * - Insertion at SS, ``clk_main`` and ``clk_lite``
+     - 344.3 ps, 322.1 ps
+     - 326.8 ps, 302.2 ps
+   * - Hold buffers, SLVT share, utilization
+     - 0.93% (885), 8.1% (5,310 of 65,921), 54.21%
+     - 0.80% (758), 8.1% (5,330 of 65,739), 54.18%
+   * - Hand-off read-back, largest difference at SS, TT, FF
+     - func 2.2, 1.6, 1.3 ps; shift 0.0 ps
+     - func 2.2, 1.6, 1.3 ps; shift 0.0 ps
+   * - Pins against the released abstract
+     - size and 270 pins equal
+     - size and 270 pins equal
+   * - Scan shift, four-state simulation
+     - every chain, no mismatch; pass
+     - every chain, no mismatch; pass
+
+``signoff run --release`` then ran on each level of the same build, side
+by side in folders of their own (``-j 6`` each), while a trial flow run at
+4 threads and low priority shared the machine:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ``--release``
+     - 1.1 GHz grade
+     - 1.2 GHz grade
+   * - Time
+     - 1,519 s
+     - 1,499 s
+   * - ``rebuilt``, ``routing``, ``drc``, ``record``
+     - 19 of 19, 6 of 6, 3 of 3, 17 of 17 items passed
+     - 19 of 19, 6 of 6, 3 of 3, 17 of 17 items passed
+   * - Verdict
+     - ``SIGNOFF PASS dazaifu_mac: 30 passed; not applicable: frozen,
+       antenna, levels, faults``
+     - ``SIGNOFF PASS dazaifu_mac_1g2: 30 passed; not applicable: frozen,
+       antenna, levels, faults``
+
+This build is release 1.2.

@@ -14,77 +14,86 @@ and results move on 64-bit AXI4-Stream, control on 32-bit AXI4-Lite.
 
 Figures come from the runs named in the last column. `runs/README.rst` has
 the table of flow runs and a record of each run that decided something.
-"Release run" is one `make signoff` from a clean checkout of commit
-d709a0f, with `build/` empty at first (`runs/release_run.rst`): synthesis
-to GDS with the engineering change round on the routed database, the
-hand-off views, `signoff run`, the own checks and simulations, and the
-tests that show each own check failing. Its layout is that of release 1.0
-(commit 9abe96d) with the round's 1 setup and 11 hold buffers. The round
-was first run on release 1.0's build, whose `signoff run --record` on it
-wrote `runs/signoff.csv` and whose hand-off views are committed. The
-release run wrote the same layout: its stage databases through the tree
-stage are byte for byte those of release 1.0, and from global routing on
-every cell and wire is equal (`scripts/compare_routes.tcl` on the routed
-database) while the files differ in the order of some internal lists; its
-final netlist and DEF equal those of the round's first run byte for byte.
-The clock-tree report and the hold record in `runs/` were written from
-the release run's build.
+"Release 1.2 run" is one `make signoff` from a clean checkout of commit
+680cd21, with `build/` empty at first, which built and signed off both
+grades side by side in 9,566 s (`runs/release_run.rst`, sixth rebuild):
+for each grade synthesis to GDS with the engineering change round on the
+routed database, the hand-off views, `signoff run`, the own checks and
+simulations, and the tests that show each own check failing. Its 1.1 GHz
+layout is release 1.1's: its final netlist and DEF equal those of the
+release 1.1 run (commit d709a0f) byte for byte. That layout is release
+1.0's (commit 9abe96d) with the round's 1 setup and 11 hold buffers. The
+clock-tree report and the hold record in `runs/` were written from the
+release 1.1 run's build, whose layout this one equals.
 Every timing figure that crosses an SRAM rests on typical-only SRAM views,
 so it is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Main clock | 909 ps (1.1 GHz) | every stage run at 909 ps | `constraints/flow.sdc` |
-| Back-to-back 2,048-bit products, worst lane | at most 4,320 cycles (4,311 for 0.95) | 4,096 cycles, checked exactly | release run, bench test=workload |
+| Back-to-back 2,048-bit products, worst lane | at most 4,320 cycles (4,311 for 0.95) | 4,096 cycles, checked exactly | release 1.2 run, bench test=workload |
 | Limb products per cycle | at least 0.95 | 1.000 | same |
-| Cells after synthesis | about 50,000 (ceiling 100,000) | 62,401 with `LANES` = 3 (82,866 with 4) | release run, size |
-| Setup slack, SS, extracted | 0 or more | +9.2 ps (func; shift +1,683.5 ps) | release run, slack |
-| Hold slack, FF, extracted | 0 or more | +2.8 ps in shift, +8.2 ps in func | release run, slack |
-| Port skew at port registers | within 5% of the period | 35.6 ps, passes | release run, clocks |
-| Clock skew, SRAM latency counted | at most 80 ps | 67.2 ps SS, 53.2 ps TT, 52.6 ps FF | own check, release run |
-| Insertion delay from `clk` | at most 350 ps, 420 ps for `clk_lite` (SS) | 344.3 ps, 322.1 ps for `clk_lite` | own check, release run |
+| Cells after synthesis | about 50,000 (ceiling 100,000) | 62,401 with `LANES` = 3 (82,866 with 4) | release 1.2 run, size (four lanes: the lane-count synthesis, specification, Lane count) |
+| Setup slack, SS, extracted | 0 or more | +9.2 ps (func; shift +1,683.5 ps) | release 1.2 run, slack |
+| Hold slack, FF, extracted | 0 or more | +2.8 ps in shift, +8.2 ps in func | release 1.2 run, slack |
+| Port skew at port registers | within 5% of the period | 35.6 ps, passes | release 1.2 run, clocks |
+| Clock skew, SRAM latency counted | at most 80 ps | 67.2 ps SS, 53.2 ps TT, 52.6 ps FF | own check, release 1.2 run |
+| Insertion delay from `clk` | at most 350 ps, 420 ps for `clk_lite` (SS) | 344.3 ps, 322.1 ps for `clk_lite` | own check, release 1.2 run |
 | Hold buffers | under 10% of cell area | 0.93% (885 buffers) | same |
 | SLVT share of cells | at most 35% | 8.1% (5,310 of 65,921) | same |
 | Utilization, routed | 54% | 54.21% | same |
-| Outline | 1.5:1 at 54%, die at most 59,400 um2 | core 293.76 x 194.4 um, die 298.08 x 198.72 um (59,234 um2) | release run, goals |
-| Global-route overflow | 0 | 0 | release run, layout |
-| Router markers | 0 | 0 | release run, routing |
-| Static IR drop | within 3% per rail | 1.96% at most | release run, ir |
-| DRC | no class of error beyond a stock block's | passes on each draw of 120 of the 600 windows | release run, drc; `--release`; `--seed 1` on the round's first run |
-| LVS | clean | passes | release run, lvs |
-| Equivalence, RTL match, crossings | pass | pass | release run |
-| Gate-level bench, coverage | pass, 90% | pass, 100% lines and branches | release run |
-| Mutants caught | 85% of 30, 70% of 20 in control | 100% (30 of 30), 95% (19 of 20) | release run, mutants |
-| Power, workload | no limit | 169.8 mW, of which 124.6 mW in the SRAMs | release run, power |
-| Four-state simulation after reset | no unknown control output | none | own simulation, release run |
-| Input-to-output paths | none | none (8 from `test_mode` to `scan_out` in the free mode only) | own check, release run |
-| Scan shift through all eight chains | every bit back at `scan_out` | every chain, no mismatch | own simulation, release run |
-| Hand-off views read back | model within 5 ps of the netlist | 2.2 ps SS, 1.6 ps TT, 1.3 ps FF | own check, release run |
+| Outline | 1.5:1 at 54%, die at most 59,400 um2 | core 293.76 x 194.4 um, die 298.08 x 198.72 um (59,234 um2) | release 1.2 run, goals |
+| Global-route overflow | 0 | 0 | release 1.2 run, flow's global route |
+| Router markers | 0 | 0 | release 1.2 run, routing |
+| Static IR drop | within 3% per rail | 1.96% at most | release 1.2 run, ir |
+| DRC | no class of error beyond a stock block's | passes on each draw of 120 of the 600 windows | release 1.2 run, drc, and its `--release`; release 1.1 run and its `--release`; `--seed 1` on the round's first run |
+| LVS | clean | passes | release 1.2 run, lvs |
+| Equivalence, RTL match, crossings | pass | pass | release 1.2 run |
+| Gate-level bench, coverage | pass, 90% | pass, 100% lines and branches | release 1.2 run |
+| Mutants caught | 85% of 30, 70% of 20 in control | 100% (30 of 30), 95% (19 of 20) | release 1.2 run, mutants |
+| Power, workload | no limit | 169.8 mW, of which 124.6 mW in the SRAMs | release 1.2 run, power |
+| Four-state simulation after reset | no unknown control output | none | own simulation, release 1.2 run |
+| Input-to-output paths | none | none (8 from `test_mode` to `scan_out` in the free mode only) | own check, release 1.2 run |
+| Scan shift through all eight chains | every bit back at `scan_out` | every chain, no mismatch | own simulation, release 1.2 run |
+| Hand-off views read back | model within 5 ps of the netlist | func 2.2 ps SS, 1.6 ps TT, 1.3 ps FF; shift 0.0 ps | own check, release 1.2 run |
 
-The sign-off run inside the release run's `make signoff` ended with
-`SIGNOFF PASS dazaifu_mac: 30 passed; not applicable: frozen, antenna,
-levels, faults`, with `rebuilt` holding the committed hand-off views to the
-ones just built and `record` holding the figures to `runs/signoff.csv`.
-Every own check, simulation and damaged-input test of the release run
-passed, the round's own (`tests/cases/eco_held_damaged.sh`) included.
+The sign-off run of the 1.1 GHz grade inside the release 1.2 run ended
+with `SIGNOFF PASS dazaifu_mac: 30 passed; not applicable: frozen,
+antenna, levels, faults`, with `rebuilt` holding the committed hand-off
+views to the ones just built and `record` holding the figures to
+`runs/signoff.csv`. Every own check, simulation and damaged-input test of
+both grades passed (13 of 13 steps each), the round's own
+(`tests/cases/eco_held_damaged.sh`) included.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit d709a0f, signed off by the release run above and by
-`signoff run --release` on the same build (`SIGNOFF PASS dazaifu_mac: 30 passed; not applicable: frozen, antenna,
-levels, faults`, 2,235 s). It is release
-1.0's layout after the engineering change round on the routed database,
-which every flow run to the final database now makes: one setup buffer and
-eleven hold buffers, whose 24 nets are routed with every other net held
-(`runs/eco_stage.rst`). The GDS, the netlists, the LEF, the Liberty
-models, the SPEF and the SDCs of `build/handoff/` come from its final
-database, and the LEF, Liberty and SDC files in `handoff/` are those
-views. `doc/integration.rst` tells the chip team how to use them. Nothing
-is listed in `signoff/pending`. What the release leaves open is below.
+Release 1.2 is commit 680cd21. It holds two grades of the tile on the same
+die and pins: the 1.1 GHz grade `dazaifu_mac`, whose layout is release
+1.1's, and the 1.2 GHz grade `dazaifu_mac_1g2` (below). It is signed off by
+the release 1.2 run, which gave SIGNOFF PASS at both levels with every own
+step passing, and by `signoff run --release` on each level of its build,
+run side by side in folders of their own: `SIGNOFF PASS dazaifu_mac: 30
+passed; not applicable: frozen, antenna, levels, faults` (1,519 s) and
+`SIGNOFF PASS dazaifu_mac_1g2: 30 passed; not applicable: frozen, antenna,
+levels, faults` (1,499 s), with `rebuilt` and `record` passing in both. The
+GDS, the netlists, the LEF, the Liberty models, the SPEF and the SDCs of
+`build/handoff/` and `build/dazaifu_mac_1g2/handoff/` come from its final
+databases, and the LEF, Liberty and SDC files in `handoff/` and
+`handoff/dazaifu_mac_1g2/` are those views, with timing models of `func`
+and of `shift` at SS, TT and FF for each grade. `doc/integration.rst`
+tells the chip team how to use either grade. Nothing is listed in
+`signoff/pending`. What the release leaves open is below. The commits
+after 680cd21 change records and documents only.
 
-Release 1.0 is commit 9abe96d (`runs/release_run.rst`, third rebuild): the
-same layout without the round, signed off with setup +1.7 ps and hold
-+2.8 ps.
+Release 1.1 is commit d709a0f, signed off by a `make signoff` from a clean
+checkout (`runs/release_run.rst`, fourth rebuild) and by `signoff run
+--release` on its build (`SIGNOFF PASS dazaifu_mac: 30 passed`, 2,235 s):
+release 1.0's layout after the engineering change round on the routed
+database, which every flow run to the final database now makes: one setup
+buffer and eleven hold buffers, whose 24 nets are routed with every other
+net held (`runs/eco_stage.rst`). Release 1.0 is commit 9abe96d
+(`runs/release_run.rst`, third rebuild): the same layout without the
+round, signed off with setup +1.7 ps and hold +2.8 ps.
 
 ## 1.2 GHz grade
 
@@ -93,44 +102,39 @@ The grade is the sign-off level `dazaifu_mac_1g2` (833 ps main clock,
 from the same RTL, top module, constraints and scripts with
 `make ... LEVEL=dazaifu_mac_1g2` into `build/dazaifu_mac_1g2/`. Its flow
 differs only in the round's hold repair in a `shift` session
-(`flow/dazaifu_mac_1g2.tcl`). It is not released yet: its figures come
-from separate runs, not from one `make signoff` of both levels from a
-clean checkout. "Grade run" is the flow of commit 29ad16f from synthesis
-to the final database on an empty build folder (5,370 s on 8 threads),
-whose flow scripts equal those of later commits; "grade sign-off" is
-`signoff run signoff/dazaifu_mac_1g2.toml --record` on that build at
-commit 8a99395, once its hand-off views were committed: `SIGNOFF PASS
-dazaifu_mac_1g2: 29 passed; not applicable: frozen, antenna, levels,
-faults, record`, which wrote the level's rows of `runs/signoff.csv`. An
-earlier run on the same build at commit 20dc691 had failed only `rebuilt`
-and `record`, before the views and rows existed. `signoff run --release`
-on the same build then gave `SIGNOFF PASS dazaifu_mac_1g2: 30 passed; not
-applicable: frozen, antenna, levels, faults` (2,360 s), with `record`
-holding 17 of 17 figures.
-The class figures are in `runs/dazaifu_mac_1g2/setup_classes.rst`.
+(`flow/dazaifu_mac_1g2.tcl`). The figures below come from the release 1.2
+run: its sign-off run of the level (`SIGNOFF PASS dazaifu_mac_1g2: 30
+passed; not applicable: frozen, antenna, levels, faults`, `rebuilt` and
+`record` included) and its own steps. Its layout is that of the grade run,
+the flow of commit 29ad16f from synthesis to the final database on an
+empty build folder (5,370 s on 8 threads), whose final netlist and DEF
+the release 1.2 run rebuilt byte for byte. `signoff run --record` on the
+grade run's build at commit 8a99395 wrote the level's rows of
+`runs/signoff.csv`, and the clock-tree report, the hold record and the
+class figures in `runs/dazaifu_mac_1g2/` were written from that build.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Main clock | 833 ps (1.2 GHz) | every stage run at 833 ps | `designs/dazaifu_mac_1g2.json` |
-| Back-to-back 2,048-bit products, worst lane | at most 4,320 cycles | 4,096 cycles | grade sign-off, bench |
-| Setup slack, SS, extracted | 0 or more | +8.6 ps (func; shift +1,679.0 ps) | grade sign-off, slack |
-| Hold slack, FF, extracted | 0 or more | +8.1 ps in func and in shift | grade sign-off, slack |
-| Reset bound | one main period, 833 ps | 0.833 ns, passes | grade sign-off, sdc |
-| Port skew at port registers | within 5% of the period | 28.5 ps, passes | grade sign-off, clocks |
-| Clock skew, SRAM latency counted | at most 80 ps | 53.0 ps SS, 44.2 ps TT, 44.9 ps FF | own check, grade run |
+| Back-to-back 2,048-bit products, worst lane | at most 4,320 cycles | 4,096 cycles | release 1.2 run, bench |
+| Setup slack, SS, extracted | 0 or more | +8.6 ps (func; shift +1,679.0 ps) | release 1.2 run, slack |
+| Hold slack, FF, extracted | 0 or more | +8.1 ps in func and in shift | release 1.2 run, slack |
+| Reset bound | one main period, 833 ps | 0.833 ns, passes | release 1.2 run, sdc and record |
+| Port skew at port registers | within 5% of the period | 28.5 ps, passes | release 1.2 run, clocks |
+| Clock skew, SRAM latency counted | at most 80 ps | 53.0 ps SS, 44.2 ps TT, 44.9 ps FF | own check, release 1.2 run |
 | Insertion delay from `clk` | at most 350 ps, 420 ps for `clk_lite` (SS) | 326.8 ps, 302.2 ps for `clk_lite` | same |
 | Hold buffers | under 10% of cell area | 0.80% (758 buffers) | same |
 | SLVT share of cells | at most 35% | 8.1% (5,330 of 65,739) | same |
 | Utilization, routed | reported | 54.18% | same |
-| Die | 298.08 x 198.72 um | 298.08 x 198.72 um | grade sign-off, goals |
-| Pins | those of the released LEF | size and all 270 pins equal | own check (`make check-pins`), grade run |
-| Hand-off views read back | model within 5 ps of the netlist | func 2.2 ps SS, 1.6 ps TT, 1.3 ps FF; shift within 0.1 ps | own check, grade run |
-| Router markers, overflow | 0 | 0 | grade sign-off, routing |
-| Static IR drop (4.91 and 2.73 mW per SRAM) | within 3% per rail | 2.13% at most | grade sign-off, ir |
-| DRC, LVS | as the 1.1 GHz grade | pass (DRC on its draw of 120 windows) | grade sign-off |
-| Mutants caught, coverage | as the 1.1 GHz grade | 100% (30 of 30), 95% (19 of 20); 100% lines and branches | grade sign-off |
-| Power, workload at 833 ps | no limit | 184.7 mW, of which 135.7 mW in the SRAMs | grade sign-off, power |
-| Four-state simulation, scan shift | as the 1.1 GHz grade | pass; every chain, no mismatch | own simulations, grade run |
+| Die | 298.08 x 198.72 um | 298.08 x 198.72 um | release 1.2 run, goals |
+| Pins | those of the released LEF | size and all 270 pins equal | own check (`make check-pins`), release 1.2 run |
+| Hand-off views read back | model within 5 ps of the netlist | func 2.2 ps SS, 1.6 ps TT, 1.3 ps FF; shift 0.0 ps | own check, release 1.2 run |
+| Router markers, overflow | 0 | 0 | release 1.2 run, routing; flow's global route |
+| Static IR drop (4.91 and 2.73 mW per SRAM) | within 3% per rail | 2.13% at most | release 1.2 run, ir |
+| DRC, LVS | as the 1.1 GHz grade | pass (DRC on its draw of 120 windows) | release 1.2 run |
+| Mutants caught, coverage | as the 1.1 GHz grade | 100% (30 of 30), 95% (19 of 20); 100% lines and branches | release 1.2 run |
+| Power, workload at 833 ps | no limit | 184.7 mW, of which 135.7 mW in the SRAMs | release 1.2 run, power |
+| Four-state simulation, scan shift | as the 1.1 GHz grade | pass; every chain, no mismatch | own simulations, release 1.2 run |
 
 The 1.1 GHz grade was built again with the scripts of commit b26afd1
 (the constraints reading the period from `MAIN_PERIOD_PS`, the round's
@@ -141,26 +145,21 @@ for byte (6,227 s), and `signoff run signoff/dazaifu_mac.toml` on it gave
 
 ## What is open
 
-* Release 1.2 needs one `make signoff` from a clean checkout that builds
-  and signs off both levels, and `signoff run --release` on each level of
-  its build. One such `make signoff` (commit 4d31da4 in a fresh clone,
-  with `runs/signoff.csv` of commit 8a98f23) was started and not finished:
-  its 1.2 GHz layout took 6,323 s beside the 1.1 GHz one and equals the
-  grade run's final netlist and DEF byte for byte, its 1.1 GHz layout
-  (7,107 s) equals release 1.1's byte for byte, and its hand-off and
-  sign-off steps had not ended. The 1.2 GHz figures above therefore come from separate runs
-  on the grade run's build, and `signoff run --release` of the 1.1 GHz
-  grade last ran on release 1.1's build, whose layout the fifth rebuild
-  matches byte for byte.
 * Both half-cycle classes of the 1.2 GHz grade keep their slack by the
   flow's sizing and buffering alone (+8.6 ps and +8.7 ps at SS). Their
   cause stays: lane 2's operand address registers stand 232 to 246 um from
-  the SRAM pins that they drive. Moving them and their issue registers
-  beside the pins after placement lost 229 ps at the tree stage, because
-  the logic that they share with the stream input stayed behind, so the
-  move was dropped; fixing the same cells before global placement made the
-  placer diverge (GPL-0305), since they stood stacked
-  (`runs/dazaifu_mac_1g2/setup_classes.rst`).
+  the SRAM pins that they drive. Three trials to bring them beside the pins
+  failed (`runs/dazaifu_mac_1g2/setup_classes.rst`): moving them and their
+  issue registers after placement lost 229 ps at the tree stage, because
+  the logic that they share with the stream input stayed behind; fixing
+  the same cells before global placement made the placer diverge
+  (GPL-0305), since they stood stacked; and placement strips along the
+  operand SRAMs' pin edges put them within 43 um of their pins but moved
+  the miss to the rising-to-falling half cycle from the `lane_reset`
+  registers of lanes 1 and 2, each of which drives its banks and its
+  operand SRAMs about 200 um apart (-97.4 ps at the tree stage). A register of the
+  lane reset of the operand SRAMs' own, or of the issued address, both RTL
+  changes behind the grade's define, have not been tried.
 * The engineering change round (`runs/eco_stage.rst`) repairs hold with
   the flow constraints only. Sign-off's worst hold after it is unchanged at
   +2.8 ps at FF in `shift`, on a port path (`s_axil_arvalid` to
@@ -173,13 +172,17 @@ for byte (6,227 s), and `signoff run signoff/dazaifu_mac.toml` on it gave
   there only by the sampled sign-off DRC.
 * CI is at its aim of 20 minutes with nothing to spare (1,208 s on an
   idle machine), most of it the flow through scan stitching (969 s).
-* The margins are small: setup +9.2 ps at SS, hold +2.8 ps at FF (in
-  `shift`), and the insertion delay 344.3 ps against 350 ps.
-* DRC ran on sampled windows only. On the release run's layout: the
-  sign-off run's draw of 120 of the die's 600 windows, that of
-  `--release`, and one more draw (`signoff run --only drc --seed 1`, on
+* The margins are small: in the 1.1 GHz grade setup +9.2 ps at SS, hold
+  +2.8 ps at FF (in `shift`), and the insertion delay 344.3 ps against
+  350 ps; in the 1.2 GHz grade setup +8.6 ps at SS and hold +8.1 ps at FF.
+* DRC ran on sampled windows only. On the 1.1 GHz layout: the draws of
+  120 of the die's 600 windows of the sign-off and `--release` runs of
+  release 1.1 and of release 1.2 (whether runs without `--seed` take the
+  same windows was not checked), and one more draw (`signoff run --only drc --seed 1`, on
   the build of the round's first run, whose GDS has the same cells and
-  wires), all passing. Release 1.0's layout passed five more draws. The
+  wires), all passing. Release 1.0's layout passed five more draws. On
+  the 1.2 GHz layout: the draws of the grade run's sign-off and
+  `--release` runs and of the release 1.2 run and its `--release`. The
   draws overlap, and the windows that no draw took have not been run
   through the deck; the sign-off routing check, which reads the whole die,
   found the round's first corner-spacing markers, and the DRC draw only one
