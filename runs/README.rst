@@ -294,6 +294,15 @@ the global route itself. DRC is the detailed router's count of markers.
      - not run
      - not run
      - 30,868
+   * - 1.2 GHz trial, the strips and an operand reset register of each lane's own (RTL of the trial only, dazaifu_mac_1g2/setup_classes.rst)
+     - 3
+     - global_route
+     - 0.6
+     - 0.0
+     - 8.0
+     - 0
+     - not run
+     - 30,927
    * - Sixth clean rebuild, release 1.2 run, both grades side by side (commit 680cd21; each final netlist and DEF equal to release 1.1's and the grade run's)
      - 3
      - final

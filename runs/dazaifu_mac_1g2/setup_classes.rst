@@ -169,11 +169,58 @@ and 2 to the chip and write enables of their banks and operand SRAMs:
 each drives both, about 200 um apart, and lane 2's clock arrived 58 ps later than without
 the strips (433.2 ps against 375.0 ps at the tree stage). Global routing's
 repair went from -122.4 ps to -92.2 ps on the same paths, and the run was
-stopped there. A fix of the address class at its cause therefore also
-needs the lane reset brought to the operand SRAMs by a register of their
-own (an RTL change behind the grade's define), or the address issued into
-a register of the operand buffer's own, as the plan suggests; neither has
-been tried.
+stopped there.
+
+A fourth trial (the same strips, 4 threads) gave each lane's operand
+buffer a reset register of its own, a second register beside
+``lane_reset`` that takes the same main reset in the same cycle, kept
+apart by the ``keep`` attribute and left out of the lane regions, so that
+the placer could put it near the operand SRAMs. It is an RTL change of
+the trial's clone only, not of the design. Global placement converged
+(854 s, 1,112 cells in the strips), the tree stage's repair ended at
++0.5 ps and global routing at +0.6 ps setup and +8.0 ps hold with no
+overflow (against +7.4 ps and +8.4 ps for the first trial at 833 ps). The
+classes at global routing, from ``make setup-classes STAGE=global_route``
+in the same way as the table above:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 36
+
+   * - Class
+     - First trial
+     - Fourth trial
+   * - Register to register
+     - -7.8
+     - +1.9 (lane 2 sequencer ``column_in_row`` to ``issue_a_word``)
+   * - Rising edge to a falling-edge SRAM input register
+     - +4.5
+     - +3.7 (lane 0 ``lane_reset`` to bank 1 ``chip_enable``)
+   * - Falling-edge SRAM input register to its SRAM
+     - +6.7
+     - +54.2 (lane 2 bank 2 ``macro_address[7]``)
+   * - Sequencer
+     - +10.8
+     - +1.9
+   * - Stream and AXI4-Lite inputs
+     - +56.3
+     - +8.6
+   * - Clock-gate enables
+     - +265.5
+     - +167.6
+
+The operand SRAMs' half cycle into the macro gains 47.5 ps, and the long
+wire from lane 2's sequencer now lies in the full cycle ahead of its issue
+registers, where the sequencer class keeps +1.9 ps. The worst class of the
+whole table rises from -7.8 ps to +1.9 ps, while the flow's own worst
+figure falls from +7.4 ps to +0.6 ps. The bank input registers still move
+away from their pins (801 falling-edge SRAM input registers farther than
+30 um at the tree stage, up to 111.7 um, all of them bank registers). The
+trial was not routed in detail and is not part of the design. Taking it
+into the grade needs the operand reset register behind a define that only
+the grade's design description sets, with the locked testbench, the
+mutants and the coverage of both grades, the strips as a setting of the
+grade's flow, and a new layout and sign-off of the grade.
 
 Clock-gate enables
 ------------------

@@ -157,9 +157,13 @@ for byte (6,227 s), and `signoff run signoff/dazaifu_mac.toml` on it gave
   operand SRAMs' pin edges put them within 43 um of their pins but moved
   the miss to the rising-to-falling half cycle from the `lane_reset`
   registers of lanes 1 and 2, each of which drives its banks and its
-  operand SRAMs about 200 um apart (-97.4 ps at the tree stage). A register of the
-  lane reset of the operand SRAMs' own, or of the issued address, both RTL
-  changes behind the grade's define, have not been tried.
+  operand SRAMs about 200 um apart (-97.4 ps at the tree stage). A fourth
+  trial added a reset register of the operand buffer's own to the strips
+  (RTL of the trial's clone only): at global routing the operand SRAMs'
+  half cycle into the macro kept +54.2 ps (against +6.7 ps) and every
+  class at least +1.9 ps, with the flow's own worst +0.6 ps. Taking it
+  into the grade (a define of the grade, the strips as a grade setting, a
+  new layout and sign-off) has not been done.
 * The engineering change round (`runs/eco_stage.rst`) repairs hold with
   the flow constraints only. Sign-off's worst hold after it is unchanged at
   +2.8 ps at FF in `shift`, on a port path (`s_axil_arvalid` to
