@@ -23,8 +23,10 @@ simulations, and the tests that show each own check failing. Its 1.1 GHz
 layout is release 1.1's: its final netlist and DEF equal those of the
 release 1.1 run (commit d709a0f) byte for byte. That layout is release
 1.0's (commit 9abe96d) with the round's 1 setup and 11 hold buffers. The
-clock-tree report and the hold record in `runs/` were written from the
-release 1.1 run's build, whose layout this one equals.
+clock-tree report and the hold record in `runs/` were written again from
+the release 1.2 run's build (`make clock-record`, `make hold-record`); only
+their headers changed, which now name the database by its path inside the
+build folder.
 Every timing figure that crosses an SRAM rests on typical-only SRAM views,
 so it is an estimate.
 
