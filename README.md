@@ -176,8 +176,8 @@ for byte (6,227 s), and `signoff run signoff/dazaifu_mac.toml` on it gave
   router's checker and routes again clear of each marker (three passes on
   the released layout). A rule that only the kit's deck holds is seen
   there only by the sampled sign-off DRC.
-* CI's length follows the flow through scan stitching and varies by a
-  quarter between runs on a quiet machine: 1,208 s at commit 45ef203, at
+* CI's length follows the flow through scan stitching and varied by a
+  quarter between two runs on a lightly loaded machine: 1,208 s at commit 45ef203, at
   the aim of 20 minutes, and 900 s at commit f1d9a92.
 * The margins are small: in the 1.1 GHz grade setup +9.2 ps at SS, hold
   +2.8 ps at FF (in `shift`), and the insertion delay 344.3 ps against
@@ -259,11 +259,10 @@ commit 45ef203 on a machine with no other run passed 16 of 16 in 1,208 s
 stitching 969 s, then early sign-off 82 s beside detailed placement 65 s
 and the floorplan tests 17 s. A clean checkout of commit f1d9a92 passed
 16 of 16 in 900 s (15 min 0 s with the package check), with a trial flow
-run at 4 threads and low priority on the machine for its first seven
-minutes: synthesis 102 s, stitching 732 s, early sign-off 57 s beside
-detailed placement 47 s and the floorplan tests 11 s. The two runs on an
-idle or nearly idle machine differ by a quarter in every flow step; the
-cause was not found.
+run at 4 threads and low priority on the machine for its first eight
+minutes and report sessions of a few threads for part of the rest: synthesis 102 s, stitching 732 s, early sign-off 57 s beside
+detailed placement 47 s and the floorplan tests 11 s. The two runs differ
+by about a quarter in every flow step; the cause was not found.
 
 Every make target takes `LEVEL=dazaifu_mac_1g2` to work on the 1.2 GHz
 grade in `build/dazaifu_mac_1g2/` (the default is `LEVEL=dazaifu_mac`), and
