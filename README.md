@@ -177,8 +177,9 @@ for byte (6,227 s), and `signoff run signoff/dazaifu_mac.toml` on it gave
   the released layout). A rule that only the kit's deck holds is seen
   there only by the sampled sign-off DRC.
 * CI's length follows the flow through scan stitching and varied by a
-  quarter between two runs on a lightly loaded machine: 1,208 s at commit 45ef203, at
-  the aim of 20 minutes, and 900 s at commit f1d9a92.
+  quarter between runs on a quiet machine: 1,208 s at commit 45ef203, at
+  the aim of 20 minutes, and 900 s and 921 s at commits f1d9a92 and
+  bc8c16e.
 * The margins are small: in the 1.1 GHz grade setup +9.2 ps at SS, hold
   +2.8 ps at FF (in `shift`), and the insertion delay 344.3 ps against
   350 ps; in the 1.2 GHz grade setup +8.6 ps at SS and hold +8.1 ps at FF.
@@ -261,8 +262,10 @@ and the floorplan tests 17 s. A clean checkout of commit f1d9a92 passed
 16 of 16 in 900 s (15 min 0 s with the package check), with a trial flow
 run at 4 threads and low priority on the machine for its first eight
 minutes and report sessions of a few threads for part of the rest: synthesis 102 s, stitching 732 s, early sign-off 57 s beside
-detailed placement 47 s and the floorplan tests 11 s. The two runs differ
-by about a quarter in every flow step; the cause was not found.
+detailed placement 47 s and the floorplan tests 11 s. A clean checkout of
+commit bc8c16e on a machine with no other run passed 16 of 16 in 921 s
+(15 min 21 s). These runs and the one of commit 45ef203 differ by about a
+quarter in every flow step; the cause was not found.
 
 Every make target takes `LEVEL=dazaifu_mac_1g2` to work on the 1.2 GHz
 grade in `build/dazaifu_mac_1g2/` (the default is `LEVEL=dazaifu_mac`), and
