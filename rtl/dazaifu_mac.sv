@@ -48,7 +48,10 @@ module dazaifu_mac #(
 
   logic                   main_reset_n;
   logic                   lite_reset_n;
+  logic                   main_port_reset;
+  logic                   lite_port_reset;
   logic                   main_reset;
+  logic                   lite_reset_delay;
   logic                   lite_reset;
 
   logic                   phase_sample;
@@ -100,8 +103,20 @@ module dazaifu_mac #(
     .data_out (lite_reset_n)
   );
 
-  assign main_reset = ~main_reset_n;
-  assign lite_reset = ~lite_reset_n;
+  assign main_port_reset = ~main_reset_n;
+  assign lite_port_reset = ~lite_reset_n;
+
+  // Let the logic take each reset after its ports
+  // The ports' ready and valid registers clear on the synchronized reset,
+  // and the logic behind them takes the reset one cycle of its clock later,
+  // so that no handshake completes on an edge at which that logic takes its
+  // reset. clk_lite samples every other clk edge, so its delay is two
+  // stages.
+  always_ff @(posedge clk) begin
+    main_reset <= main_port_reset;
+    lite_reset_delay <= lite_port_reset;
+    lite_reset <= lite_reset_delay;
+  end
 
   // Gate clk_lite from lite_phase
   // Delay lite_phase by two registers, so that the gate passes the clk edge on
@@ -124,27 +139,32 @@ module dazaifu_mac #(
   mac_stream_in #(
     .LANES (LANES)
   ) u_stream_in (
-    .clk           (clk),
-    .rst           (main_reset),
-    .s_axis_tdata  (s_axis_tdata),
-    .s_axis_tdest  (s_axis_tdest),
-    .s_axis_tlast  (s_axis_tlast),
-    .s_axis_tvalid (s_axis_tvalid),
-    .s_axis_tready (s_axis_tready),
-    .lane_valid    (in_valid),
-    .lane_operand  (in_operand),
-    .lane_first    (in_first),
-    .lane_last     (in_last),
-    .lane_data     (in_data),
-    .lane_ready    (in_ready),
-    .unknown_lane  (unknown_lane),
-    .lane_pending  (stream_pending)
+    .clk            (clk),
+    .rst            (main_reset),
+    .port_rst       (main_port_reset),
+    .s_axis_tdata   (s_axis_tdata),
+    .s_axis_tdest   (s_axis_tdest),
+    .s_axis_tlast   (s_axis_tlast),
+    .s_axis_tvalid  (s_axis_tvalid),
+    .s_axis_tready  (s_axis_tready),
+    .lane_enable    (lane_enable),
+    .lane_valid     (in_valid),
+    .lane_operand   (in_operand),
+    .lane_first     (in_first),
+    .lane_last      (in_last),
+    .lane_data      (in_data),
+    .lane_ready     (in_ready),
+    .unknown_lane   (unknown_lane),
+    .error_overlong (error_overlong),
+    .error_order    (error_order),
+    .error_disabled (error_disabled),
+    .lane_pending   (stream_pending)
   );
 
   // Build the lanes
   // Each lane takes the main reset through a register of its own, because
   // the reset reaches thousands of flops across the tile. The lanes therefore
-  // enter and leave reset one clk cycle after the stream ports. The keep
+  // enter and leave reset one clk cycle after the stream input logic. The keep
   // attribute stops synthesis from merging the equal registers into one.
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
     logic lane_reset;
@@ -158,7 +178,6 @@ module dazaifu_mac #(
       .clk            (clk),
       .rst            (lane_reset),
       .scan_en        (scan_en),
-      .lane_enable    (lane_enable[lane]),
       .in_valid       (in_valid[lane]),
       .in_operand     (in_operand),
       .in_first       (in_first),
@@ -169,10 +188,7 @@ module dazaifu_mac #(
       .out_data       (out_data[lane]),
       .out_last       (out_last[lane]),
       .out_ready      (out_ready[lane]),
-      .busy           (lane_busy[lane]),
-      .error_overlong (error_overlong[lane]),
-      .error_order    (error_order[lane]),
-      .error_disabled (error_disabled[lane])
+      .busy           (lane_busy[lane])
     );
   end
 
@@ -182,6 +198,7 @@ module dazaifu_mac #(
   ) u_result_arbiter (
     .clk           (clk),
     .rst           (main_reset),
+    .port_rst      (main_port_reset),
     .lane_valid    (out_valid),
     .lane_data     (out_data),
     .lane_last     (out_last),
@@ -229,6 +246,7 @@ module dazaifu_mac #(
   ) u_regfile (
     .clk            (clk_lite),
     .rst            (lite_reset),
+    .port_rst       (lite_port_reset),
     .s_axil_awaddr  (s_axil_awaddr),
     .s_axil_awvalid (s_axil_awvalid),
     .s_axil_awready (s_axil_awready),

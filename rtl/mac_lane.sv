@@ -4,7 +4,6 @@ module mac_lane (
   input  logic        clk,
   input  logic        rst,
   input  logic        scan_en,
-  input  logic        lane_enable,
   input  logic        in_valid,
   input  logic        in_operand,
   input  logic        in_first,
@@ -15,10 +14,7 @@ module mac_lane (
   output logic [63:0] out_data,
   output logic        out_last,
   input  logic        out_ready,
-  output logic        busy,
-  output logic        error_overlong,
-  output logic        error_order,
-  output logic        error_disabled
+  output logic        busy
 );
 
   // Lane clock
@@ -83,7 +79,6 @@ module mac_lane (
   mac_operand_buffer u_operand (
     .clk            (clk),
     .rst            (rst),
-    .lane_enable    (lane_enable),
     .in_valid       (in_valid),
     .in_operand     (in_operand),
     .in_first       (in_first),
@@ -104,10 +99,7 @@ module mac_lane (
     .loaded_b       (loaded_b),
     .last_word_a    (last_word_a),
     .last_word_b    (last_word_b),
-    .busy           (operand_busy),
-    .error_overlong (error_overlong),
-    .error_order    (error_order),
-    .error_disabled (error_disabled)
+    .busy           (operand_busy)
   );
 
   // Gate the datapath clock

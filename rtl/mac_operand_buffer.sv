@@ -3,7 +3,6 @@
 module mac_operand_buffer (
   input  logic            clk,
   input  logic            rst,
-  input  logic            lane_enable,
   input  logic            in_valid,
   input  logic            in_operand,
   input  logic            in_first,
@@ -24,10 +23,7 @@ module mac_operand_buffer (
   output logic [1:0]      loaded_b,
   output logic [1:0][6:0] last_word_a,
   output logic [1:0][6:0] last_word_b,
-  output logic            busy,
-  output logic            error_overlong,
-  output logic            error_order,
-  output logic            error_disabled
+  output logic            busy
 );
 
   // Lane requests, index 0 for operand A and 1 for operand B
@@ -41,18 +37,15 @@ module mac_operand_buffer (
   logic [3:0]   loaded;
   logic [6:0]   last_word [4];
 
-  // Pairing counts, with balance holding accepted A less accepted B
+  // Next half of each operand
   logic [1:0]   next_half;
-  logic signed [2:0] balance;
 
   // Operand in progress
   logic         receiving;
-  logic         keeping;
   logic         current_operand;
   logic         current_half;
   logic [6:0]   word_count;
   logic         full;
-  logic         overlong_seen;
 
   // Write registers
   logic [1:0]   pending;
@@ -63,7 +56,6 @@ module mac_operand_buffer (
 
   // Presented word
   logic         word_operand;
-  logic         order_broken;
   logic         drop;
   logic         half_free;
   logic         accept;
@@ -91,17 +83,11 @@ module mac_operand_buffer (
   assign drain = pending & ~lane_read;
 
   // Classify the presented word
+  // The stream input drops whole operands before they reach the lane, so
+  // only the words past 128 of an overlong operand are dropped here.
   assign word_operand = in_first ? in_operand : current_operand;
-  assign order_broken = in_operand ? (balance <= -3'sd2) : (balance >= 3'sd2);
   assign half_free = ~held[{in_operand, next_half[in_operand]}];
-
-  always_comb begin
-    if (in_first) begin
-      drop = ~lane_enable | order_broken;
-    end else begin
-      drop = ~(receiving & keeping & ~full);
-    end
-  end
+  assign drop = ~in_first & ~(receiving & ~full);
 
   // Accept dropped words at once and kept words when their write can go
   always_comb begin
@@ -119,27 +105,23 @@ module mac_operand_buffer (
   assign accept = in_valid & in_ready;
   assign take = accept & ~drop;
   assign take_first = take & in_first;
-  assign overlong_end = accept & ~in_first & in_last & receiving & keeping & full;
+  assign overlong_end = accept & ~in_first & in_last & receiving & full;
 
   // Track the operand in progress
   always_ff @(posedge clk) begin
     if (rst) begin
       receiving <= 1'b0;
-      keeping <= 1'b0;
       current_operand <= 1'b0;
       current_half <= 1'b0;
       word_count <= '0;
       full <= 1'b0;
-      overlong_seen <= 1'b0;
     end else if (accept) begin
       if (in_first) begin
         receiving <= ~in_last;
-        keeping <= ~drop;
         current_operand <= in_operand;
         current_half <= next_half[in_operand];
         word_count <= 7'd1;
         full <= 1'b0;
-        overlong_seen <= 1'b0;
       end else begin
         if (in_last) begin
           receiving <= 1'b0;
@@ -148,25 +130,16 @@ module mac_operand_buffer (
           word_count <= word_count + 7'd1;
           full <= word_count == 7'd127;
         end
-        if (drop & keeping & receiving) begin
-          overlong_seen <= 1'b1;
-        end
       end
     end
   end
 
-  // Count accepted operands for pairing and the order rule
+  // Pair the operands in the order they arrive
   always_ff @(posedge clk) begin
     if (rst) begin
       next_half <= '0;
-      balance <= '0;
     end else if (take_first) begin
       next_half[in_operand] <= ~next_half[in_operand];
-      if (in_operand) begin
-        balance <= balance - 3'sd1;
-      end else begin
-        balance <= balance + 3'sd1;
-      end
     end
   end
 
@@ -252,19 +225,6 @@ module mac_operand_buffer (
       end
     end else if (overlong_end) begin
       last_word[{current_operand, current_half}] <= 7'd127;
-    end
-  end
-
-  // Report errors as single-cycle pulses
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      error_disabled <= 1'b0;
-      error_order <= 1'b0;
-      error_overlong <= 1'b0;
-    end else begin
-      error_disabled <= accept & in_first & ~lane_enable;
-      error_order <= accept & in_first & lane_enable & order_broken;
-      error_overlong <= accept & ~in_first & receiving & keeping & full & ~overlong_seen;
     end
   end
 

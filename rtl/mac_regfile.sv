@@ -5,6 +5,7 @@ module mac_regfile #(
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             port_rst,
 
   input  logic [11:0]      s_axil_awaddr,
   input  logic             s_axil_awvalid,
@@ -120,19 +121,28 @@ module mac_regfile #(
     if (rst) begin
       aw_held <= 1'b0;
       w_held <= 1'b0;
-      s_axil_awready <= 1'b0;
-      s_axil_wready <= 1'b0;
-      s_axil_bvalid <= 1'b0;
       s_axil_bresp <= RESP_OKAY;
     end else begin
       aw_held <= aw_held_next;
       w_held <= w_held_next;
-      s_axil_awready <= ~aw_held_next & ~bvalid_next;
-      s_axil_wready <= ~w_held_next & ~bvalid_next;
-      s_axil_bvalid <= bvalid_next;
       if (write_now) begin
         s_axil_bresp <= write_mapped ? RESP_OKAY : RESP_SLVERR;
       end
+    end
+  end
+
+  // Clear the handshake outputs on the port reset
+  // It leads the reset of the registers by one clk_lite cycle, so no
+  // handshake completes on an edge at which the registers take their reset.
+  always_ff @(posedge clk) begin
+    if (port_rst) begin
+      s_axil_awready <= 1'b0;
+      s_axil_wready <= 1'b0;
+      s_axil_bvalid <= 1'b0;
+    end else begin
+      s_axil_awready <= ~aw_held_next & ~bvalid_next;
+      s_axil_wready <= ~w_held_next & ~bvalid_next;
+      s_axil_bvalid <= bvalid_next;
     end
   end
 
@@ -181,18 +191,22 @@ module mac_regfile #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (port_rst) begin
       s_axil_arready <= 1'b0;
       s_axil_rvalid <= 1'b0;
-      s_axil_rresp <= RESP_OKAY;
-      s_axil_rdata <= '0;
     end else begin
       s_axil_arready <= ~rvalid_next;
       s_axil_rvalid <= rvalid_next;
-      if (ar_accept) begin
-        s_axil_rresp <= read_mapped ? RESP_OKAY : RESP_SLVERR;
-        s_axil_rdata <= read_value;
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s_axil_rresp <= RESP_OKAY;
+      s_axil_rdata <= '0;
+    end else if (ar_accept) begin
+      s_axil_rresp <= read_mapped ? RESP_OKAY : RESP_SLVERR;
+      s_axil_rdata <= read_value;
     end
   end
 
@@ -272,7 +286,7 @@ module mac_regfile #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (port_rst | rst) begin
       irq <= 1'b0;
     end else begin
       irq <= (|(done_wide_next & int_enable_done_next)) | ((|error_next) & int_enable_error_next);

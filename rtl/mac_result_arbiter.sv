@@ -5,6 +5,7 @@ module mac_result_arbiter #(
 ) (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   port_rst,
 
   input  logic [LANES-1:0]       lane_valid,
   input  logic [LANES-1:0][63:0] lane_data,
@@ -98,8 +99,10 @@ module mac_result_arbiter #(
   assign out_taken = out_valid & m_axis_tready;
   assign out_free = ~out_valid | out_taken;
 
+  // The port reset leads the reset of this logic by one cycle, so tvalid
+  // is already low on every edge at which the logic takes its reset.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (port_rst) begin
       out_valid <= 1'b0;
     end else if (out_free) begin
       out_valid <= skid_valid | word_taken;

@@ -70,8 +70,9 @@ foreach port [get_ports {scan_in* scan_en test_mode scan_out*}] {
 }
 
 # Name the reset sources
-# The resets enter two-flop synchronizers, and each lane samples the
-# synchronized main reset once more before its fan-out.
+# The resets enter two-flop synchronizers. The logic takes each reset one
+# or two stages after the ports, and each lane samples the main reset once
+# more before its fan-out.
 set reset_ports [get_ports {aresetn lite_aresetn}]
 if {[llength $reset_ports] != 2} {
   cannot_run "the reset ports are not aresetn and lite_aresetn"
@@ -83,7 +84,8 @@ foreach port $reset_ports {
 set reset_registers {}
 set other_registers {}
 dict for {name cell} $register_cells {
-  if {[string match u_*_reset_sync.* $name] || [string match gen_lane*.lane_reset* $name]} {
+  if {[string match u_*_reset_sync.* $name] || [string match gen_lane*.lane_reset* $name]
+      || [regexp {^(main_reset|lite_reset_delay|lite_reset)\$} $name]} {
     dict set reset_sources $name 1
     lappend reset_registers $cell
   } else {
