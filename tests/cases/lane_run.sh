@@ -36,7 +36,7 @@ tests=(
   "+test=basic"
   "+test=sweep"
   "+test=order"
-  "+test=errors"
+  "+test=overlong"
   "+test=backpressure +seed=3"
   "+test=random +seed=1"
   "+test=random +seed=2"

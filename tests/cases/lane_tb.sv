@@ -10,7 +10,6 @@ module lane_tb;
   logic        clk = 1'b0;
   logic        rst = 1'b1;
   logic        scan_en = 1'b0;
-  logic        lane_enable = 1'b1;
   logic        in_valid = 1'b0;
   logic        in_operand = 1'b0;
   logic        in_first = 1'b0;
@@ -22,9 +21,6 @@ module lane_tb;
   logic        out_last;
   logic        out_ready = 1'b0;
   logic        busy;
-  logic        error_overlong;
-  logic        error_order;
-  logic        error_disabled;
 
   string       test_name;
   int          seed;
@@ -58,7 +54,6 @@ module lane_tb;
     .clk            (clk),
     .rst            (rst),
     .scan_en        (scan_en),
-    .lane_enable    (lane_enable),
     .in_valid       (in_valid),
     .in_operand     (in_operand),
     .in_first       (in_first),
@@ -69,20 +64,18 @@ module lane_tb;
     .out_data       (out_data),
     .out_last       (out_last),
     .out_ready      (out_ready),
-    .busy           (busy),
-    .error_overlong (error_overlong),
-    .error_order    (error_order),
-    .error_disabled (error_disabled)
+    .busy           (busy)
   );
 
   // Stream words queued for the lane
+  // Queue only operands that the stream input keeps, because it drops
+  // disabled and order-breaking operands before they reach a lane.
   // Keep plain vectors in the queues, because Icarus takes no queue of structs
   typedef struct packed {
     logic [63:0] data;
     logic        operand;
     logic        first;
     logic        last;
-    logic        enable;
     logic [7:0]  gap;
   } stream_word_t;
 
@@ -98,32 +91,19 @@ module lane_tb;
   logic [$bits(result_word_t)-1:0] expected[$];
   result_word_t  head_result;
 
-  // Reference model of the operand checks and pairing
+  // Reference model of the overlong cut and pairing
   logic [8191:0] kept_a_value[$];
   logic [8191:0] kept_b_value[$];
   int            kept_a_words[$];
   int            kept_b_words[$];
-  int            accepted_count[2];
   logic [8191:0] collect_value;
   int            collect_words;
   int            collect_total;
   logic          collect_operand;
-  logic          collect_keep;
   logic          collect_active;
   int            products_expected;
   int            products_seen;
-  int            expect_disabled;
-  int            expect_order;
-  int            expect_overlong;
-  int            count_disabled;
-  int            count_order;
-  int            count_overlong;
-  logic          pulse_disabled;
-  logic          pulse_order;
-  logic          pulse_overlong;
-  logic          last_disabled = 1'b0;
-  logic          last_order = 1'b0;
-  logic          last_overlong = 1'b0;
+  int            overlong_operands;
 
   // Output control and measurement
   int            ready_percent = 100;
@@ -137,18 +117,9 @@ module lane_tb;
   // Return the fate of a word before it is accepted
   function automatic logic predict_drop(stream_word_t word);
     if (word.first) begin
-      if (!word.enable) begin
-        return 1'b1;
-      end
-      if (word.operand && accepted_count[1] >= accepted_count[0] + 2) begin
-        return 1'b1;
-      end
-      if (!word.operand && accepted_count[0] >= accepted_count[1] + 2) begin
-        return 1'b1;
-      end
       return 1'b0;
     end
-    return !collect_active || !collect_keep || collect_words >= 128;
+    return !collect_active || collect_words >= 128;
   endfunction
 
   // Queue the reference result of a product
@@ -215,42 +186,26 @@ module lane_tb;
     end
   endfunction
 
-  // Apply the interface rules to an accepted word
+  // Keep the first 128 words of an accepted operand
   function automatic void model_accept(stream_word_t word);
-    pulse_disabled = 1'b0;
-    pulse_order = 1'b0;
-    pulse_overlong = 1'b0;
     if (word.first) begin
       collect_operand = word.operand;
       collect_value = '0;
       collect_words = 0;
       collect_total = 0;
       collect_active = 1'b1;
-      if (!word.enable) begin
-        collect_keep = 1'b0;
-        pulse_disabled = 1'b1;
-        expect_disabled++;
-      end else if (predict_drop(word)) begin
-        collect_keep = 1'b0;
-        pulse_order = 1'b1;
-        expect_order++;
-      end else begin
-        collect_keep = 1'b1;
-        accepted_count[word.operand]++;
-      end
     end
     collect_total++;
-    if (collect_active && collect_keep) begin
+    if (collect_active) begin
       if (collect_words < 128) begin
         collect_value[64 * collect_words +: 64] = word.data;
         collect_words++;
       end else if (collect_total == 129) begin
-        pulse_overlong = 1'b1;
-        expect_overlong++;
+        overlong_operands++;
       end
     end
     if (word.last) begin
-      if (collect_active && collect_keep) begin
+      if (collect_active) begin
         if (collect_operand) begin
           kept_b_value.push_back(collect_value);
           kept_b_words.push_back(collect_words);
@@ -272,13 +227,7 @@ module lane_tb;
     kept_b_value.delete();
     kept_a_words.delete();
     kept_b_words.delete();
-    accepted_count[0] = 0;
-    accepted_count[1] = 0;
     collect_active = 1'b0;
-    collect_keep = 1'b0;
-    pulse_disabled = 1'b0;
-    pulse_order = 1'b0;
-    pulse_overlong = 1'b0;
     result_word_index = 0;
   endfunction
 
@@ -294,14 +243,13 @@ module lane_tb;
   endfunction
 
   // Queue an operand of the given length
-  function automatic void queue_operand(logic operand, int words, int pattern, int gap_max, logic enable);
+  function automatic void queue_operand(logic operand, int words, int pattern, int gap_max);
     stream_word_t word;
     for (int index = 0; index < words; index++) begin
       word.data = make_word(pattern, index);
       word.operand = operand;
       word.first = index == 0;
       word.last = index == words - 1;
-      word.enable = enable;
       word.gap = gap_max == 0 ? 8'd0 : 8'($urandom_range(0, gap_max));
       stream.push_back(word);
     end
@@ -314,17 +262,8 @@ module lane_tb;
     word.operand = operand;
     word.first = 1'b1;
     word.last = 1'b1;
-    word.enable = 1'b1;
     word.gap = 0;
     stream.push_back(word);
-  endfunction
-
-  // Clear the lane enable sent with one queued word
-  function automatic void clear_enable(int index);
-    stream_word_t word;
-    word = stream[index];
-    word.enable = 1'b0;
-    stream[index] = word;
   endfunction
 
   // Drive the stream from the queue, as the skid registers of the tile do
@@ -333,9 +272,6 @@ module lane_tb;
   stream_word_t head_word;
 
   always @(posedge clk) begin
-    last_disabled <= 1'b0;
-    last_order <= 1'b0;
-    last_overlong <= 1'b0;
     if (rst) begin
       in_valid <= 1'b0;
       presenting = 1'b0;
@@ -344,9 +280,6 @@ module lane_tb;
       if (in_valid && in_ready) begin
         head_word = stream[0];
         model_accept(head_word);
-        last_disabled <= pulse_disabled;
-        last_order <= pulse_order;
-        last_overlong <= pulse_overlong;
         void'(stream.pop_front());
         presenting = 1'b0;
         gap_count = -1;
@@ -366,26 +299,11 @@ module lane_tb;
           in_operand <= head_word.operand;
           in_first <= head_word.first;
           in_last <= head_word.last;
-          lane_enable <= head_word.enable;
         end else begin
           gap_count--;
         end
       end
       in_valid <= presenting;
-    end
-  end
-
-  // Check every error pulse in the cycle after its word
-  always @(posedge clk) begin
-    if (!rst) begin
-      if (error_disabled !== last_disabled || error_order !== last_order || error_overlong !== last_overlong) begin
-        errors++;
-        $display("lane_tb: cycle %0d error pulses disabled %b order %b overlong %b, expected %b %b %b", cycle,
-                 error_disabled, error_order, error_overlong, last_disabled, last_order, last_overlong);
-      end
-      count_disabled += int'(error_disabled);
-      count_order += int'(error_order);
-      count_overlong += int'(error_overlong);
     end
   end
 
@@ -472,10 +390,9 @@ module lane_tb;
   endtask
 
   // Send products of random sizes, in every order the rule allows
-  task automatic random_traffic(int operands, int max_words, int gap_max, int error_percent);
+  task automatic random_traffic(int operands, int max_words, int gap_max, int overlong_percent);
     int sent[2];
     logic operand;
-    logic enable;
     int words;
     sent[0] = 0;
     sent[1] = 0;
@@ -484,25 +401,12 @@ module lane_tb;
       if (sent[operand] >= sent[!operand] + 2) begin
         operand = !operand;
       end
-      enable = 1'b1;
       words = $urandom_range(1, 3) == 1 ? $urandom_range(1, max_words) : $urandom_range(1, 6);
-      if ($urandom_range(1, 100) <= error_percent) begin
-        case ($urandom_range(0, 2))
-          0: enable = 1'b0;
-          1: words = $urandom_range(129, 133);
-          default: begin
-            if (sent[0] >= sent[1] + 2) begin
-              operand = 1'b0;
-            end else if (sent[1] >= sent[0] + 2) begin
-              operand = 1'b1;
-            end
-          end
-        endcase
+      if ($urandom_range(1, 100) <= overlong_percent) begin
+        words = $urandom_range(129, 133);
       end
-      queue_operand(operand, words, $urandom_range(0, 4), gap_max, enable);
-      if (enable && !(operand ? sent[1] >= sent[0] + 2 : sent[0] >= sent[1] + 2)) begin
-        sent[operand]++;
-      end
+      queue_operand(operand, words, $urandom_range(0, 4), gap_max);
+      sent[operand]++;
     end
   endtask
 
@@ -512,8 +416,8 @@ module lane_tb;
     int worst;
     real rate;
     for (int index = 0; index < products; index++) begin
-      queue_operand(1'b0, 32, 0, 0, 1'b1);
-      queue_operand(1'b1, 32, 0, 0, 1'b1);
+      queue_operand(1'b0, 32, 0, 0);
+      queue_operand(1'b1, 32, 0, 0);
     end
     drain(WATCHDOG_CYCLES);
     worst = 0;
@@ -546,12 +450,7 @@ module lane_tb;
     model_reset();
     products_expected = 0;
     products_seen = 0;
-    expect_disabled = 0;
-    expect_order = 0;
-    expect_overlong = 0;
-    count_disabled = 0;
-    count_order = 0;
-    count_overlong = 0;
+    overlong_operands = 0;
     $display("lane_tb: test %s, seed %0d", test_name, seed);
 
     // Start from the state left by power-up and take the reset
@@ -574,98 +473,72 @@ module lane_tb;
       queue_value(1'b0, 64'hFFFF_FFFF_FFFF_FFFF);
       drain(2000);
       $display("lane_tb: products of mixed sizes");
-      queue_operand(1'b0, 1, 0, 0, 1'b1);
-      queue_operand(1'b1, 2, 0, 0, 1'b1);
-      queue_operand(1'b1, 3, 0, 0, 1'b1);
-      queue_operand(1'b0, 5, 0, 0, 1'b1);
-      queue_operand(1'b0, 7, 3, 0, 1'b1);
-      queue_operand(1'b1, 4, 1, 0, 1'b1);
-      queue_operand(1'b0, 4, 4, 0, 1'b1);
-      queue_operand(1'b1, 4, 4, 0, 1'b1);
-      queue_operand(1'b0, 1, 1, 0, 1'b1);
-      queue_operand(1'b1, 128, 0, 0, 1'b1);
-      queue_operand(1'b0, 128, 0, 0, 1'b1);
-      queue_operand(1'b1, 1, 1, 0, 1'b1);
-      queue_operand(1'b0, 5, 0, 0, 1'b1);
-      queue_operand(1'b1, 64, 0, 0, 1'b1);
-      queue_operand(1'b0, 3, 0, 0, 1'b1);
-      queue_operand(1'b1, 5, 0, 0, 1'b1);
+      queue_operand(1'b0, 1, 0, 0);
+      queue_operand(1'b1, 2, 0, 0);
+      queue_operand(1'b1, 3, 0, 0);
+      queue_operand(1'b0, 5, 0, 0);
+      queue_operand(1'b0, 7, 3, 0);
+      queue_operand(1'b1, 4, 1, 0);
+      queue_operand(1'b0, 4, 4, 0);
+      queue_operand(1'b1, 4, 4, 0);
+      queue_operand(1'b0, 1, 1, 0);
+      queue_operand(1'b1, 128, 0, 0);
+      queue_operand(1'b0, 128, 0, 0);
+      queue_operand(1'b1, 1, 1, 0);
+      queue_operand(1'b0, 5, 0, 0);
+      queue_operand(1'b1, 64, 0, 0);
+      queue_operand(1'b0, 3, 0, 0);
+      queue_operand(1'b1, 5, 0, 0);
       drain(20000);
       $display("lane_tb: all-ones operands of 128 words");
-      queue_operand(1'b0, 128, 1, 0, 1'b1);
-      queue_operand(1'b1, 128, 1, 0, 1'b1);
+      queue_operand(1'b0, 128, 1, 0);
+      queue_operand(1'b1, 128, 1, 0);
       drain(WATCHDOG_CYCLES);
     end else if (test_name == "order") begin
       $display("lane_tb: order A A B B");
-      queue_operand(1'b0, 2, 0, 0, 1'b1);
-      queue_operand(1'b0, 3, 0, 0, 1'b1);
-      queue_operand(1'b1, 1, 0, 0, 1'b1);
-      queue_operand(1'b1, 2, 0, 0, 1'b1);
+      queue_operand(1'b0, 2, 0, 0);
+      queue_operand(1'b0, 3, 0, 0);
+      queue_operand(1'b1, 1, 0, 0);
+      queue_operand(1'b1, 2, 0, 0);
       drain(4000);
       $display("lane_tb: order B A");
-      queue_operand(1'b1, 2, 0, 0, 1'b1);
-      queue_operand(1'b0, 3, 0, 0, 1'b1);
+      queue_operand(1'b1, 2, 0, 0);
+      queue_operand(1'b0, 3, 0, 0);
       drain(4000);
       $display("lane_tb: order A1 B1 A2 A3 B2 B3");
-      queue_operand(1'b0, 16, 0, 0, 1'b1);
-      queue_operand(1'b1, 16, 0, 0, 1'b1);
-      queue_operand(1'b0, 8, 0, 0, 1'b1);
-      queue_operand(1'b0, 4, 0, 0, 1'b1);
-      queue_operand(1'b1, 8, 0, 0, 1'b1);
-      queue_operand(1'b1, 4, 0, 0, 1'b1);
+      queue_operand(1'b0, 16, 0, 0);
+      queue_operand(1'b1, 16, 0, 0);
+      queue_operand(1'b0, 8, 0, 0);
+      queue_operand(1'b0, 4, 0, 0);
+      queue_operand(1'b1, 8, 0, 0);
+      queue_operand(1'b1, 4, 0, 0);
       drain(8000);
-      $display("lane_tb: order A A A B B, third A dropped");
-      queue_operand(1'b0, 2, 0, 0, 1'b1);
-      queue_operand(1'b0, 2, 0, 0, 1'b1);
-      queue_operand(1'b0, 5, 0, 0, 1'b1);
-      queue_operand(1'b1, 2, 0, 0, 1'b1);
-      queue_operand(1'b1, 2, 0, 0, 1'b1);
+      $display("lane_tb: order B B A A");
+      queue_operand(1'b1, 3, 0, 0);
+      queue_operand(1'b1, 3, 0, 0);
+      queue_operand(1'b0, 3, 0, 0);
+      queue_operand(1'b0, 3, 0, 0);
       drain(4000);
-      $display("lane_tb: order B B B A A, third B dropped");
-      queue_operand(1'b1, 3, 0, 0, 1'b1);
-      queue_operand(1'b1, 3, 0, 0, 1'b1);
-      queue_operand(1'b1, 3, 0, 0, 1'b1);
-      queue_operand(1'b0, 3, 0, 0, 1'b1);
-      queue_operand(1'b0, 3, 0, 0, 1'b1);
-      drain(4000);
-      if (expect_order != 2) begin
-        errors++;
-        $display("lane_tb: %0d order errors expected, 2 planned", expect_order);
-      end
-    end else if (test_name == "errors") begin
-      $display("lane_tb: disabled lane at the first word");
-      queue_operand(1'b0, 3, 0, 0, 1'b0);
-      queue_operand(1'b0, 2, 0, 0, 1'b1);
-      queue_operand(1'b1, 2, 0, 0, 1'b1);
-      drain(4000);
-      $display("lane_tb: enable cleared after the first word");
-      queue_operand(1'b0, 3, 0, 0, 1'b1);
-      clear_enable(stream.size() - 1);
-      clear_enable(stream.size() - 2);
-      queue_operand(1'b1, 3, 0, 0, 1'b1);
-      drain(4000);
+    end else if (test_name == "overlong") begin
       $display("lane_tb: operand of 130 words while the lane computes");
-      queue_operand(1'b0, 64, 0, 0, 1'b1);
-      queue_operand(1'b1, 64, 0, 0, 1'b1);
-      queue_operand(1'b0, 130, 0, 0, 1'b1);
-      queue_operand(1'b1, 129, 1, 0, 1'b1);
-      queue_operand(1'b0, 128, 0, 0, 1'b1);
-      queue_operand(1'b1, 2, 0, 0, 1'b1);
+      queue_operand(1'b0, 64, 0, 0);
+      queue_operand(1'b1, 64, 0, 0);
+      queue_operand(1'b0, 130, 0, 0);
+      queue_operand(1'b1, 129, 1, 0);
+      queue_operand(1'b0, 128, 0, 0);
+      queue_operand(1'b1, 2, 0, 0);
       drain(WATCHDOG_CYCLES);
-      $display("lane_tb: every cause while the lane computes");
-      queue_operand(1'b0, 40, 0, 0, 1'b1);
-      queue_operand(1'b1, 40, 0, 0, 1'b1);
-      queue_operand(1'b0, 3, 0, 0, 1'b1);
-      queue_operand(1'b0, 3, 0, 0, 1'b0);
-      queue_operand(1'b0, 2, 0, 0, 1'b1);
-      queue_operand(1'b0, 2, 0, 0, 1'b1);
-      queue_operand(1'b1, 131, 0, 0, 1'b1);
-      queue_operand(1'b1, 2, 0, 0, 1'b1);
+      $display("lane_tb: operand of 131 words while two A operands wait");
+      queue_operand(1'b0, 40, 0, 0);
+      queue_operand(1'b1, 40, 0, 0);
+      queue_operand(1'b0, 3, 0, 0);
+      queue_operand(1'b0, 2, 0, 0);
+      queue_operand(1'b1, 131, 0, 0);
+      queue_operand(1'b1, 2, 0, 0);
       drain(WATCHDOG_CYCLES);
-      if (expect_disabled != 2 || expect_overlong != 3 || expect_order != 1) begin
+      if (overlong_operands != 3) begin
         errors++;
-        $display("lane_tb: planned errors not met: disabled %0d overlong %0d order %0d",
-                 expect_disabled, expect_overlong, expect_order);
+        $display("lane_tb: %0d overlong operands cut, 3 planned", overlong_operands);
       end
     end else if (test_name == "backpressure") begin
       $display("lane_tb: random sizes with the output often stalled");
@@ -673,9 +546,9 @@ module lane_tb;
       random_traffic(60, 40, 2, 0);
       drain(WATCHDOG_CYCLES);
     end else if (test_name == "random") begin
-      $display("lane_tb: random traffic with errors and gaps");
+      $display("lane_tb: random traffic with overlong operands and gaps");
       ready_percent = $urandom_range(30, 100);
-      random_traffic(200, 128, 3, 8);
+      random_traffic(200, 128, 3, 3);
       drain(WATCHDOG_CYCLES * 4);
     end else if (test_name == "reset") begin
       for (int round = 0; round < 12; round++) begin
@@ -704,11 +577,11 @@ module lane_tb;
         $display("lane_tb: sweep A of %0d words against B of 1 to %0d words", a_words, sweep_span);
         for (int b_words = 1; b_words <= sweep_span; b_words++) begin
           if (b_words % 2 == 0) begin
-            queue_operand(1'b1, b_words, (a_words + b_words) % 5, 0, 1'b1);
-            queue_operand(1'b0, a_words, 1, 0, 1'b1);
+            queue_operand(1'b1, b_words, (a_words + b_words) % 5, 0);
+            queue_operand(1'b0, a_words, 1, 0);
           end else begin
-            queue_operand(1'b0, a_words, (a_words + b_words) % 5, 0, 1'b1);
-            queue_operand(1'b1, b_words, 1, 0, 1'b1);
+            queue_operand(1'b0, a_words, (a_words + b_words) % 5, 0);
+            queue_operand(1'b1, b_words, 1, 0);
           end
         end
         drain(WATCHDOG_CYCLES);
@@ -716,10 +589,10 @@ module lane_tb;
       if (sweep_span < 128) begin
         $display("lane_tb: sweep single words against 1 to 128 words");
         for (int words = 1; words <= 128; words++) begin
-          queue_operand(1'b0, 1, 4, 0, 1'b1);
-          queue_operand(1'b1, words, 4, 0, 1'b1);
-          queue_operand(1'b1, 1, 4, 0, 1'b1);
-          queue_operand(1'b0, words, 4, 0, 1'b1);
+          queue_operand(1'b0, 1, 4, 0);
+          queue_operand(1'b1, words, 4, 0);
+          queue_operand(1'b1, 1, 4, 0);
+          queue_operand(1'b0, words, 4, 0);
         end
         drain(WATCHDOG_CYCLES);
       end
@@ -731,13 +604,8 @@ module lane_tb;
       $display("lane_tb: unknown test %s", test_name);
     end
 
-    // Compare the error counts and the product count
-    if (count_disabled != expect_disabled || count_order != expect_order || count_overlong != expect_overlong) begin
-      errors++;
-      $display("lane_tb: error pulses disabled %0d order %0d overlong %0d, expected %0d %0d %0d",
-               count_disabled, count_order, count_overlong, expect_disabled, expect_order, expect_overlong);
-    end
-    $display("lane_tb: error pulses disabled %0d order %0d overlong %0d", count_disabled, count_order, count_overlong);
+    // Report the counts
+    $display("lane_tb: %0d overlong operands cut", overlong_operands);
     $display("lane_tb: %0d products expected, %0d checked", products_expected, products_seen);
     if (errors == 0 && products_seen > 0) begin
       $display("lane_tb: PASS");
