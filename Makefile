@@ -43,6 +43,7 @@ help:
 	@echo "make bench       testbench runs on the RTL, from zeros and from random starts"
 	@echo "make bench-random  the random-start runs alone, and their damaged-input test"
 	@echo "make four-lane   the four-lane configuration"
+	@echo "make port-rules  port rules at the handshake and around each reset, three and four lanes"
 	@echo "make proof       multiplier proof and sequencer mutant proof"
 	@echo "make place       synthesis and the flow through detailed placement"
 	@echo "make layout      the whole flow to the final database and GDS"
@@ -239,6 +240,14 @@ check-pins:
 # Testbench runs on the RTL
 bench:
 	tb/run.sh
+
+# Regression cases at the ports: operand checks at the handshake, errors
+# from words that wait, and handshakes around each reset
+.PHONY: port-rules ci-port_rules
+port-rules:
+	tests/cases/port_rules_run.sh
+
+ci-port_rules: port-rules
 
 # Random-start testbench runs and their damaged-input test
 .PHONY: bench-random ci-bench_random

@@ -142,11 +142,31 @@ step views make --no-print-directory views
 step sram_views python3 scripts/check_sram_views.py
 summarize "$log_dir/steps.txt" || exit 1
 
+# Run the RTL testbenches that sign-off does not run
+# The random-start runs and the regression cases share no files with the
+# levels, so they run beside them.
+(
+    prefix="rtl "
+    log_dir=build/signoff_logs/rtl
+    mkdir -p "$log_dir"
+    : > "$log_dir/steps.txt"
+    step bench_random make --no-print-directory bench-random
+    step port_rules make --no-print-directory port-rules
+    summarize "$log_dir/steps.txt"
+) > >(tee build/signoff_logs/rtl.summary.log) 2>&1 &
+rtl_pid=$!
+
 # Sign off every level
 # The levels run side by side, each in a shell of its own that prints its
 # own summary, unless SIGNOFF_SEQUENTIAL is 1.
 pids=()
 status=0
+wait_rtl() {
+    wait "$rtl_pid" || status=1
+}
+if [ "${SIGNOFF_SEQUENTIAL:-0}" = 1 ]; then
+    wait_rtl
+fi
 for level in "${levels[@]}"; do
     if [ "${SIGNOFF_SEQUENTIAL:-0}" = 1 ]; then
         ( sign_off_level "$level" ) > >(tee "build/signoff_logs/$level.summary.log") 2>&1 || status=1
@@ -158,9 +178,12 @@ done
 for pid in "${pids[@]}"; do
     wait "$pid" || status=1
 done
+if [ "${SIGNOFF_SEQUENTIAL:-0}" != 1 ]; then
+    wait_rtl
+fi
 if [ "$status" -eq 0 ]; then
-    echo "signoff: every level passed"
+    echo "signoff: every level and the RTL runs passed"
 else
-    echo "signoff: a level failed"
+    echo "signoff: a level or an RTL run failed"
 fi
 exit "$status"
