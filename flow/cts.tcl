@@ -222,6 +222,38 @@ clock_tree_synthesis \
   -dont_use_dummy_load
 puts "leaf clusters built in [expr {[clock seconds] - $start}] s"
 
+# Merge the tree builder's root into each spine buffer
+# The tree builder hangs a root buffer of its own on each spine net, of the
+# same cell and beside the spine buffer, so every register saw two BUFx12f
+# in a row. The spine buffer now drives the root's loads, and the root goes.
+set merged 0
+foreach net $spine_nets {
+  set loads [lmap iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set iterm
+  }]
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set root [[lindex $loads 0] getInst]
+  if {![string match BUF* [[$root getMaster] getName]]} {
+    continue
+  }
+  set below [[$root findITerm Y] getNet]
+  set moved [lmap iterm [$below getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set iterm
+  }]
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  odb::dbInst_destroy $root
+  odb::dbNet_destroy $below
+  incr merged
+}
+puts "$merged tree builder roots merged into their spine buffers"
+
 # Hang the SRAM clock pins on the tree
 # Each SRAM clock pin joins the net that feeds the leaf buffer nearest to it
 # within its own domain, one level above the registers beside it. Its
