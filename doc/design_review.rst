@@ -7,7 +7,8 @@ mode changes, and against the area, timing, clock and power budgets. Every
 fault that could be shown with a failing case is listed below as R1 to R11.
 Each was fixed in the architecture before the RTL was written, and the last
 column names the testbench run, proof or sign-off check that must show the
-fix. C1 and C2 were found later by reading the design. F1 to F3 come from
+fix. C1 and C2 were found later by reading the design, and P1 to P4 by
+working cases through the ports of the release 1.2 RTL. F1 to F3 come from
 the review of the floorplan change after the first full pass, which
 derived the outline from the 54% target and kept a blocked gap between
 stacked macros. S1 to S5 come from the review of the 1.2 GHz speed grade,
@@ -189,6 +190,49 @@ specification*.
        register and SRAM clock pin in shift mode, and shows those behind the
        clock gates losing it when the port is held at 1. Sign-off
        ``constrained`` in shift mode.
+   * - P1
+     - An operand's fate was decided when its first word reached its lane,
+       not when the tile took it. Lane L's A2 taken on edge T waits for a
+       free half behind a 24 x 24-word product. ``LANE_ENABLE`` bit L is
+       cleared at T+23 and set again later, yet A2 is dropped with
+       ``DISABLED[L]`` when the half frees, and every later product of
+       lane L pairs the wrong operands.
+     - Serious
+     - The stream input judges the lane, ``LANE_ENABLE`` and the order rule
+       on the edge that takes the first word and carries the decision with
+       the word.
+     - ``make port-rules``, case A at three and four lanes
+   * - P2
+     - The converse of P1: a one-word A for disabled lane D, taken right
+       behind a waiting word, was kept once the lane was enabled again
+       before the word reached it, and D's first product used it.
+     - Serious
+     - As P1. Dropped operands never reach the lanes.
+     - ``make port-rules``, case B, with a ``LANE_ENABLE`` write and with a
+       lite reset
+   * - P3
+     - Every error bit was raised when its word reached the lane or the head
+       of the input, so ``DISABLED[D]`` for a word waiting behind another
+       came about 2,300 cycles after its handshake, against 4 ``clk_lite``
+       cycles, and could be set after a lite reset had ended.
+     - Moderate
+     - Every error pulse leaves the stream input on the edge after the
+       handshake of the word that causes it.
+     - ``make port-rules``, case C and its ``UNKNOWN_LANE`` and ``ORDER``
+       variants
+   * - P4
+     - Each port's ready or valid was a register cleared by the same reset
+       as the logic behind it, so it still showed its old value in the
+       first cycle of that reset. A last result word taken on that edge was
+       lost: ``PRODUCT_COUNT`` read 12 where 13 was due, and ``DONE`` stayed
+       low. The AXI4-Lite B and R channels completed handshakes the same
+       way.
+     - Moderate
+     - Each port's ready and valid clear on the synchronized reset, one
+       register ahead of the logic behind the port (two stages for the
+       AXI4-Lite registers, which see every other main edge).
+     - ``make port-rules``, the reset sweeps at ``s_axis``, ``m_axis`` and
+       the AXI4-Lite port
    * - F1
      - Six ``fakeram_256x64`` in two columns fill four slots of the 84 um
        rows, so two slots hold a stacked pair. With the four-row gap that

@@ -291,8 +291,8 @@ Resets
 ``aresetn`` resets the main domain (stream ports and lanes) and
 ``lite_aresetn`` the AXI4-Lite domain (registers and ``irq``). Both are
 asynchronous and active low, and the tile synchronizes each to ``clk`` with
-two flip-flops. You can assert and release them at any time and in any
-order, independently of each other and of ``lite_phase``, and you need to
+two flip-flops. After power-up you can assert and release them at any time
+and in any order, independently of each other and of ``lite_phase``, and you need to
 time neither against a clock. The path from each pin to its synchronizer is
 bounded inside the tile.
 
@@ -300,8 +300,11 @@ Hold each reset low for at least 16 ``clk`` cycles, with ``clk`` running and
 ``lite_phase`` alternating. A shorter pulse, including a glitch, can reset
 part of the tile and not the rest, so drive both resets glitch-free. Reset
 the AXI4-Lite controller together with ``lite_aresetn``, because a
-transaction in progress is abandoned. What each reset does at the ports is
-given in *Dazaifu-MAC interface*, section Resets.
+transaction in progress is abandoned. At power-up, assert ``aresetn`` before
+you release ``lite_aresetn``, because until its first reset the main domain
+runs from its power-up state, and a result word that it sends then sets
+``DONE`` and ``PRODUCT_COUNT``. What each reset does at the ports is given in
+*Dazaifu-MAC interface*, section Resets.
 
 
 Test

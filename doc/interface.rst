@@ -144,6 +144,9 @@ the value
 
 ``s_axis_tdest`` of the first word of an operand selects its lane and whether
 it is A or B. ``s_axis_tdest`` of the later words of the operand is ignored.
+A word arrives on the ``clk`` edge of its ``s_axis`` handshake, and every
+rule below that counts from the arrival of a first word counts from that
+edge.
 
 Pairing
 ~~~~~~~
@@ -169,10 +172,13 @@ Flow control
 Each lane has two halves in its A buffer and two in its B buffer. Product k
 uses half ``k mod 2`` of each. A half is free again once the product that
 used it has read it for the last time, which is before the product's result
-starts to leave. A word waits, with ``s_axis_tready`` low, while the buffer
-that its operand names (lane and A or B) has no free half. Because there is
-only one stream, such a word also holds back the words for every other lane
-behind it. ``s_axis_tready`` can also be low for single cycles while a lane
+starts to leave. A first word whose buffer (lane and A or B) has no free half
+is taken and waits inside the tile, and ``s_axis_tready`` goes low, after at
+most one more word, until that half is free. A word that waits at the head
+of the input moves on one ``clk`` cycle after its half is free, at the
+latest one ``clk`` cycle after the first word of the result of the product
+that used that half is presented. Because there is only one stream, such a
+word also holds back the words for every other lane behind it. ``s_axis_tready`` can also be low for single cycles while a lane
 reads the buffer that the word is written to, and while the tile is in main
 reset. Words that are dropped never wait on a buffer.
 
@@ -210,10 +216,11 @@ Throughput
 Each lane sustains one limb product a cycle in steady state. For a stream of
 back-to-back products of two 2,048-bit operands (32 words each, 64 x 64
 limbs) on every lane at once, with the operands of the next product sent
-while the current one runs and ``m_axis_tready`` held high, the interval
-between the last result words of two consecutive products of any lane is at
-most 4,311 cycles of ``clk`` (0.95 limb products a cycle, 4,096 limb
-products each), and never more than 4,320.
+while the current one runs, and no operand of product k+2 sent before the
+first word of product k's result, and ``m_axis_tready`` held high, the
+interval between the last result words of two consecutive products of any
+lane is at most 4,311 cycles of ``clk`` (0.95 limb products a cycle, 4,096
+limb products each), and never more than 4,320.
 
 Errors
 ------
@@ -283,7 +290,9 @@ Every other access returns ``OKAY``. Address bits 1:0 are ignored.
      - RO
      - 0
      - [l] lane l is busy: it holds an accepted operand, computes a product or
-       has result words to send.
+       has result words to send. An operand is shown from the handshake of
+       its first word, also while it waits behind another word. A dropped
+       operand never shows its lane busy.
    * - 0x00C
      - ``INT_STATUS``
      - W1C, RO
@@ -370,7 +379,9 @@ point, including in the middle of any transfer.
        operand, product and result in flight is discarded, the buffers are
        emptied and the pairing counts start again from 0. An operand that was
        partly received is lost, and the next word after the reset starts a
-       new operand. A result that was partly sent is not completed.
+       new operand. A result that was partly sent is not completed. An
+       operand whose first word arrives on the second ``clk`` edge after
+       ``aresetn`` falls, or later, may leave its ``ERROR`` bit unset.
      - Registers keep their values. ``STATUS`` reads 0 once the lanes are
        empty. Discarded products never set ``DONE``.
    * - ``lite_aresetn`` alone
@@ -380,14 +391,19 @@ point, including in the middle of any transfer.
        ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` are low
        while in reset. A transaction in progress is abandoned, so reset the
        controller with it. Events in the main domain while the lite domain
-       is in reset are not recorded.
+       is in reset are not recorded. An event on one of the first 4 ``clk``
+       edges after ``lite_aresetn`` rises may be recorded or not, and every
+       later event is recorded.
    * - Both
      - As ``aresetn`` alone.
      - As ``lite_aresetn`` alone.
 
-After a reset ends, a port may take a cycle or more to become ready. A
-transfer that you start in the first cycle after the reset input rises simply
-waits for its handshake.
+After a reset ends, a port may take a cycle or more to become ready.
+``s_axis_tready`` is high again at the latest 4 ``clk`` cycles after
+``aresetn`` rises, and the AXI4-Lite port takes a request at the latest 4
+``clk_lite`` cycles after ``lite_aresetn`` rises. A transfer that you start
+in the first cycle after the reset input rises simply waits for its
+handshake.
 
 Events crossing between the domains at the moment one of them enters reset
 are lost in that domain: a ``DONE`` or error event is not recorded if the

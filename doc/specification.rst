@@ -96,7 +96,8 @@ below are fixed.
      - One lane, L = 0 to ``LANES`` - 1
    * - ``u_stream_in``
      - ``mac_stream_in``
-     - Skid registers on the stream inputs, dispatch by ``s_axis_tdest``
+     - Skid registers on the stream inputs, operand checks and error
+       events, dispatch by ``s_axis_tdest``
    * - ``u_result_arbiter``
      - ``mac_result_arbiter``
      - Round-robin output of whole results
@@ -310,7 +311,14 @@ behaviour is given in *Dazaifu-MAC interface*, and their edges and budgets in
 timing.
 
 Every stream input passes a skid register, and ``s_axis_tready`` comes from a
-register. No output depends combinationally on an input, because an
+register. The stream input judges an operand on the edge that takes its
+first word: the lane number, the lane's ``LANE_ENABLE`` bit as the main
+domain holds it on that edge, and the order rule from counts of the
+operands kept for each lane. The decision travels with the word through
+the head and skid registers, so a word that waits for a free half keeps
+the fate that it arrived with, and the error pulse leaves on the next
+edge. Dropped operands never reach the lanes. The lanes cut only the words
+past 128 of an overlong operand, which the stream input also counts. No output depends combinationally on an input, because an
 input-to-output path would have only 909 - 360 - 380 - 30 = 139 ps at the
 slow corner (63 ps in the 1.2 GHz grade), less than the port buffers and a
 lane select take before any wire.
@@ -394,7 +402,12 @@ Resets
 a two-flop synchronizer (``mac_sync``, plain flip-flops without reset that
 sample the raw level) clocked by ``clk_main``. Every other register resets
 synchronously from an active-high internal reset, and the lite registers
-take theirs at the lite rate, on ``clk_lite``. No register has an
+take theirs at the lite rate, on ``clk_lite``. The ready and valid registers
+of each port clear on the synchronizer's output, and the logic behind the
+port takes the reset one ``clk_main`` register later (two for the lite
+registers, which see every other main edge). A port is therefore already
+quiet on every edge at which the logic behind it takes its reset, and no
+handshake completes on such an edge. No register has an
 asynchronous reset, which the kit's scan flip-flops lack. Neither reset stops
 or moves ``clk_lite``.
 
@@ -424,7 +437,8 @@ side.
      - A lane gate passes its first edge one cycle after the reset enables it
    * - Registered reset copies
      - 2
-     - Copies of the synchronized reset that limit its fanout
+     - The logic's reset after the ports', and each lane's copy that
+       limits the fanout (two stages for the lite registers)
    * - Two ``clk_lite`` edges
      - 4
      - The lite registers see one main edge in two
@@ -1110,8 +1124,19 @@ passes in RTL simulation, which does not model the lost capture cycle of
 the synchronizers, so only resets of 3 cycles or fewer are seen to fail.
 The four-lane configuration has its own script,
 ``tests/cases/four_lane_run.sh``, with five of these runs. The sign-off gate
-simulation repeats every run on the synthesized and the final netlist, from
-random and all-ones starts.
+simulation repeats the twelve runs on the synthesized and the final netlist
+of each grade, from random and all-ones starts. The eight random-start runs,
+the four-lane runs and the port-rule cases run on the RTL only.
+
+The port-rule cases (``make port-rules``, 59 runs at three and four lanes)
+drive the tile from its ports through the cases that decide when an operand
+arrives and when a port is quiet: a kept operand that waits for a free half
+while its lane is disabled and enabled again, a word for a disabled lane
+taken behind a waiting word, the error bits of words that wait, read
+within 4 ``clk_lite`` cycles, and resets swept across the edges of a
+pending handshake at each port, where no handshake may complete on an edge
+at which the logic behind the port is in reset and every last word taken
+must be counted.
 
 .. list-table:: Other checks
    :header-rows: 1

@@ -224,7 +224,8 @@ grade's flow, and a new layout and sign-off of the grade.
 ``runs/dazaifu_mac_1g2/operand_strips_trial.patch`` holds the steps of the
 third and fourth trials as a change to this repository (the RTL part is
 the fourth's; ``STRIP_UM=8 FLOW_LEVEL=dazaifu_mac_1g2 tclsh flow/run.tcl
--to global_route`` runs them at 4 threads). The trials themselves sourced
+-to global_route`` runs them at 4 threads). It applies to commit 17f46f1,
+and not to later RTL, whose stream input and resets changed. The trials themselves sourced
 the same procedure from a scratch file and switched it on through the
 grade's settings; the patch has not been run as written.
 

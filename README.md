@@ -228,7 +228,8 @@ The test command is:
 checks of every landing: the locked limits, the reference model and its tests,
 `signoff run --only lock,design,bench,mutants,coverage` of the 1.1 GHz
 grade and `--only lock,design,bench` of the 1.2 GHz grade, the four-lane
-testbench, the multiplier and sequencer mutant proofs, the SRAM view check, the constraints on the
+testbench, the eight random-start testbench runs and their damaged-input
+test, the port-rule cases at three and four lanes, the multiplier and sequencer mutant proofs, the SRAM view check, the constraints on the
 synthesized netlist, the four-state simulation of the synthesized netlist,
 the scan shift simulation of a small stitched netlist and the flow through
 detailed placement. `signoff run --early` reads the database of global
@@ -277,6 +278,7 @@ grade in `build/dazaifu_mac_1g2/` (the default is `LEVEL=dazaifu_mac`), and
 | `make bench` | the twelve testbench runs on the RTL, and eight from random register values (Verilator) |
 | `make bench-random` | the eight random-start runs and their damaged-input test |
 | `make four-lane` | the four-lane configuration's testbench runs |
+| `make port-rules` | cases at the ports, at three and four lanes: operand checks and error events at the handshake of a word that waits, and no handshake on an edge at which the logic behind a port takes its reset |
 | `make proof` | the multiplier proof and the sequencer mutant proof (sby, smtbmc with z3) |
 | `make views` | SRAM timing views with internal latency, and their check |
 | `make place` | synthesis and the flow stages through detailed placement |
@@ -292,7 +294,7 @@ grade in `build/dazaifu_mac_1g2/` (the default is `LEVEL=dazaifu_mac`), and
 | `make eco` | the same flow as `make layout`, which ends with the engineering change round on the routed database (`runs/eco_stage.rst`); `make eco-compare` lists the wires it changed |
 | `make clock-report` | the clock tree traced from the `clk` port at SS, TT and FF; `make clock-record` also writes `runs/clock_tree_report.txt` |
 | `make hold-report`, `make setup-report` | worst hold and setup paths by class, with the hold buffers of each class; `make hold-record` also writes `runs/hold_closure.rst` |
-| `make signoff` | for each level, the layout where its inputs changed, `signoff run`, the own checks and simulations, and the tests that show each own check failing |
+| `make signoff` | for each level, the layout where its inputs changed, `signoff run`, the own checks and simulations, and the tests that show each own check failing; beside the levels, the random-start runs and the port-rule cases on the RTL |
 
 ## Tools
 
