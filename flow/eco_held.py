@@ -18,6 +18,11 @@
 #                       Runs the connectivity check alone on a database;
 #                       with "cut", first removes one via from the first
 #                       listed net (the check must then fail).
+#   eco_held.py markertest
+#                       Counts the router's markers of a made-up report
+#                       against made-up obstructions, and fails unless
+#                       exactly the markers that are not against an
+#                       obstruction of an earlier pass count.
 #   eco_held.py copytest DB [damage]
 #                       Copies the wire of every routed net through the
 #                       text format and back, and compares the encoded
@@ -428,11 +433,45 @@ def window_markers(design, block, names):
     return found
 
 
-def count_markers(report):
+def count_markers(report, blocks, units):
+    """Count a router report's markers, less those against the pass's own obstructions."""
     if not os.path.exists(report):
         raise Failure(f"missing {report}, the router's markers")
     with open(report) as channel:
-        return sum(1 for line in channel if line.startswith("violation type:"))
+        text = channel.read()
+    chunks = text.split("violation type:")[1:]
+    markers = read_markers(report, units)
+    if len(markers) != len(chunks):
+        raise Failure(f"{report}: {len(chunks)} markers, {len(markers)} read")
+    counted = 0
+    for chunk, (kind, nets, layer, box) in zip(chunks, markers):
+        sources = next((line.split()[1:] for line in chunk.split("\n") if line.strip().startswith("srcs:")), [])
+        scratch = "obstruction:" in sources and any(
+            touch((layer,) + box, (block_layer,) + block_box) for block_layer, block_box in blocks)
+        if scratch:
+            print(f"eco_held: marker {kind} on {layer} at {box} is against an obstruction of this pass only")
+        else:
+            counted += 1
+    return counted
+
+
+def markertest():
+    """Check the marker count on a made-up report."""
+    report = os.path.join(work_dir, "markertest.rpt")
+    with open(report, "w") as channel:
+        channel.write("violation type: Lef58EolKeepOut\n\tsrcs: obstruction:  net:a\n"
+                      "\tbbox = (16.2620, 99.7480) - (16.2620, 99.7740) on Layer M2\n"
+                      "violation type: Lef58EolKeepOut\n\tsrcs: obstruction:  net:b\n"
+                      "\tbbox = (40.0000, 10.0000) - (40.0000, 10.0260) on Layer M2\n"
+                      "violation type: Lef58EolKeepOut\n\tsrcs: obstruction:  net:c\n"
+                      "\tbbox = (16.2620, 99.7480) - (16.2620, 99.7740) on Layer M3\n"
+                      "violation type: Corner Spacing\n\tsrcs: net:d net:e\n"
+                      "\tbbox = (16.2590, 99.7200) - (16.2620, 99.7380) on Layer M2\n")
+    blocks = [("M2", (16249, 99710, 16272, 99748))]
+    counted = count_markers(report, blocks, 1000)
+    print(f"eco_held: {counted} of 4 made-up markers count")
+    if counted != 3:
+        raise Failure(f"{counted} of 4 made-up markers count, where the three off the obstruction must")
 
 
 def route():
@@ -498,7 +537,10 @@ def route():
         os.remove(report)
     tcl(design, f"detailed_route -output_drc {report} -output_maze {work_dir}/route.maze.log "
                 f"-droute_end_iter 20 -verbose 1")
-    markers = count_markers(report)
+    # Markers against the obstructions of this pass are left out, because
+    # the obstructions live in this scratch database only and the check
+    # after the copy judges the wires against the real layout.
+    markers = count_markers(report, blocks, block.getDbUnitsPerMicron())
     print(f"eco_held: {markers} markers after routing the changed nets")
 
     # Check and write the wires
@@ -630,10 +672,12 @@ def main():
             apply()
         elif step == "check" and len(sys.argv) in (3, 4):
             check(sys.argv[2], len(sys.argv) == 4 and sys.argv[3] == "cut")
+        elif step == "markertest" and len(sys.argv) == 2:
+            markertest()
         elif step == "copytest" and len(sys.argv) in (3, 4):
             copytest(sys.argv[2], len(sys.argv) == 4 and sys.argv[3] == "damage")
         else:
-            raise Failure("usage: eco_held.py route | apply | check DB [cut] | copytest DB [damage]")
+            raise Failure("usage: eco_held.py route | apply | check DB [cut] | markertest | copytest DB [damage]")
     except Failure as failure:
         print(f"eco_held: error: {failure}", file=sys.stderr)
         sys.exit(1)

@@ -6,7 +6,9 @@
 # runs the open check on the round's database (it must pass), then with one
 # via removed from a changed net (it must fail), and the copy of every
 # routed wire (it must come back equal), then with one entry dropped (it
-# must differ).
+# must differ). The marker count must leave out only a marker against an
+# obstruction of an earlier pass, and count one beside it, one on another
+# layer and one between two nets.
 #
 # usage: tests/cases/eco_held_damaged.sh [build/flow/eco_route.odb]
 set -u
@@ -47,6 +49,12 @@ if held copytest "$database" damage; then
     status=1
 else
     echo "eco_held_damaged: wire copy fails with an entry dropped, as it must"
+fi
+if held markertest; then
+    echo "eco_held_damaged: the marker count leaves out only the obstruction's own marker"
+else
+    echo "eco_held_damaged: FAIL: the marker count leaves out a marker that must count"
+    status=1
 fi
 [ "$status" -eq 0 ] && echo "eco_held_damaged: PASS"
 exit "$status"
