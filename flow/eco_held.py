@@ -17,7 +17,8 @@
 #   eco_held.py check DB [cut]
 #                       Runs the connectivity check alone on a database;
 #                       with "cut", first removes one via from the first
-#                       listed net (the check must then fail).
+#                       listed net that reaches a port, or else from the
+#                       first listed net (the check must then fail).
 #   eco_held.py markertest
 #                       Counts the router's markers of a made-up report
 #                       against made-up obstructions, and fails unless
@@ -297,6 +298,16 @@ def pin_boxes(iterm):
     return boxes
 
 
+def port_boxes(bterm):
+    boxes = []
+    for bpin in bterm.getBPins():
+        for box in bpin.getBoxes():
+            boxes.append((box.getTechLayer().getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    if not boxes:
+        raise Failure(f"port {bterm.getName()} has no shapes")
+    return boxes
+
+
 def net_opens(net):
     """List the pins of a net that its wire does not join to the rest.
 
@@ -304,12 +315,14 @@ def net_opens(net):
     its three layers) is a node; nodes on one layer that overlap or abut
     are joined, and a via joins its own boxes. Each pin joins the nodes
     that its shapes touch. The net is open when its pins fall into more
-    than one group.
+    than one group. A port's pin shapes count as a pin.
     """
     wire = net.getWire()
-    pins = [iterm for iterm in net.getITerms()]
+    pins = [(f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}", pin_boxes(iterm))
+            for iterm in net.getITerms()]
+    pins += [(f"port {bterm.getName()}", port_boxes(bterm)) for bterm in net.getBTerms()]
     if wire is None:
-        return [f"{net.getName()} has no wire"] if len(pins) + len(net.getBTerms()) > 1 else []
+        return [f"{net.getName()} has no wire"] if len(pins) > 1 else []
     nodes = []
     groups = []
     for shape in wire_shapes(wire):
@@ -338,20 +351,17 @@ def net_opens(net):
         for j in range(i + 1, len(nodes)):
             if nodes[i][1] != nodes[j][1] and touch(nodes[i][0], nodes[j][0]):
                 join(nodes[i][1], nodes[j][1])
-    for k, iterm in enumerate(pins):
-        for box in pin_boxes(iterm):
+    for k, (label, boxes) in enumerate(pins):
+        for box in boxes:
             for node in nodes:
                 if touch(box, node[0]):
                     join(len(groups) + k, node[1])
-    if net.getBTerms():
-        raise Failure(f"{net.getName()} reaches a port, which the check does not cover")
     roots = {find(len(groups) + k) for k in range(len(pins))}
     if len(roots) <= 1:
         return []
     first = find(len(groups))
-    return [f"{net.getName()}: {iterm.getInst().getName()}/{iterm.getMTerm().getName()} is not joined to "
-            f"{pins[0].getInst().getName()}/{pins[0].getMTerm().getName()}"
-            for k, iterm in enumerate(pins) if find(len(groups) + k) != first]
+    return [f"{net.getName()}: {label} is not joined to {pins[0][0]}"
+            for k, (label, boxes) in enumerate(pins) if find(len(groups) + k) != first]
 
 
 def check_opens(block, names):
@@ -614,10 +624,13 @@ def check(database, cut):
     tcl(design, f"read_db {database}")
     block = openroad.get_db_block()
     if cut:
-        net = block.findNet(changed[0])
+        # Cut a net that reaches a port where there is one, so that the
+        # port's pins are judged too
+        names = [name for name in changed if block.findNet(name).getBTerms()] or changed
+        net = block.findNet(names[0])
         ops = decode(net.getWire())
         index = next(i for i, op in enumerate(ops) if op[0] in ("techvia", "via"))
-        print(f"eco_held: removing {ops[index][1]} from {changed[0]}")
+        print(f"eco_held: removing {ops[index][1]} from {names[0]}")
         odb.dbWire_destroy(net.getWire())
         encode(net, ops[:index] + ops[index + 1:])
     problems = check_opens(block, changed)
