@@ -50,6 +50,8 @@ wires_file = os.path.join(work_dir, "wires.txt")
 guides_file = os.path.join(work_dir, "guides.txt")
 blocks_file = os.path.join(work_dir, "blocks.txt")
 status_file = os.path.join(work_dir, "markers.txt")
+seen_file = os.path.join(work_dir, "seen.txt")
+neighbour_file = os.path.join(work_dir, "neighbours.txt")
 
 
 class Failure(Exception):
@@ -61,6 +63,24 @@ def read_changed():
         raise Failure(f"missing {changed_file}, the nets changed by the {eco_stage} stage")
     with open(changed_file) as channel:
         return [line.strip() for line in channel if line.strip()]
+
+
+def read_neighbours():
+    """Read the held nets that a pass routes again, with their guides."""
+    neighbours = {}
+    if os.path.exists(neighbour_file):
+        name = None
+        with open(neighbour_file) as channel:
+            for line in channel:
+                words = line.split()
+                if words[0] == "net":
+                    name = line.rstrip("\n")[4:]
+                    neighbours[name] = []
+                elif name is None:
+                    raise Failure(f"{neighbour_file}: guide before a net: {line.strip()}")
+                else:
+                    neighbours[name].append(words)
+    return neighbours
 
 
 def start(threads_count):
@@ -485,7 +505,8 @@ def markertest():
 
 
 def route():
-    changed = read_changed()
+    neighbours = read_neighbours()
+    changed = read_changed() + sorted(neighbours)
     design = start(threads)
     for lef in os.environ["FLOW_LEF_FILES"].split():
         tcl(design, f"read_lef {lef}")
@@ -503,8 +524,24 @@ def route():
         held += 1
     print(f"eco_held: {held} nets held with {shapes} shapes")
 
-    # Give the changed nets their global-route guides
+    # Route again each held net that twice met a changed net at a marker
+    # Its wire goes, and it takes its own global-route guides.
     layers = {layer.getName(): layer for layer in block.getTech().getLayers()}
+    for name, guides in sorted(neighbours.items()):
+        net = block.findNet(name)
+        if net is None or net.getWire() is None:
+            raise Failure(f"no routed net {name} to route again")
+        odb.dbWire_destroy(net.getWire())
+        for words in guides:
+            layer, via_layer = layers[words[0]], layers.get(words[1])
+            box = odb.Rect(*(int(word) for word in words[2:6]))
+            guide = odb.dbGuide_create(net, layer, via_layer, box, words[6] == "1")
+            guide.setIsConnectedToTerm(words[7] == "1")
+            guide.setIsJumper(words[8] == "1")
+    if neighbours:
+        print(f"eco_held: {len(neighbours)} held nets routed again: {' '.join(sorted(neighbours))}")
+
+    # Give the changed nets their global-route guides
     net = None
     count = 0
     with open(guides_file) as channel:
@@ -572,7 +609,8 @@ def route():
 
 
 def apply():
-    changed = read_changed()
+    neighbours = read_neighbours()
+    changed = read_changed() + sorted(neighbours)
     design = start(threads)
     tcl(design, f"read_db {build_dir}/{eco_stage}.odb")
     block = openroad.get_db_block()
@@ -584,6 +622,8 @@ def apply():
         net = block.findNet(name)
         if net is None:
             raise Failure(f"no net {name} in the changed database")
+        if name in neighbours:
+            odb.dbWire_destroy(net.getWire())
         encode(net, ops)
     problems = check_opens(block, changed)
     for problem in problems:
@@ -607,6 +647,40 @@ def apply():
                 print(f"eco_held: marker {kind} on {layer} at {box}: {' '.join(nets)}")
                 channel.write(f"{layer} {box[0] - 10} {box[1] - 10} {box[2] + 10} {box[3] + 10}\n")
         print(f"eco_held: {len(markers)} markers on changed nets, nothing saved")
+
+        # Route again a held net that meets a changed net at a marker twice
+        # An obstruction cannot move a changed net off a pin that it must
+        # reach, so the held net at the pin must move instead.
+        seen = set()
+        if os.path.exists(seen_file):
+            with open(seen_file) as channel:
+                seen = {line.strip() for line in channel if line.strip()}
+        again = set()
+        with open(seen_file, "a") as channel:
+            for kind, nets, layer, box in markers:
+                key = f"{kind}|{layer}|{' '.join(sorted(nets))}"
+                if key in seen:
+                    again.update(name for name in nets if name not in changed)
+                else:
+                    channel.write(key + "\n")
+                    seen.add(key)
+        again -= set(neighbours)
+        if again:
+            with open(neighbour_file, "a") as channel:
+                for name in sorted(again):
+                    net = block.findNet(name)
+                    if net is None or net.getWire() is None or not net.getGuides():
+                        raise Failure(f"held net {name} has no wire or no global-route guides to route again")
+                    channel.write(f"net {name}\n")
+                    for guide in net.getGuides():
+                        box = guide.getBox()
+                        via_layer = guide.getViaLayer()
+                        channel.write(" ".join([guide.getLayer().getName(),
+                                                "-" if via_layer is None else via_layer.getName(),
+                                                str(box.xMin()), str(box.yMin()), str(box.xMax()), str(box.yMax()),
+                                                str(int(guide.isCongested())), str(int(guide.isConnectedToTerm())),
+                                                str(int(guide.isJumper()))]) + "\n")
+            print(f"eco_held: {len(again)} held nets to route again in the next pass: {' '.join(sorted(again))}")
         return
     print("eco_held: no marker on a changed net")
     tcl(design, f"check_antennas -report_file {build_dir}/reports/eco_route.antennas.rpt")

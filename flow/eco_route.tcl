@@ -61,7 +61,8 @@ if {[llength $changed] > 0} {
   # The check after the copy runs the sign-off routing check's own checker
   # around each changed net. A pass that leaves a marker on a changed net
   # saves nothing; the next pass routes again from the changed database
-  # with an obstruction over each marker so far.
+  # with an obstruction over each marker so far, and routes again with
+  # them each held net that met a changed net at the same marker twice.
   set start [clock seconds]
   set passes 4
   for {set pass 1} {$pass <= $passes} {incr pass} {
