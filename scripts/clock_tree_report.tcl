@@ -10,7 +10,8 @@ run_check clock_tree_report ${mode}_$corner {
 
   load_database
   load_extracted $corner $mode
-  note "arrivals are midway between early and late, from the ideal edge at the clk port, on the edge that the branch carries (fall under a falling-edge spine and at SDFL clock pins, rise elsewhere); slews are the worse of rise and fall"
+  note "arrivals are late arrivals, with the late derate of the constraints, from the ideal edge at the clk port, on the edge that the branch carries (fall under a falling-edge spine and at SDFL clock pins, rise elsewhere); slews are the worse of rise and fall"
+  note "the insertion delay runs from the earliest early arrival to the latest late arrival"
 
   # Find the capturing edge of a cell's clock pin
   proc active_edge {lib_cell port} {
@@ -22,7 +23,7 @@ run_check clock_tree_report ${mode}_$corner {
     return ""
   }
 
-  # Find the edges at the clk port
+  # Find the ideal edges at the clk port
   set port_pin [sta::get_port_pin [get_ports clk]]
   foreach edge {rise fall} {
     set early [get_property $port_pin arrival_min_$edge]
@@ -30,17 +31,19 @@ run_check clock_tree_report ${mode}_$corner {
     if {$early in {INF -INF} || $late in {INF -INF}} {
       cannot_run "no clock arrives at the clk port"
     }
-    dict set port_arrival $edge [expr {($early + $late) / 2.0}]
+    if {abs($late - $early) > 0.01} {
+      cannot_run [format "the %s edge at the clk port is not ideal (early %.2f ps, late %.2f ps)" $edge $early $late]
+    }
+    dict set port_arrival $edge $early
   }
 
-  # Measure a pin on one edge
-  proc arrival {pin edge} {
-    set early [get_property $pin arrival_min_$edge]
-    set late [get_property $pin arrival_max_$edge]
-    if {$early in {INF -INF} || $late in {INF -INF}} {
+  # Measure a pin on one edge, late unless asked for early
+  proc arrival {pin edge {bound max}} {
+    set value [get_property $pin arrival_${bound}_$edge]
+    if {$value in {INF -INF}} {
       cannot_run "no clock edge at [get_full_name $pin]"
     }
-    return [expr {($early + $late) / 2.0 - [dict get $::port_arrival $edge]}]
+    return [expr {$value - [dict get $::port_arrival $edge]}]
   }
   proc slew {pin} {
     return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
@@ -179,7 +182,7 @@ run_check clock_tree_report ${mode}_$corner {
       dict set cells $parent leaf 1
     }
     lappend measured [list [get_full_name $pin] $name $ref $kind [lindex $clocks 0] $edge [arrival $pin $edge] $latency \
-      [slew $pin] $parent $spine $depth]
+      [slew $pin] $parent $spine $depth [arrival $pin $edge min]]
   }
   result edges/$mode/$corner [expr {[llength $wrong_edge] == 0}] \
     [format "%d clock pins on a spine of the other edge%s" [llength $wrong_edge] \
@@ -315,19 +318,19 @@ run_check clock_tree_report ${mode}_$corner {
   # Give the insertion delay of each clock
   keep ""
   keep "Insertion delay ($corner)"
-  keep [format "%-10s %-16s %7s %10s %10s" clock sinks count "min ps" "max ps"]
+  keep [format "%-10s %-16s %7s %10s %10s" clock sinks count "early ps" "late ps"]
   set figures {}
   foreach clock [lsort -unique [lmap sink $measured {lindex $sink 4}]] {
     set members [lsearch -all -inline -exact -index 4 $measured $clock]
     set registers [lsearch -all -inline -exact -index 3 $members register]
     set macros [lsearch -all -inline -exact -index 3 $members sram]
-    foreach {label values} [list \
-        registers [lmap sink $registers {lindex $sink 6}] \
-        "SRAM pins" [lmap sink $macros {lindex $sink 6}] \
-        "SRAM pins + L" [lmap sink $macros {expr {[lindex $sink 6] + [lindex $sink 7]}}]] {
-      lassign [span $values] low high
-      keep [format "%-10s %-16s %7d %10s %10s" $clock $label [llength $values] $low $high]
-      lappend figures [list insertion $mode $corner $clock $label [llength $values] $low $high]
+    foreach {label group added} [list registers $registers 0 "SRAM pins" $macros 0 "SRAM pins + L" $macros 1] {
+      set early [lmap sink $group {expr {[lindex $sink 12] + ($added ? [lindex $sink 7] : 0.0)}}]
+      set late [lmap sink $group {expr {[lindex $sink 6] + ($added ? [lindex $sink 7] : 0.0)}}]
+      set low [lindex [span $early] 0]
+      set high [lindex [span $late] 1]
+      keep [format "%-10s %-16s %7d %10s %10s" $clock $label [llength $group] $low $high]
+      lappend figures [list insertion $mode $corner $clock $label [llength $group] $low $high]
     }
   }
 

@@ -32,6 +32,7 @@ summary=$reports/summary.txt
 mkdir -p "$logs"
 : > "$summary"
 export CHECK_THREADS=1
+unset CHECK_INSERTION_LIMITS
 
 # Stop a session after this many seconds
 limit=${CHECK_TIMEOUT:-3600}

@@ -52,7 +52,7 @@ expect delayed FAIL skew/func/SS "" CHECK_DATABASE="$work/delayed.odb" CHECK_MOD
 # Compare the bank's arrival in the two reports
 bank_pin="$(sed -n 's/^bank //p' "$work/delayed.damage.log" | tr -d '\\')/clk"
 arrival() {
-    awk -v pin="$bank_pin" '$1 == pin && NF == 5 { print $4; exit }' "$work/reports/$1/clock_tree/func_SS.rpt"
+    awk -v pin="$bank_pin" '$1 == pin && NF == 6 { print $3; exit }' "$work/reports/$1/clock_tree/func_SS.rpt"
 }
 before=$(arrival as-built)
 after=$(arrival delayed)
@@ -63,6 +63,37 @@ else
     echo "FAIL  delayed: $bank_pin arrives at '${after}' ps, against '${before}' ps as built, expected over 200 ps later"
     failed=$((failed + 1))
 fi
+
+# Read a clock's late and midway insertion delay from the as-built run
+insertion() {
+    sed -n "s/^.*insertion\/func\/SS\/$1: limit [0-9.]* ps, \([0-9.]*\) ps late at .*, midway \([0-9.]*\) ps, .*$/\1 \2/p" \
+        "$work/as-built.log" | head -n 1
+}
+
+# Tighten a limit to between the midway and the late arrival
+# A check that took the midway arrival would pass with this limit.
+for clock in clk_main clk_lite; do
+    read -r late middle <<< "$(insertion $clock)"
+    if [ -z "$late" ] || ! awk -v l="$late" -v m="$middle" 'BEGIN { exit !(l - m > 1) }'; then
+        echo "FAIL  $clock-between: no late and midway insertion delay more than 1 ps apart in the as-built run ('$late', '$middle')"
+        failed=$((failed + 1))
+        continue
+    fi
+    limit=$(awk -v l="$late" -v m="$middle" 'BEGIN { printf "%.1f", (l + m) / 2 }')
+    echo "limiting $clock to $limit ps, between its midway arrival $middle ps and its late arrival $late ps"
+    expect "$clock-between" FAIL "insertion/func/SS/$clock" "limit $limit ps," \
+        CHECK_DATABASE="$database" CHECK_MODE=func CHECK_CORNER=SS CHECK_INSERTION_LIMITS="$clock $limit"
+done
+
+echo "limiting clk_lite to just above its late arrival"
+read -r late middle <<< "$(insertion clk_lite)"
+limit=$(awk -v l="${late:-0}" 'BEGIN { printf "%.1f", l + 0.5 }')
+expect clk_lite-above ok "insertion/func/SS/clk_lite" "limit $limit ps," \
+    CHECK_DATABASE="$database" CHECK_MODE=func CHECK_CORNER=SS CHECK_INSERTION_LIMITS="clk_lite $limit"
+
+echo "giving a limit to a clock that does not exist"
+expect unknown-clock cannot "" "must give clk_main or clk_lite a limit" \
+    CHECK_DATABASE="$database" CHECK_INSERTION_LIMITS="clk_scan 300"
 
 echo "disconnecting the clock of one bank"
 damage unclocked "$bank
