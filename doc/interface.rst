@@ -381,7 +381,9 @@ point, including in the middle of any transfer.
        partly received is lost, and the next word after the reset starts a
        new operand. A result that was partly sent is not completed. An
        operand whose first word arrives on the second ``clk`` edge after
-       ``aresetn`` falls, or later, may leave its ``ERROR`` bit unset.
+       ``aresetn`` falls, or later, may leave its ``ERROR`` bit unset. A last
+       result word whose handshake completes is counted, also next to a
+       reset.
      - Registers keep their values. ``STATUS`` reads 0 once the lanes are
        empty. Discarded products never set ``DONE``.
    * - ``lite_aresetn`` alone
