@@ -708,9 +708,13 @@ builds it in this order:
 
 The clock nets above the leaves (trunk, gate outputs, spines and the tree
 builder's upper levels) are routed on M6 and M7 alone, and the trunk and
-the gate outputs carry triple width (96 nm) and double spacing there. The
-plan's double width is not used, because the kit's rules M6.W.3 and M7.W.3
-forbid a width that is an even multiple of the 32 nm minimum. The global router
+the gate outputs carry triple width (96 nm) and double spacing on M7. The
+plan's double width is not used, because the kit's rule M7.W.3 forbids a
+width that is an even multiple of the 32 nm minimum. On M6 they keep the
+default rule, because under each M9 strap the power grid's via stacks leave
+an M6 pad on every rail, 216 nm apart, which a wide wire with its spacing
+cannot pass, so the router dropped the wide band to M4 under every strap
+column. The global router
 gives a clock net the lowest layers of its range, so with a range of M4 to
 M7 the trunk ended on M4 and M5. Leaf nets, which reach the register pins,
 are routed as signals, mostly on M2 and M3. Steps 5 to 7 time the tree on a
@@ -721,7 +725,12 @@ kinds of net. Every lane's registers lie in its own channel (see
 record of the tree's versions is ``runs/clock_tree.rst``.
 
 An SRAM's arrival counts as its clock-pin arrival plus its internal latency
-L, 40 ps for a ``fakeram_256x128`` and 30 ps for a ``fakeram_256x64``.
+L, 40 ps for a ``fakeram_256x128`` and 30 ps for a ``fakeram_256x64``. The
+targets hold with the 5% OCV: insertion delay is the latest late arrival
+from the ideal edge at the ``clk`` port, and skew the late arrival of one
+sink against the early arrival of another, less the spread of the last pin
+that their paths share. The release's figures below come from the own
+check of commit c56d30a on its 1.1 GHz layout, rebuilt from commit 17f46f1.
 
 .. list-table:: Clock targets, at each corner
    :header-rows: 1
@@ -729,16 +738,16 @@ L, 40 ps for a ``fakeram_256x128`` and 30 ps for a ``fakeram_256x64``.
 
    * - Figure
      - Limit
-     - Release run
+     - Release
    * - Insertion delay from ``clk``, ``clk_main``, SS
      - 350 ps
-     - 344.3 ps
+     - 372.1 ps, misses (344.3 ps midpoint)
    * - Insertion delay from ``clk``, ``clk_lite``, SS
      - 420 ps
-     - 322.1 ps
+     - 345.6 ps
    * - Skew over registers and SRAM clock pins, with L
      - 80 ps
-     - 67.2 ps SS, 53.2 ps TT, 52.6 ps FF
+     - 98.2 ps SS, misses; 73.7 ps TT, 70.0 ps FF
 
 
 Power

@@ -196,12 +196,18 @@ foreach net [dict values $gate_nets] {
 }
 puts "[llength $spine_nets] spines"
 
-# Give the trunk wide wires
-# Triple width and double spacing on M6 and M7 cut the trunk's resistance
-# and shield it from coupling. Double width is not allowed: the kit's rules
-# M6.W.3 and M7.W.3 forbid a width that is an even multiple of the 32 nm
-# minimum, and the layout run of commit 5c34e3b broke them on its trunk.
-create_ndr -name clock_trunk -width {M6:M7 0.096} -spacing {M6:M7 0.064}
+# Give the vertical trunk wide wires
+# Triple width and double spacing on M7 cut the trunk's resistance and
+# shield it from coupling. Double width is not allowed: the kit's rule
+# M7.W.3 forbids a width that is an even multiple of the 32 nm minimum,
+# and the layout run of commit 5c34e3b broke it on its trunk.
+# The horizontal runs on M6 keep the default rule. Under each M9 strap the
+# power grid's via stacks leave an M6 pad on every rail of the strap's net,
+# so a horizontal wire finds 216 nm between the pads of the VDD and VSS
+# columns, and a wide M6 wire needs 96 nm with 72 nm of spacing on each
+# side. The router then dropped the wide band to M4 under every strap
+# column, and the extracted band had four times the estimated resistance.
+create_ndr -name clock_trunk -width {M7 0.096} -spacing {M7 0.064}
 foreach net [concat $trunk_nets [dict values $gate_nets]] {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }

@@ -67,6 +67,12 @@ if {[info exists ::env(FLOW_ECO_EDITS)]} {
   }
 }
 
+# Repair slew and capacitance at the extracted figures
+# The global-route stage repairs them on estimates only, and on the 1.2 GHz
+# layout of commit 2c5e82d one pin came out at 0.3247 ns of slew against
+# 0.32 and one at 23.1 fF against 23.04 once extracted.
+repair_design -slew_margin 10 -cap_margin 5
+
 # Repair setup and hold with the flow's margins
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 50
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
