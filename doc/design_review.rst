@@ -8,7 +8,9 @@ fault that could be shown with a failing case is listed below as R1 to R11.
 Each was fixed in the architecture before the RTL was written, and the last
 column names the testbench run, proof or sign-off check that must show the
 fix. C1 and C2 were found later by reading the design, and P1 to P4 by
-working cases through the ports of the release 1.2 RTL. F1 to F3 come from
+working cases through the ports of the release 1.2 RTL; each of their
+covering runs fails on that RTL and passes on the RTL of commit b8d312b
+(``runs/port_rules.rst``). F1 to F3 come from
 the review of the floorplan change after the first full pass, which
 derived the outline from the 54% target and kept a blocked gap between
 stacked macros. S1 to S5 come from the review of the 1.2 GHz speed grade,

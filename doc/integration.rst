@@ -48,15 +48,18 @@ where the grades differ.
    * - ``clk_main`` mean arrival at SS, TT, FF
      - 316.7, 253.1, 219.7 ps
      - 304.0, 243.4, 211.8 ps
-   * - ``clk_main`` register insertion at SS (limit 350 ps)
+   * - ``clk_main`` register insertion at SS, midpoints
      - 277.1 to 344.3 ps
      - 273.8 to 326.8 ps
-   * - ``clk_lite`` register insertion at SS (limit 420 ps)
+   * - ``clk_main`` latest late arrival at SS with the 5% OCV (limit 350 ps)
+     - 372.1 ps, misses
+     - not measured
+   * - ``clk_lite`` register insertion at SS, midpoints (limit 420 ps)
      - 316.1 to 322.1 ps
      - 294.3 to 302.2 ps
-   * - Skew at SS, SRAM latency counted (limit 80 ps)
-     - 67.2 ps
-     - 53.0 ps
+   * - Skew at SS, SRAM latency counted, with the 5% OCV (limit 80 ps)
+     - 98.2 ps, misses (67.2 ps between midpoints)
+     - not measured (53.0 ps between midpoints)
    * - Power on the workload (of which SRAMs)
      - 169.8 mW (124.6 mW)
      - 184.7 mW (135.7 mW)
@@ -227,10 +230,13 @@ chip's 550 MHz clock.
 
 Balance your tree to the mean arrival of ``clk_main``. The specification
 limits the insertion delay to 350 ps for ``clk_main`` and 420 ps for
-``clk_lite`` at SS and the skew to 80 ps. The release run meets them with
-344.3 ps, 322.1 ps and a skew of 67.2 ps at SS (53.2 ps at TT, 52.6 ps at
-FF). The timing models give the range as the ``clk`` pin's clock tree
-paths. ``make checks`` writes the tree report traced from the ``clk`` port
+``clk_lite`` at SS with the 5% OCV, and the skew to 80 ps. Measured with the
+OCV, the 1.1 GHz release reaches 372.1 ps for ``clk_main`` and 345.6 ps for
+``clk_lite``, and a skew of 98.2 ps at SS (73.7 ps at TT, 70.0 ps at FF),
+so it misses the ``clk_main`` limit and the skew limit at SS. The table
+above gives midpoints. The timing models give the range as the ``clk``
+pin's clock tree paths, without the port's driving cell and wire (11.4 ps
+at SS). ``make checks`` writes the tree report traced from the ``clk`` port
 to every register and SRAM clock pin (``build/checks/clock_tree/``).
 
 Driving ``lite_phase``

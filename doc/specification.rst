@@ -1177,8 +1177,12 @@ must be counted.
    * - Result
      - Value
    * - Testbench runs
-     - Pass, every run on the RTL and on both netlists, in the release
-       run
+     - The twelve runs pass on the RTL and on the synthesized and final
+       netlists of each grade, in the release run and in the sign-off runs
+       of ``runs/handshake_layouts.rst``. The eight random-start runs and
+       the 59 port-rule runs pass on the RTL in CI and beside those
+       sign-off runs (``make signoff`` runs both), and the five four-lane
+       runs on the RTL in CI. None of these is made on a netlist
    * - Coverage and mutants
      - 100% of lines and branches, 30 of 30 mutants and 19 of 20 control
        mutants caught, in the release run

@@ -312,6 +312,15 @@ the global route itself. DRC is the detailed router's count of markers.
      - 0
      - 0
      - 30,956 and 30,942
+   * - Operand checks at the handshake, port resets ahead of the logic, spine buffers without the tree builder's root, both grades (commits 3032d15 and 2c5e82d, handshake_layouts.rst)
+     - 3
+     - final
+     - 20.2 and 12.9 (extracted)
+     - 0.0
+     - -5.2 (shift) and 8.1
+     - 0
+     - 0
+     - 30,916 and 30,913
 
 Area is the design area, standard cells, taps and macros together, at the
 last stage that the run reached. The records below give the cause and the
@@ -328,6 +337,10 @@ fix behind each change.
   global placement.
 * Clock tree: the versions of the tree, and what the routed tree of the
   first layout showed.
+* Handshake layouts: both grades laid out from the RTL that judges
+  operands at the handshake, the stops of the round's routing and their
+  fixes, and the clock figures with the 5% OCV.
+* Port rules: the port-rule runs on the RTL before and after the change.
 * Grid via stacks: why the stacks under the straps are two cuts wide.
 * Power grid on M8 and M9: the grids tried against the static drop, and
   why the M8 straps are drawn by script.

@@ -39,8 +39,8 @@ so it is an estimate.
 | Setup slack, SS, extracted | 0 or more | +9.2 ps (func; shift +1,683.5 ps) | release 1.2 run, slack |
 | Hold slack, FF, extracted | 0 or more | +2.8 ps in shift, +8.2 ps in func | release 1.2 run, slack |
 | Port skew at port registers | within 5% of the period | 35.6 ps, passes | release 1.2 run, clocks |
-| Clock skew, SRAM latency counted | at most 80 ps | 67.2 ps SS, 53.2 ps TT, 52.6 ps FF | own check, release 1.2 run |
-| Insertion delay from `clk` | at most 350 ps, 420 ps for `clk_lite` (SS) | 344.3 ps, 322.1 ps for `clk_lite` | own check, release 1.2 run |
+| Clock skew, SRAM latency counted, with the 5% OCV | at most 80 ps | **misses**: 98.2 ps SS, 73.7 ps TT, 70.0 ps FF (67.2 ps SS between midpoints of early and late arrival) | own check of commit c56d30a on the layout rebuilt from 17f46f1 |
+| Insertion delay from `clk`, latest late arrival with the 5% OCV | at most 350 ps, 420 ps for `clk_lite` (SS) | **misses**: 372.1 ps (344.3 ps midpoint), 345.6 ps for `clk_lite`; the SS timing model's `max_clock_tree_path` is 337.5 ps rising and 358.5 ps falling, without the port driver's 11.4 ps | same |
 | Hold buffers | under 10% of cell area | 0.93% (885 buffers) | same |
 | SLVT share of cells | at most 35% | 8.1% (5,310 of 65,921) | same |
 | Utilization, routed | 54% | 54.21% | same |
@@ -67,6 +67,43 @@ views to the ones just built and `record` holding the figures to
 both grades passed (13 of 13 steps each), the round's own
 (`tests/cases/eco_held_damaged.sh`) included.
 
+## Current RTL and its layouts
+
+The RTL since commit 972867c is not released. The stream input now judges
+each operand (lane, `LANE_ENABLE`, order rule) on the edge of its first
+word's handshake and raises every error from that edge, and every port's
+ready and valid clear one register ahead of the reset of the logic behind
+the port, so that no handshake completes on an edge at which that logic
+takes its reset (*Dazaifu-MAC design review*, P1 to P4). `make port-rules`
+shows each case failing on the RTL of 17f46f1 (43 of 59 runs) and passing
+now (59 of 59, `runs/port_rules.rst`). The testbench's twelve runs and eight
+random-start runs, the four-lane runs, the mutants and the coverage pass on
+this RTL in CI, and sign-off's gate-level runs, equivalence and crossings
+passed on both layouts below.
+
+Both grades were laid out from this RTL (`runs/handshake_layouts.rst`),
+and neither is signed off:
+
+| Figure | 1.1 GHz, layout of commit 3032d15 | 1.2 GHz, layout of commit 2c5e82d |
+|---|---|---|
+| Sign-off (`signoff run --record`) | `SIGNOFF FAIL`: 28 passed, `slack` failed on hold in `shift` at FF (-5.2 ps on 2 endpoints, `s_axil_rready` to `u_regfile.s_axil_arready`) | `SIGNOFF FAIL`: 28 passed, `electrical` failed on one pin's slew (0.3247 ns against 0.32) and one pin's capacitance (23.1 fF against 23.04) |
+| Setup at SS, hold at FF | +20.2 ps, +8.0 ps in func | +12.9 ps, +8.1 ps |
+| Insertion delay, latest late arrival with the 5% OCV (limit 350 ps) | 348.9 ps, `clk_lite` 311.0 ps | 341.9 ps, `clk_lite` 312.8 ps |
+| SS timing model's `max_clock_tree_path`, rising and falling | 310.8 ps and 329.9 ps | 311.9 ps and 333.0 ps |
+| Skew with the 5% OCV (limit 80 ps) | **misses**: 97.7 ps SS, 80.8 ps TT | **misses**: 92.4 ps SS |
+
+The flow committed after these layouts has not been run on this RTL: the
+horizontal clock trunk on M6 at the default width (the triple-width rule
+stays on M7, because the power grid's via-stack pads under each M9 strap
+leave no room for it on M6), hold repair in a shift session for the 1.1
+GHz grade too, and the round's repair of slew and capacitance at the
+extracted figures. A trial of the first two on the placement of 17f46f1
+gave 326.5 ps of insertion delay once routed and extracted, with hold
+met in `shift` too. On the 1.2 GHz layout the round's new repair found 10
+slew and 1 capacitance violations and inserted 16 buffers; that trial's
+routing was not finished, so whether sign-off's `electrical` then passes
+has not been shown. The skew under the OCV has no fix yet.
+
 ## Release 1.2
 
 Release 1.2 is commit 680cd21. It holds two grades of the tile on the same
@@ -84,8 +121,11 @@ databases, and the LEF, Liberty and SDC files in `handoff/` and
 `handoff/dazaifu_mac_1g2/` are those views, with timing models of `func`
 and of `shift` at SS, TT and FF for each grade. `doc/integration.rst`
 tells the chip team how to use either grade. Nothing is listed in
-`signoff/pending`. What the release leaves open is below. The commits
-after 680cd21 change records and documents only.
+`signoff/pending`. What the release leaves open is below. Its own clock
+check took the midpoint of each sink's early and late arrival; measured
+with the 5% OCV, its 1.1 GHz grade misses the insertion delay and the skew
+at SS, so that grade is not signed off on them. The commits from 680cd21
+to 17f46f1 change records and documents only.
 
 Release 1.1 is commit d709a0f, signed off by a `make signoff` from a clean
 checkout (`runs/release_run.rst`, fourth rebuild) and by `signoff run
@@ -102,9 +142,10 @@ round, signed off with setup +1.7 ps and hold +2.8 ps.
 The grade is the sign-off level `dazaifu_mac_1g2` (833 ps main clock,
 `signoff/dazaifu_mac_1g2.toml`, `designs/dazaifu_mac_1g2.json`), built
 from the same RTL, top module, constraints and scripts with
-`make ... LEVEL=dazaifu_mac_1g2` into `build/dazaifu_mac_1g2/`. Its flow
-differs only in the round's hold repair in a `shift` session
-(`flow/dazaifu_mac_1g2.tcl`). The figures below come from the release 1.2
+`make ... LEVEL=dazaifu_mac_1g2` into `build/dazaifu_mac_1g2/`. Its release
+flow differed only in the round's hold repair in a `shift` session
+(`flow/dazaifu_mac_1g2.tcl`), which the committed flow now makes in both
+grades (`flow/dazaifu_mac.tcl`). The figures below come from the release 1.2
 run: its sign-off run of the level (`SIGNOFF PASS dazaifu_mac_1g2: 30
 passed; not applicable: frozen, antenna, levels, faults`, `rebuilt` and
 `record` included) and its own steps. Its layout is that of the grade run,
@@ -123,8 +164,8 @@ class figures in `runs/dazaifu_mac_1g2/` were written from that build.
 | Hold slack, FF, extracted | 0 or more | +8.1 ps in func and in shift | release 1.2 run, slack |
 | Reset bound | one main period, 833 ps | 0.833 ns, passes | release 1.2 run, sdc and record |
 | Port skew at port registers | within 5% of the period | 28.5 ps, passes | release 1.2 run, clocks |
-| Clock skew, SRAM latency counted | at most 80 ps | 53.0 ps SS, 44.2 ps TT, 44.9 ps FF | own check, release 1.2 run |
-| Insertion delay from `clk` | at most 350 ps, 420 ps for `clk_lite` (SS) | 326.8 ps, 302.2 ps for `clk_lite` | same |
+| Clock skew, SRAM latency counted | at most 80 ps with the 5% OCV | 53.0 ps SS, 44.2 ps TT, 44.9 ps FF between midpoints of early and late arrival; not measured with the OCV on this layout | own check, release 1.2 run |
+| Insertion delay from `clk` | at most 350 ps, 420 ps for `clk_lite` (SS, 5% OCV) | 326.8 ps, 302.2 ps for `clk_lite` between midpoints; the SS timing model's `max_clock_tree_path` is 341.8 ps; the latest late arrival was not measured on this layout | same |
 | Hold buffers | under 10% of cell area | 0.80% (758 buffers) | same |
 | SLVT share of cells | at most 35% | 8.1% (5,330 of 65,739) | same |
 | Utilization, routed | reported | 54.18% | same |
@@ -147,6 +188,29 @@ for byte (6,227 s), and `signoff run signoff/dazaifu_mac.toml` on it gave
 
 ## What is open
 
+* Measured with the 5% OCV that the targets hold at, release 1.2's 1.1 GHz
+  grade misses the insertion limit (372.1 ps against 350 ps) and the skew
+  limit at SS (98.2 ps against 80 ps), so it is not signed off on either.
+  Its 1.2 GHz grade was not measured so; its midpoints read 326.8 ps and
+  53.0 ps, and its SS model's longest clock path 341.8 ps. The release's
+  own check took the midpoint of early and late arrival, the delay without
+  OCV. The layouts of the current RTL meet the insertion limit (348.9 ps
+  and 341.9 ps) and miss the skew limit (97.7 ps and 92.4 ps).
+* The current RTL has no signed-off layout (*Current RTL and its
+  layouts*). No `make signoff` from a clean checkout has been run on it.
+* The skew under the OCV has no fix yet. The tree balances midpoints to
+  about 70 ps at SS, and the OCV on the branches that two sinks do not
+  share adds about 23 ps; the latest sinks are the SRAM clock pins with
+  their internal latency.
+* Four checks of the port-rule bench were never seen to fail on a bad
+  input: its check of the `clk_lite` phase, the check that no operand
+  arrives inside a `LANE_ENABLE` change, the check that `m_axis_tvalid`
+  does not fall before `m_axis_tready`, and the guard that keeps the
+  unknown-lane case to three lanes (`runs/port_rules.rst`).
+* The 1.2 GHz layout's round was routed with the code of commit 2c5e82d.
+  Commit 3032d15 changes the routing only after a repeated marker, which
+  that round did not reach, so by reading the code the layout is the one
+  that the committed code builds; no rebuild has shown it.
 * Both half-cycle classes of the 1.2 GHz grade keep their slack by the
   flow's sizing and buffering alone (+8.6 ps and +8.7 ps at SS). Their
   cause stays: lane 2's operand address registers stand 232 to 246 um from
@@ -179,10 +243,13 @@ for byte (6,227 s), and `signoff run signoff/dazaifu_mac.toml` on it gave
 * CI's length follows the flow through scan stitching and varied by a
   quarter between runs on a quiet machine: 1,208 s at commit 45ef203, at
   the aim of 20 minutes, and 900 s and 921 s at commits f1d9a92 and
-  bc8c16e.
-* The margins are small: in the 1.1 GHz grade setup +9.2 ps at SS, hold
-  +2.8 ps at FF (in `shift`), and the insertion delay 344.3 ps against
-  350 ps; in the 1.2 GHz grade setup +8.6 ps at SS and hold +8.1 ps at FF.
+  bc8c16e. With the random-start and port-rule runs added it took 1,094 s
+  and 1,052 s at low priority beside layout runs (commits 66e8667 and
+  2434e83).
+* The margins are small: in the 1.1 GHz grade setup +9.2 ps at SS and
+  hold +2.8 ps at FF (in `shift`); in the 1.2 GHz grade setup +8.6 ps at
+  SS and hold +8.1 ps at FF. The 1.1 GHz layout of the current RTL keeps
+  1.1 ps of insertion delay.
 * DRC ran on sampled windows only. On the 1.1 GHz layout: the draws of
   120 of the die's 600 windows of the sign-off and `--release` runs of
   release 1.1 and of release 1.2 (whether runs without `--seed` take the
@@ -198,7 +265,9 @@ for byte (6,227 s), and `signoff run signoff/dazaifu_mac.toml` on it gave
 * Every SRAM timing figure rests on typical-only views with a 10% derate.
 * The plan's double-width trunk is drawn at triple width, because the
   kit's rules M6.W.3 and M7.W.3 forbid a width that is an even multiple of
-  the minimum (specification, Clock distribution).
+  the minimum (specification, Clock distribution). In the committed flow
+  the wide rule holds on M7 only; the released layouts and those of the
+  current RTL carry it on M6 too.
 * One control mutant survives the sign-off run: the term of the
   sequencer's read-after-write check that compares high columns with the
   token three cycles ahead, stuck at 0. `make proof` shows by k-induction
