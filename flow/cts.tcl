@@ -59,7 +59,7 @@ proc clock_buffer {name cell input x y} {
 # Collect the clock sinks
 # Sinks are sorted by the net that feeds them now: the free clock, the lite
 # clock and each lane clock. SRAM clock pins are set aside and join the
-# tree after it is built, one level above the registers beside them.
+# tree after it is built, each behind a buffer of its own.
 set clock_net [[$block findBTerm clk] getNet]
 set lite_gate [$block findInst u_lite_gate.u_cell]
 set lane_gates {}
@@ -260,67 +260,6 @@ foreach net $spine_nets {
 }
 puts "$merged tree builder roots merged into their spine buffers"
 
-# Hang the SRAM clock pins on the tree
-# Each SRAM clock pin joins the net that feeds the leaf buffer nearest to it
-# within its own domain, one level above the registers beside it. Its
-# internal latency of 30 or 40 ps then lands near their arrival. The
-# falling-edge spines' leaves are left out, because an SRAM captures on the
-# rising edge.
-proc leaf_buffers {net} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {![string match BUF* $master]} {
-      continue
-    }
-    set output [[$inst findITerm Y] getNet]
-    set below [leaf_buffers $output]
-    if {[llength $below] == 0} {
-      lappend found $inst
-    } else {
-      lappend found {*}$below
-    }
-  }
-  return $found
-}
-foreach entry $srams {
-  lassign $entry iterm domain
-  lassign [$iterm getAvgXY] found x y
-  set candidates {}
-  if {$domain eq "free"} {
-    dict for {name net} $gate_nets {
-      if {[string match free* $name]} {
-        lappend candidates {*}[leaf_buffers $net]
-      }
-    }
-  } else {
-    set candidates [leaf_buffers [dict get $gate_nets $domain]]
-  }
-  set best ""
-  set best_distance 0
-  foreach buffer $candidates {
-    if {[string match *_fall [$buffer getName]]} {
-      continue
-    }
-    lassign [[$buffer findITerm A] getAvgXY] found bx by
-    set distance [expr {abs($bx - $x) + abs($by - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $buffer
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    error "no leaf buffer for [[$iterm getInst] getName]"
-  }
-  $iterm connect [[$best findITerm A] getNet]
-  puts [format "%s on %s, %.1f um away" [[$iterm getInst] getName] [[[$best findITerm A] getNet] getName] \
-    [expr {$best_distance / double($dbu)}]]
-}
-
 # Legalize the tree
 connect_supplies
 detailed_placement
@@ -344,8 +283,9 @@ proc end_tree_edit {} {
 }
 
 # Read the mean arrival under each spine at SS
-# The mean counts every register clock pin below the spine, with an SRAM's
-# internal latency added to its pin.
+# The mean counts every register clock pin below the spine. The SRAMs hang
+# off the spines (below); one under a spine would count with its internal
+# latency added to its pin.
 proc clock_arrival {pin edge} {
   set vertex [lindex [$pin vertices] 0]
   set paths [$vertex path_iterator $edge max]
@@ -394,6 +334,308 @@ proc spine_arrivals {} {
   return $means
 }
 
+set delay_master [$db findMaster BUFx2_ASAP7_75t_L]
+
+# Balance the spines finely
+# A delay buffer is too coarse a step: in the layout of commit 3032d15 the
+# spine means of one lane lay 26 ps apart once extracted, and the spines'
+# spread was most of the clock skew. Each spine whose mean lies more than
+# 4 ps before the target, the latest spine's mean after the coarse
+# balance, steps its spine buffer down a ladder of weaker buffers, about 5
+# ps a step, round by round. A spine that passes the target by more than
+# 4 ps steps back once and stays there.
+set spine_ladder {BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3 BUFx2}
+set spine_step [dict create]
+set spine_frozen {}
+proc spine_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+proc set_spine_step {net step} {
+  global db spine_ladder spine_step
+  set driver [spine_driver $net]
+  $driver swapMaster [$db findMaster [lindex $spine_ladder $step]_ASAP7_75t_SL]
+  dict set spine_step [$net getName] $step
+}
+proc delay_spine {net suffix} {
+  global block delay_master
+  set driver [spine_driver $net]
+  set input [$driver findITerm A]
+  set name "[$net getName]_delay_$suffix"
+  set buffer [odb::dbInst_create $block $delay_master ${name}_buffer]
+  set delayed [odb::dbNet_create $block $name]
+  $delayed setSigType CLOCK
+  [$buffer findITerm A] connect [$input getNet]
+  $input disconnect
+  $input connect $delayed
+  [$buffer findITerm Y] connect $delayed
+  lassign [$driver getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+proc fine_balance {label target} {
+  global spine_ladder spine_step spine_frozen
+  for {set round 1} {$round <= 8} {incr round} {
+    report_worst_slack -max > /dev/null
+    set means [spine_arrivals]
+    set changed 0
+    begin_tree_edit
+    dict for {net mean} $means {
+      set name [$net getName]
+      set step [expr {[dict exists $spine_step $name] ? [dict get $spine_step $name] : 0}]
+      if {$name in $spine_frozen} {
+        continue
+      }
+      set gap [expr {$target - $mean}]
+      if {$gap < -4.0 && $step > 0} {
+        set_spine_step $net [expr {$step - 1}]
+        lappend spine_frozen $name
+        incr changed
+      } elseif {$gap > 4.0 && $step < [llength $spine_ladder] - 1} {
+        set steps [expr {max(1, min(3, int($gap / 5.0)))}]
+        set_spine_step $net [expr {min($step + $steps, [llength $spine_ladder] - 1)}]
+        incr changed
+      } elseif {$gap > 6.0} {
+        # At the ladder's end, a delay buffer ahead and five steps back
+        delay_spine $net fine$round
+        set_spine_step $net [expr {max(0, $step - 5)}]
+        incr changed
+      }
+    }
+    end_tree_edit
+    puts [format "%s round %d: spine means %.1f to %.1f ps (target %.1f), %d spine buffers resized" $label \
+      $round [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]] $target $changed]
+    if {$changed == 0} {
+      break
+    }
+  }
+  report_worst_slack -max > /dev/null
+  set means [spine_arrivals]
+  dict for {net mean} $means {
+    puts [format "  %-36s %6.1f ps  %s" [$net getName] $mean [[[spine_driver $net] getMaster] getName]]
+  }
+}
+
+# Give each SRAM clock pin a buffer of its own off the spines
+# Each SRAM clock pin gets a BUFx12f beside the pin, fed by a feeder buffer
+# (BUFx12f) beside its domain's clock gate, or for the free clock beside
+# the nearest tap's free buffer, so that no SRAM loads a spine. Hung on
+# the tree nets, the SRAM buffers' long inputs slowed whole spines after
+# they were balanced: in the layout of commit 3032d15 the free spines,
+# which had carried the operand SRAMs until the buffers took them, came
+# out 40 ps before the rest once extracted. Hung on the clock gate's own
+# output, the long SRAM branches slowed the gate's every spine by about
+# 30 ps. Behind the feeder an SRAM arrives a little early, and the SRAM
+# rounds below delay it to the mean.
+proc output_pin {inst} {
+  set iterm [$inst findITerm Y]
+  if {$iterm eq "NULL"} {
+    set iterm [$inst findITerm GCLK]
+  }
+  return $iterm
+}
+proc register_mean {} {
+  global spine_nets falling_spines
+  set total 0.0
+  set count 0
+  foreach net $spine_nets {
+    set edge [expr {[$net getName] in $falling_spines ? "fall" : "rise"}]
+    foreach pin [spine_sinks [get_nets [$net getName]]] {
+      if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        continue
+      }
+      set total [expr {$total + [clock_arrival $pin $edge]}]
+      incr count
+    }
+  }
+  return [expr {$total / $count}]
+}
+set sram_index 0
+set sram_taps {}
+set sram_feeders [dict create]
+begin_tree_edit
+foreach entry $srams {
+  lassign $entry iterm domain
+  lassign [$iterm getAvgXY] found x y
+  set latency [expr {[[[$iterm getInst] getMaster] getName] eq "fakeram_256x128" ? 40.0 : 30.0}]
+  if {$domain eq "free"} {
+    set best ""
+    set best_distance 0
+    dict for {name net} $gate_nets {
+      if {![string match free* $name]} continue
+      set driver [spine_driver $net]
+      lassign [[output_pin $driver] getAvgXY] found bx by
+      set distance [expr {abs($bx - $x) + abs($by - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    set tap $best
+  } else {
+    set tap [dict get $gate_nets $domain]
+  }
+  if {![dict exists $sram_feeders [$tap getName]]} {
+    set driver [spine_driver $tap]
+    lassign [[output_pin $driver] getAvgXY] found dx dy
+    dict set sram_feeders [$tap getName] [clock_buffer clock_sram_feed_[dict size $sram_feeders] BUFx12f_ASAP7_75t_SL \
+      $tap $dx [expr {$dy + 4 * $dbu}]]
+  }
+  set feeder [dict get $sram_feeders [$tap getName]]
+  $iterm disconnect
+  incr sram_index
+  set net [clock_buffer clock_sram_$sram_index BUFx12f_ASAP7_75t_SL $feeder $x $y]
+  $iterm connect $net
+  lappend sram_taps [list $iterm $latency [$net getName] 0]
+  puts "[[$iterm getInst] getName] on [$feeder getName] through clock_sram_${sram_index}_buffer"
+}
+end_tree_edit
+
+# Balance the SRAM clock pins
+# Each round times every SRAM's arrival plus its internal latency against
+# the mean register arrival: more than 16 ps early, it gets a delay buffer
+# ahead of its buffer; more than 4 ps early, its buffer steps down a ladder
+# of weaker buffers; more than 4 ps late, one step back.
+set sram_ladder {BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4}
+proc sram_balance {label rounds} {
+  global sram_taps sram_ladder block db delay_master
+  for {set round 1} {$round <= $rounds} {incr round} {
+    report_worst_slack -max > /dev/null
+    set target [register_mean]
+    set changed 0
+    set worst 0.0
+    set updated {}
+    begin_tree_edit
+    foreach entry $sram_taps {
+      lassign $entry iterm latency net_name step
+      set net [$block findNet $net_name]
+      set buffer [spine_driver $net]
+      set sram_pin [get_pins -of_objects [get_nets $net_name] -filter "direction == input"]
+      set error [expr {[clock_arrival $sram_pin rise] + $latency - $target}]
+      set worst [expr {max($worst, abs($error))}]
+      if {$error < -16.0} {
+        set input [$buffer findITerm A]
+        set name "${net_name}_delay_$label$round"
+        set delay [odb::dbInst_create $block $delay_master ${name}_buffer]
+        set delayed [odb::dbNet_create $block $name]
+        $delayed setSigType CLOCK
+        [$delay findITerm A] connect [$input getNet]
+        $input disconnect
+        $input connect $delayed
+        [$delay findITerm Y] connect $delayed
+        lassign [$buffer getLocation] x y
+        $delay setLocation $x $y
+        $delay setPlacementStatus PLACED
+        incr changed
+      } elseif {$error < -4.0 && $step < [llength $sram_ladder] - 1} {
+        set step [expr {min($step + max(1, int(-$error / 5.0)), [llength $sram_ladder] - 1)}]
+        $buffer swapMaster [$db findMaster [lindex $sram_ladder $step]_ASAP7_75t_SL]
+        incr changed
+      } elseif {$error > 4.0 && $step > 0} {
+        incr step -1
+        $buffer swapMaster [$db findMaster [lindex $sram_ladder $step]_ASAP7_75t_SL]
+        incr changed
+      }
+      lappend updated [list $iterm $latency $net_name $step]
+      puts [format "  %s %+.1f ps from the mean" [[$iterm getInst] getName] $error]
+    }
+    set sram_taps $updated
+    end_tree_edit
+    puts [format "%s round %d: register mean %.1f ps, worst SRAM %.1f ps from it, %d changed" $label $round $target $worst $changed]
+    if {$changed == 0} {
+      break
+    }
+  }
+}
+
+# Speed up the late branches
+# The tree builder balances each spine on its own, and its branches can
+# still differ. Walking down from each spine, a tree buffer whose
+# registers arrive more than 8 ps after the spine's mean is upsized one
+# step, round by round, and the walk does not go below it in that round.
+set tree_ladder {BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f BUFx24}
+proc tree_loads {inst} {
+  set found {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend found [$iterm getInst]
+    }
+  }
+  return $found
+}
+proc branch_mean {inst arrivals} {
+  set total 0.0
+  set count 0
+  foreach load [tree_loads $inst] {
+    set name [$load getName]
+    if {[dict exists $arrivals $name]} {
+      set total [expr {$total + [dict get $arrivals $name]}]
+      incr count
+    } elseif {[string match BUF* [[$load getMaster] getName]]} {
+      lassign [branch_mean $load $arrivals] t c
+      set total [expr {$total + $t}]
+      incr count $c
+    }
+  }
+  return [list $total $count]
+}
+proc speed_up {inst arrivals limit} {
+  global db tree_ladder delay_master
+  set upsized 0
+  foreach load [tree_loads $inst] {
+    set master [[$load getMaster] getName]
+    if {![string match BUF* $master] || [$load getMaster] eq $delay_master || [string match clock_sram_* [$load getName]]} {
+      continue
+    }
+    lassign [branch_mean $load $arrivals] total count
+    if {$count == 0} {
+      continue
+    }
+    set cell [lindex [split $master _] 0]
+    set step [lsearch $tree_ladder $cell]
+    if {$total / $count > $limit && $step >= 0 && $step < [llength $tree_ladder] - 1} {
+      $load swapMaster [$db findMaster [lindex $tree_ladder [expr {$step + 1}]]_ASAP7_75t_SL]
+      incr upsized
+    } else {
+      incr upsized [speed_up $load $arrivals $limit]
+    }
+  }
+  return $upsized
+}
+for {set round 1} {$round <= 3} {incr round} {
+  report_worst_slack -max > /dev/null
+  set upsized 0
+  begin_tree_edit
+  foreach net $spine_nets {
+    set edge [expr {[$net getName] in $falling_spines ? "fall" : "rise"}]
+    set arrivals [dict create]
+    set total 0.0
+    foreach pin [spine_sinks [get_nets [$net getName]]] {
+      set cell [get_cells -of_objects $pin]
+      if {[string match fakeram* [get_property $cell ref_name]]} {
+        continue
+      }
+      set arrival [clock_arrival $pin $edge]
+      dict set arrivals [get_full_name $cell] $arrival
+      set total [expr {$total + $arrival}]
+    }
+    if {[dict size $arrivals] == 0} {
+      continue
+    }
+    set mean [expr {$total / [dict size $arrivals]}]
+    incr upsized [speed_up [spine_driver $net] $arrivals [expr {$mean + 8.0}]]
+  }
+  end_tree_edit
+  puts "late branch round $round: $upsized tree buffers upsized"
+  if {$upsized == 0} {
+    break
+  }
+}
+
 # Balance the spines
 # Each spine whose registers see the clock more than one buffer delay
 # (26 ps) before the latest spine's gets a delay buffer ahead of its
@@ -401,7 +643,6 @@ proc spine_arrivals {} {
 # each spine on its own only. With a 20 ps threshold, on the M3 and M4
 # estimate, each round overshot by a few ps and the latest spine crept up
 # by 21 ps in six rounds.
-set delay_master [$db findMaster BUFx2_ASAP7_75t_L]
 for {set round 1} {$round <= 10} {incr round} {
   report_worst_slack -max > /dev/null
   set means [spine_arrivals]
@@ -438,16 +679,24 @@ for {set round 1} {$round <= 10} {incr round} {
   }
 }
 
+report_worst_slack -max > /dev/null
+set fine_target [tcl::mathfunc::max {*}[dict values [spine_arrivals]]]
+fine_balance "fine balance" $fine_target
+
 # Raise the early leaves
 # Within a spine the tree builder's leaves spread by up to 70 ps, and in the
 # first layout run with these spines four stream input registers, on the
 # earliest leaves, arrived 46 ps before the mean (the port skew limit is
-# 45 ps). Each leaf buffer whose registers arrive more than 25 ps before the
-# mean of all registers gets a delay buffer ahead of it, in two rounds.
+# 45 ps). Each leaf buffer whose registers arrive more than 14 ps before the
+# mean of all registers gets a delay buffer ahead of it, in up to three
+# rounds. Registers hung beside buffers on a branch net get a delay buffer
+# of their own instead, because delaying the branch buffer would delay
+# every leaf below it: on a trial tree one register so delayed a branch of
+# 200 registers by 36 ps.
 proc register_edge {pin} {
   return [expr {[string match SDFL* [get_property [get_cells -of_objects $pin] ref_name]] ? "fall" : "rise"}]
 }
-for {set round 1} {$round <= 2} {incr round} {
+for {set round 1} {$round <= 3} {incr round} {
   report_worst_slack -max > /dev/null
   set leaves [dict create]
   set total 0.0
@@ -471,11 +720,40 @@ for {set round 1} {$round <= 2} {incr round} {
   set added 0
   begin_tree_edit
   dict for {leaf arrival} $leaves {
-    if {$arrival >= $mean - 25.0} {
+    if {$arrival >= $mean - 14.0} {
       continue
     }
     set driver [$block findInst $leaf]
     if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    # A branch buffer that drives registers beside its buffers keeps its
+    # timing: those registers move behind a delay buffer of their own.
+    set output [[$driver findITerm Y] getNet]
+    set side {}
+    set branch 0
+    foreach iterm [$output getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set branch 1
+      } else {
+        lappend side $iterm
+      }
+    }
+    if {$branch} {
+      set name "[$output getName]_side_$round"
+      set buffer [odb::dbInst_create $block $delay_master ${name}_buffer]
+      set delayed [odb::dbNet_create $block $name]
+      $delayed setSigType CLOCK
+      [$buffer findITerm A] connect $output
+      [$buffer findITerm Y] connect $delayed
+      foreach iterm $side {
+        $iterm disconnect
+        $iterm connect $delayed
+      }
+      lassign [[lindex $side 0] getAvgXY] found x y
+      place_cell $buffer $x $y
+      incr added
       continue
     }
     set input [$driver findITerm A]
@@ -499,171 +777,12 @@ for {set round 1} {$round <= 2} {incr round} {
   }
 }
 
-# Give each SRAM clock pin a buffer of its own at its best tap
-# Beside an SRAM the registers are its falling-edge input registers, so
-# the rising-edge leaf nearest to it can lie far off, and its pin arrived up
-# to 45 ps after the registers' mean once the falling-edge spines stood
-# apart; hung straight on a tree net, its 25 fF pin at the end of a long
-# branch came 40 to 60 ps later than estimated, and behind a BUFx4 it
-# still came 55 ps after that buffer's input. Each SRAM clock pin now
-# gets a BUFx12f beside the pin, driven from the output of the tree buffer
-# within 60 um (or the nearest one, if none is that close), above the
-# leaves and on a rising-edge spine of its own domain, whose arrival plus
-# the buffer's delay and the SRAM's internal latency comes nearest the mean
-# arrival at the registers.
-proc tree_buffers {net} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set output [[$inst findITerm Y] getNet]
-    foreach load [$output getITerms] {
-      if {[$load isInputSignal] && [string match BUF* [[[$load getInst] getMaster] getName]]} {
-        lappend found $inst {*}[tree_buffers $output]
-        break
-      }
-    }
-  }
-  return $found
-}
-report_worst_slack -max > /dev/null
-set total 0.0
-set count 0
-foreach net $spine_nets {
-  set edge [expr {[$net getName] in $falling_spines ? "fall" : "rise"}]
-  foreach pin [spine_sinks [get_nets [$net getName]]] {
-    if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
-      continue
-    }
-    set total [expr {$total + [clock_arrival $pin $edge]}]
-    incr count
-  }
-}
-set target [expr {$total / $count}]
-set sram_buffer_delay 25.0
-set sram_index 0
-set sram_taps {}
-puts [format "mean register arrival %.1f ps over %d registers" $target $count]
-begin_tree_edit
-foreach entry $srams {
-  lassign $entry iterm domain
-  lassign [$iterm getAvgXY] found x y
-  set latency [expr {[[[$iterm getInst] getMaster] getName] eq "fakeram_256x128" ? 40.0 : 30.0}]
-  set candidates {}
-  dict for {name net} $gate_nets {
-    if {$name eq $domain || ($domain eq "free" && [string match free* $name])} {
-      foreach spine [$net getITerms] {
-        if {![$spine isInputSignal]} continue
-        set top [$spine getInst]
-        if {[regexp {_fall_} [$top getName]]} continue
-        lappend candidates $top {*}[tree_buffers [[$top findITerm Y] getNet]]
-      }
-    }
-  }
+sram_balance sram 6
 
-  # Leave out the delay buffers
-  # A BUFx2 delay buffer drives one spine or leaf buffer. In the first
-  # clean rebuild the tap rounds hung three SRAM buffers on the one ahead
-  # of lane 0's north spine, whose slew then reached 185 ps, and the spine's
-  # 1,276 registers came 70 ps late.
-  set candidates [lmap buffer $candidates {
-    if {[$buffer getMaster] eq $delay_master} continue
-    set buffer
-  }]
-  set reach [expr {60 * $dbu}]
-  set nearest_distance ""
-  foreach buffer $candidates {
-    lassign [[$buffer findITerm Y] getAvgXY] found bx by
-    set distance [expr {abs($bx - $x) + abs($by - $y)}]
-    if {$nearest_distance eq "" || $distance < $nearest_distance} {
-      set nearest_distance $distance
-    }
-  }
-  if {$nearest_distance ne "" && $nearest_distance > $reach} {
-    puts [format "%s: nearest tree buffer %.1f um away" [[$iterm getInst] getName] [expr {$nearest_distance / double($dbu)}]]
-    set reach $nearest_distance
-  }
-  set best ""
-  set best_error 0
-  foreach buffer $candidates {
-    lassign [[$buffer findITerm Y] getAvgXY] found bx by
-    if {abs($bx - $x) + abs($by - $y) > $reach} {
-      continue
-    }
-    set arrival [clock_arrival [get_pins [string map {\\ {}} [$buffer getName]]/Y] rise]
-    set error [expr {abs($arrival + $sram_buffer_delay + $latency - $target)}]
-    if {$best eq "" || $error < $best_error} {
-      set best $buffer
-      set best_error $error
-    }
-  }
-  if {$best eq ""} {
-    error "no tree buffer for [[$iterm getInst] getName]"
-  }
-  incr sram_index
-  set net [clock_buffer clock_sram_$sram_index BUFx12f_ASAP7_75t_SL [[$best findITerm Y] getNet] $x $y]
-  $iterm disconnect
-  $iterm connect $net
-  lappend sram_taps [list $iterm [lsort -unique $candidates] $reach $latency [$net getName]]
-  puts [format "%s on %s through clock_sram_%d_buffer, %.1f ps from the mean" [[$iterm getInst] getName] \
-    [[[$best findITerm Y] getNet] getName] $sram_index $best_error]
-}
-end_tree_edit
+fine_balance "final balance" $fine_target
+sram_balance "sram final" 3
 
-# Correct the SRAM taps on the timed tree
-# The first choice assumes a buffer delay. Twice, each SRAM's arrival plus
-# its latency is timed with its buffer in place, and its buffer moves to the
-# tap, within 100 um, whose arrival is off by as much the other way.
-for {set round 1} {$round <= 2} {incr round} {
-  report_worst_slack -max > /dev/null
-  set moved 0
-  set worst 0.0
-  begin_tree_edit
-  foreach entry $sram_taps {
-    lassign $entry iterm candidates reach latency net_name
-    set sram_pin [get_pins -of_objects [get_nets $net_name] -filter "direction == input"]
-    set buffer [lindex [lmap it [[$block findNet $net_name] getITerms] {
-      if {![$it isOutputSignal]} continue
-      $it getInst
-    }] 0]
-    set tap_net [[$buffer findITerm A] getNet]
-    set tap_driver [lindex [lmap it [$tap_net getITerms] {
-      if {![$it isOutputSignal]} continue
-      $it getInst
-    }] 0]
-    set error [expr {[clock_arrival $sram_pin rise] + $latency - $target}]
-    set worst [expr {max($worst, abs($error))}]
-    set wanted [expr {[clock_arrival [get_pins [string map {\\ {}} [$tap_driver getName]]/Y] rise] - $error}]
-    lassign [$iterm getAvgXY] found x y
-    set best ""
-    set best_miss 0
-    foreach candidate $candidates {
-      lassign [[$candidate findITerm Y] getAvgXY] found bx by
-      if {abs($bx - $x) + abs($by - $y) > max($reach, 100 * $dbu)} {
-        continue
-      }
-      set miss [expr {abs([clock_arrival [get_pins [string map {\\ {}} [$candidate getName]]/Y] rise] - $wanted)}]
-      if {$best eq "" || $miss < $best_miss} {
-        set best $candidate
-        set best_miss $miss
-      }
-    }
-    if {$best ne "" && $best ne $tap_driver} {
-      [$buffer findITerm A] disconnect
-      [$buffer findITerm A] connect [[$best findITerm Y] getNet]
-      incr moved
-    }
-    puts [format "  %s %+.1f ps from the mean, now on %s" [[$iterm getInst] getName] $error \
-      [[[$buffer findITerm A] getNet] getName]]
-  }
-  end_tree_edit
-  puts [format "SRAM tap round %d: worst SRAM %.1f ps from the mean, %d buffers moved" $round $worst $moved]
-}
+
 connect_supplies
 begin_tree_edit
 detailed_placement
