@@ -52,6 +52,7 @@ blocks_file = os.path.join(work_dir, "blocks.txt")
 status_file = os.path.join(work_dir, "markers.txt")
 seen_file = os.path.join(work_dir, "seen.txt")
 neighbour_file = os.path.join(work_dir, "neighbours.txt")
+shorted_file = os.path.join(work_dir, "shorted.txt")
 
 
 class Failure(Exception):
@@ -465,6 +466,11 @@ def window_markers(design, block, names):
 
 def count_markers(report, blocks, units):
     """Count a router report's markers, less those against the pass's own obstructions."""
+    return len(counted_markers(report, blocks, units))
+
+
+def counted_markers(report, blocks, units):
+    """List a router report's markers, less those against the pass's own obstructions."""
     if not os.path.exists(report):
         raise Failure(f"missing {report}, the router's markers")
     with open(report) as channel:
@@ -473,7 +479,7 @@ def count_markers(report, blocks, units):
     markers = read_markers(report, units)
     if len(markers) != len(chunks):
         raise Failure(f"{report}: {len(chunks)} markers, {len(markers)} read")
-    counted = 0
+    counted = []
     for chunk, (kind, nets, layer, box) in zip(chunks, markers):
         sources = next((line.split()[1:] for line in chunk.split("\n") if line.strip().startswith("srcs:")), [])
         scratch = "obstruction:" in sources and any(
@@ -481,7 +487,7 @@ def count_markers(report, blocks, units):
         if scratch:
             print(f"eco_held: marker {kind} on {layer} at {box} is against an obstruction of this pass only")
         else:
-            counted += 1
+            counted.append((kind, nets, layer, box))
     return counted
 
 
@@ -590,6 +596,26 @@ def route():
     markers = count_markers(report, blocks, block.getDbUnitsPerMicron())
     print(f"eco_held: {markers} markers after routing the changed nets")
 
+    # Route again a held net that a changed net had to cross
+    # Where a changed net can reach its pin only across a held net's wire,
+    # the router draws a short against the held wire. When every marker
+    # pairs a changed net with held nets, those held nets are listed, and
+    # the copy step makes the pass fail and has the next pass route them
+    # again with the changed nets.
+    if os.path.exists(shorted_file):
+        os.remove(shorted_file)
+    shorted = set()
+    if markers > 0:
+        found = counted_markers(report, blocks, block.getDbUnitsPerMicron())
+        if all(wanted.intersection(marker[1]) and set(marker[1]) - wanted for marker in found):
+            for kind, nets, layer, box in found:
+                print(f"eco_held: marker {kind} on {layer} at {box}: {' '.join(nets)}")
+                shorted.update(name for name in nets if name not in wanted)
+            with open(shorted_file, "w") as channel:
+                channel.write("".join(f"{name}\n" for name in sorted(shorted)))
+            print(f"eco_held: {len(shorted)} held nets met by changed nets, routed again next pass: "
+                  f"{' '.join(sorted(shorted))}")
+
     # Check and write the wires
     problems = check_opens(block, changed)
     for problem in problems:
@@ -602,10 +628,28 @@ def route():
         wires.append((name, decode(net.getWire())))
     write_wires(wires_file, wires)
     print(f"eco_held: {len(wires)} wires written")
-    if markers > 0:
+    if markers > 0 and not shorted:
         raise Failure(f"the changed nets leave {markers} router markers")
     if problems:
         raise Failure(f"{len(problems)} pins of changed nets are not joined")
+
+
+def write_neighbours(block, names):
+    """Add held nets, with their global-route guides, to those the next pass routes again."""
+    with open(neighbour_file, "a") as channel:
+        for name in names:
+            net = block.findNet(name)
+            if net is None or net.getWire() is None or not net.getGuides():
+                raise Failure(f"held net {name} has no wire or no global-route guides to route again")
+            channel.write(f"net {name}\n")
+            for guide in net.getGuides():
+                box = guide.getBox()
+                via_layer = guide.getViaLayer()
+                channel.write(" ".join([guide.getLayer().getName(),
+                                        "-" if via_layer is None else via_layer.getName(),
+                                        str(box.xMin()), str(box.yMin()), str(box.xMax()), str(box.yMax()),
+                                        str(int(guide.isCongested())), str(int(guide.isConnectedToTerm())),
+                                        str(int(guide.isJumper()))]) + "\n")
 
 
 def apply():
@@ -614,6 +658,21 @@ def apply():
     design = start(threads)
     tcl(design, f"read_db {build_dir}/{eco_stage}.odb")
     block = openroad.get_db_block()
+
+    # Fail a pass whose routing crossed held nets
+    # Those held nets take their global-route guides into the next pass,
+    # which routes them again with the changed nets. Nothing is copied.
+    if os.path.exists(shorted_file):
+        with open(shorted_file) as channel:
+            shorted = sorted({line.strip() for line in channel if line.strip()} - set(neighbours))
+        os.remove(shorted_file)
+        if not shorted:
+            raise Failure("held nets crossed again that are already routed again")
+        write_neighbours(block, shorted)
+        with open(status_file, "w") as channel:
+            channel.write(f"{len(shorted)}\n")
+        print(f"eco_held: {len(shorted)} held nets to route again in the next pass: {' '.join(shorted)}")
+        return
     wires = read_wires(wires_file)
     names = [name for name, ops in wires]
     if sorted(names) != sorted(changed):
@@ -666,20 +725,7 @@ def apply():
                     seen.add(key)
         again -= set(neighbours)
         if again:
-            with open(neighbour_file, "a") as channel:
-                for name in sorted(again):
-                    net = block.findNet(name)
-                    if net is None or net.getWire() is None or not net.getGuides():
-                        raise Failure(f"held net {name} has no wire or no global-route guides to route again")
-                    channel.write(f"net {name}\n")
-                    for guide in net.getGuides():
-                        box = guide.getBox()
-                        via_layer = guide.getViaLayer()
-                        channel.write(" ".join([guide.getLayer().getName(),
-                                                "-" if via_layer is None else via_layer.getName(),
-                                                str(box.xMin()), str(box.yMin()), str(box.xMax()), str(box.yMax()),
-                                                str(int(guide.isCongested())), str(int(guide.isConnectedToTerm())),
-                                                str(int(guide.isJumper()))]) + "\n")
+            write_neighbours(block, sorted(again))
             print(f"eco_held: {len(again)} held nets to route again in the next pass: {' '.join(sorted(again))}")
         return
     print("eco_held: no marker on a changed net")
