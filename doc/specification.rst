@@ -691,20 +691,29 @@ builds it in this order:
    its falling-edge registers (the SRAM input registers), because a buffer
    passes a falling edge about 30 ps later than a rising one at SS. The
    tree builder makes only the leaf clusters under the spines.
+#. Each SRAM clock pin gets a buffer (BUFx12f, SLVT) beside it, fed by one
+   feeder buffer (BUFx12f) beside its domain's clock gate, or beside the
+   nearest tap's free buffer for the free clock, so that no SRAM loads a
+   spine.
+#. A tree buffer whose registers see the clock more than 8 ps after its
+   spine's mean is upsized one step, round by round.
 #. A spine whose registers see the clock more than one buffer delay (26 ps)
    before the latest spine's gets a delay buffer ahead of it, round by
    round, because the tree builder balances each spine on its own. The
    falling-edge spines are timed on the falling edge.
-#. A leaf whose registers see the clock more than 25 ps before the mean of
+#. Each spine then steps its buffer down a ladder of weaker buffers, about
+   5 ps a step, until its mean lies within 4 ps of the latest spine's mean
+   after step 7; at the ladder's end it gets another delay buffer.
+#. A leaf whose registers see the clock more than 14 ps before the mean of
    all registers gets a delay buffer ahead of it, so that the registers at
-   the ports stay within the 5% port skew.
-#. Each SRAM clock pin gets a buffer (BUFx12f, SLVT) beside it, fed from the
-   tree buffer in its own domain whose arrival, with the buffer and the
-   SRAM's internal latency, comes nearest the mean register arrival. The
-   stage then times each SRAM with its buffer in place and moves the buffer
-   twice to the tap that its error calls for. The delay buffers of steps 5
-   and 6 are never taken as taps, because an SRAM buffer on one of them
-   slows every register behind it.
+   the ports stay within the 5% port skew. Registers hung beside buffers on
+   a branch net get a delay buffer of their own instead, so that the
+   branch's other leaves keep their timing.
+#. Each SRAM's arrival plus its internal latency is brought to the mean
+   register arrival: more than 16 ps early, its buffer gets a delay buffer
+   ahead of it; more than 4 ps early, its buffer steps down a ladder of
+   weaker buffers; more than 4 ps late, one step back. Steps 8 and 10 are
+   then repeated once.
 
 The clock nets above the leaves (trunk, gate outputs, spines and the tree
 builder's upper levels) are routed on M6 and M7 alone, and the trunk and
@@ -717,7 +726,7 @@ cannot pass, so the router dropped the wide band to M4 under every strap
 column. The global router
 gives a clock net the lowest layers of its range, so with a range of M4 to
 M7 the trunk ended on M4 and M5. Leaf nets, which reach the register pins,
-are routed as signals, mostly on M2 and M3. Steps 5 to 7 time the tree on a
+are routed as signals, mostly on M2 and M3. Steps 6 to 10 time the tree on a
 global route of the whole design, rerouted incrementally after each edit,
 because one placement estimate for every clock net cannot follow both
 kinds of net. Every lane's registers lie in its own channel (see

@@ -252,3 +252,56 @@ design gives the trunk at SS::
    * - Registers of ``clk_lite``
      - 304.3 to 311.4 ps
      - 292.9 to 299.1 ps
+
+Balanced for the skew with the OCV
+----------------------------------
+
+Measured with the 5% OCV (late arrival of one sink against early arrival
+of another, less the common path's spread), the skew of every layout
+missed 80 ps: 98.2 ps on release 1.2's 1.1 GHz layout, 97.7 ps on the 1.1
+GHz layout of commit 3032d15 and 92.4 ps on the 1.2 GHz layout of commit
+2c5e82d. Grouped by spine, the extracted 1.1 GHz layout of 3032d15 gave
+these midpoint arrivals at SS::
+
+    clock_spine_free0_south      462 registers  mean 273.9 ps
+    clock_spine_lane1_south     1257 registers  mean 279.4 ps
+    clock_spine_lane1_north     1321 registers  mean 305.7 ps
+    clock_spine_lane2_south_fall 254 registers  mean 318.8 ps
+    SRAM clock pins with L        18 pins       292.4 to 331.6 ps
+
+Three causes made the spread. The delay-buffer step of 26 ps left spines
+up to 26 ps apart (lane 1's two spines above). The SRAM pins loaded the
+free spines while they were balanced and then moved behind buffers of
+their own, which left those spines 40 ps early. And the accumulator SRAMs,
+tapped on the spine nets, came up to 43 ps after the register mean.
+
+The tree stage now gives each SRAM its buffer before any balancing, fed by
+a feeder buffer beside its domain's clock gate, upsizes late branches,
+steps each spine buffer down a ladder of weaker buffers after the coarse
+rounds until every spine lies within 4 ps of the latest, gives registers
+beside branch buffers delay buffers of their own, and balances each SRAM
+with delay buffers and a ladder on its buffer (specification, Clock
+distribution). Trials of the tree stage alone on the 1.1 GHz placement of
+the current RTL, judged by the own clock-tree check at SS on the tree's
+global routes, gave (skew with the OCV, between midpoints, insertion):
+
+    stage of commit a04d56c                      107.7 ps  83.5 ps  362.0 ps
+    + spine ladder                               120.2 ps  93.3 ps  373.8 ps
+    + SRAMs off the spines, late branches,       80.2 ps  53.4 ps  365.9 ps
+      SRAM taps moved as before
+    + SRAM feeders, SRAM rounds, side registers   54.6 ps  32.0 ps  335.9 ps
+
+The second trial shows the first cause alone is not enough: balanced with
+the SRAMs still on the tree nets, the free spines fell back when the SRAM
+buffers took them. In the third, one register beside the buffers of a
+branch net pulled that branch's 200 registers 36 ps late through the
+early-leaf round, and SRAM buffers moved onto spine nets slowed those
+spines again. A fourth trial hung the SRAM buffers straight on the clock
+gates' outputs, which slowed every spine of a gate by about 30 ps, and was
+stopped; the feeder buffer replaced it.
+
+Both grades were then laid out with this stage (layout run of commit
+7ba20cf, see README, Current RTL and its layouts). Extracted, the own
+check read at SS a skew of 56.6 ps (limit 80) and an insertion delay of
+326.1 ps at 1.2 GHz on the final database, and 52.0 ps and 312.5 ps at
+1.1 GHz on the routed database before the engineering change round.

@@ -50,19 +50,23 @@ run_check clock_tree_report ${mode}_$corner {
   }
 
   # Name the role of a clock cell
-  # The trunk, taps, spines, their delay buffers and the SRAM clock buffers
-  # are named by the tree stage, and the tree builder's buffers begin with
-  # clkbuf.
+  # The trunk, taps, spines, their delay buffers, the SRAM feeders and
+  # clock buffers with their delay buffers, and the delay buffers of early
+  # leaves and of registers beside branch buffers are named by the tree
+  # stage, and the tree builder's buffers begin with clkbuf.
   proc role {name ref} {
     switch -regexp -- $name {
       {^clock_root_buffer$} {return root}
       {^clock_turn_buffer$} {return repeater}
       {^clock_band_buffer$} {return band}
       {^clock_free_\d+_buffer$} {return free}
-      {^clock_spine_(.+)_delay_\d+_buffer$} {return delay}
+      {^clock_spine_(.+)_delay_(fine)?\d+_buffer$} {return delay}
       {^clock_spine_(.+)_buffer$} {return spine}
+      {^clock_sram_feed_\d+_buffer$} {return feed}
+      {^clock_sram_\d+_delay_.+_buffer$} {return sram_delay}
       {^clock_sram_\d+_buffer$} {return sram}
       {_early_\d+_buffer$} {return early}
+      {_side_\d+_buffer$} {return side}
       {^clkbuf_} {return branch}
     }
     if {[string match ICG* $ref]} {
@@ -98,7 +102,7 @@ run_check clock_tree_report ${mode}_$corner {
         set cell_spine $spine
         set cell_tap $tap
         if {$kind in {delay spine}} {
-          regexp {^clock_spine_(.+?)(_delay_\d+)?_buffer$} $name -> cell_spine
+          regexp {^clock_spine_(.+?)(_delay_(fine)?\d+)?_buffer$} $name -> cell_spine
         }
         if {$kind in {gate free}} {
           set cell_tap $name
@@ -241,7 +245,8 @@ run_check clock_tree_report ${mode}_$corner {
   set labels {
     root "root" repeater "trunk repeater" band "band" gate "tap, clock gate" free "tap, free buffer"
     delay "spine delay" spine "spine" branch "branch (tree builder)" early "early-leaf delay"
-    leaf "leaf (tree builder)" sram "SRAM buffer"
+    leaf "leaf (tree builder)" side "side-register delay" feed "SRAM feeder"
+    sram_delay "SRAM delay" sram "SRAM buffer"
   }
   dict for {kind label} $labels {
     set members [lmap {name cell} $cells {

@@ -43,7 +43,7 @@ if {[llength $scan_flops]} {
 # Count budgets from the clock arrival
 # Sign-off counts each port budget from the clock arrival at the register
 # nearest the mean arrival. At SS in this database:
-#   clk_scan   326.7 ps late,  281.1 ps early at gen_lane[1].u_lane.u_acc.read_low[3]$_SDFF_PP0_/CLK (mean 303.9 ps)
+#   clk_scan   310.3 ps late,  267.3 ps early at gen_lane[2].u_lane.u_resolve.low_limb[24]$_DFFE_PP_/CLK (mean 288.8 ps)
 # A max input delay adds the late arrival to the budget and a min input
 # delay the early one, and an output delay subtracts them.
 
@@ -51,7 +51,7 @@ if {[llength $scan_flops]} {
 # The resets are held high through shift, so they are timed as ordinary
 # inputs here.
 set shift_inputs [all_inputs -no_clocks]
-set_input_delay -clock clk_scan -max 3326.7 $shift_inputs ;# 3000 + 326.7
-set_input_delay -clock clk_scan -min 281.1 $shift_inputs ;# 0 + 281.1
-set_output_delay -clock clk_scan -max 2673.3 [all_outputs] ;# 3000 - 326.7
-set_output_delay -clock clk_scan -min -281.1 [all_outputs] ;# 0 - 281.1
+set_input_delay -clock clk_scan -max 3310.3 $shift_inputs ;# 3000 + 310.3
+set_input_delay -clock clk_scan -min 267.3 $shift_inputs ;# 0 + 267.3
+set_output_delay -clock clk_scan -max 2689.7 [all_outputs] ;# 3000 - 310.3
+set_output_delay -clock clk_scan -min -267.3 [all_outputs] ;# 0 - 267.3

@@ -43,7 +43,7 @@ if {[llength $scan_flops]} {
 # Count budgets from the clock arrival
 # Sign-off counts each port budget from the clock arrival at the register
 # nearest the mean arrival. At TT in this database:
-#   clk_scan   261.1 ps late,  225.6 ps early at gen_lane[1].u_lane.u_operand.u_sram_a.macro_write_data[4]$_DFF_N_/CLK (mean 243.4 ps)
+#   clk_scan   245.9 ps late,  212.4 ps early at gen_lane[1].u_lane.u_resolve.low_limb[20]$_DFFE_PP_/CLK (mean 229.1 ps)
 # A max input delay adds the late arrival to the budget and a min input
 # delay the early one, and an output delay subtracts them.
 
@@ -51,7 +51,7 @@ if {[llength $scan_flops]} {
 # The resets are held high through shift, so they are timed as ordinary
 # inputs here.
 set shift_inputs [all_inputs -no_clocks]
-set_input_delay -clock clk_scan -max 3261.1 $shift_inputs ;# 3000 + 261.1
-set_input_delay -clock clk_scan -min 225.6 $shift_inputs ;# 0 + 225.6
-set_output_delay -clock clk_scan -max 2738.9 [all_outputs] ;# 3000 - 261.1
-set_output_delay -clock clk_scan -min -225.6 [all_outputs] ;# 0 - 225.6
+set_input_delay -clock clk_scan -max 3245.9 $shift_inputs ;# 3000 + 245.9
+set_input_delay -clock clk_scan -min 212.4 $shift_inputs ;# 0 + 212.4
+set_output_delay -clock clk_scan -max 2754.1 [all_outputs] ;# 3000 - 245.9
+set_output_delay -clock clk_scan -min -212.4 [all_outputs] ;# 0 - 212.4

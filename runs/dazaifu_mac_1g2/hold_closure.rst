@@ -22,7 +22,7 @@ Figures
 
 .. Begin of the figures written by scripts/layout_report.sh hold_closure.
 
-Figures of the 1.2 GHz layout run of commit 29ad16f (``build/dazaifu_mac_1g2/flow``),
+Figures of the layout run of commit 7ba20cf (``build/dazaifu_mac_1g2/flow``),
 read from its extracted parasitics in one session for each mode and corner.
 
 .. list-table:: Worst hold slack (ps) and hold buffers by class
@@ -42,75 +42,75 @@ read from its extracted parasitics in one session for each mode and corner.
    * - SRAM inputs
      - 2,088
      - 2,088
-     - 370.0
-     - 413.6
-     - 4,953.5
-     - 4,997.1
+     - 371.2
+     - 420.4
+     - 4,954.7
+     - 5,003.9
      - 0
      - 0.00
      - 0.000%
    * - SRAM outputs
      - 1,404
      - 1,404
-     - 194.7
-     - 175.3
-     - 194.7
-     - 175.3
+     - 191.5
+     - 181.3
+     - 191.5
+     - 181.3
      - 0
      - 0.00
      - 0.000%
    * - Scan
-     - 11,010
-     - 11,030
+     - 11,024
+     - 11,044
      - 8.1
-     - 26.3
+     - 19.1
      - 8.1
-     - 26.3
-     - 555
-     - 56.67
-     - 0.586%
+     - 19.1
+     - 523
+     - 53.40
+     - 0.554%
    * - Reset
-     - 1,543
-     - 1,543
-     - 21.7
-     - 53.6
-     - 21.7
-     - 53.6
-     - 6
-     - 0.58
-     - 0.006%
+     - 1,551
+     - 1,551
+     - 19.3
+     - 49.4
+     - 19.3
+     - 49.4
+     - 8
+     - 0.82
+     - 0.008%
    * - Ports
-     - 452
-     - 452
-     - 21.6
-     - 65.2
-     - 9.8
-     - 42.3
-     - 130
-     - 13.27
-     - 0.137%
+     - 487
+     - 487
+     - 28.7
+     - 70.8
+     - 21.2
+     - 59.1
+     - 194
+     - 19.81
+     - 0.206%
    * - Register to register
-     - 11,011
-     - 11,011
-     - 8.8
-     - 36.4
-     - 8.8
-     - 36.4
-     - 67
-     - 6.84
-     - 0.071%
+     - 11,022
+     - 11,022
+     - 9.8
+     - 36.6
+     - 9.8
+     - 36.6
+     - 62
+     - 6.33
+     - 0.066%
    * - All
-     - 24,226
-     - 24,246
+     - 24,254
+     - 24,274
      - 8.1
-     - 26.3
+     - 19.1
      - 8.1
-     - 26.3
-     - 758
-     - 77.36
-     - 0.800%
+     - 19.1
+     - 787
+     - 80.35
+     - 0.834%
 
-The standard-cell area is 9,668.1 um2, without macros, fill, decap and tap cells.
+The standard-cell area is 9,631.4 um2, without macros, fill, decap and tap cells.
 
 .. list-table:: Worst hold path of each class at FF
    :header-rows: 1
@@ -122,52 +122,52 @@ The standard-cell area is 9,668.1 um2, without macros, fill, decap and tap cells
      - Path
    * - func
      - SRAM inputs
-     - 370.0
-     - ``gen_lane[2].u_lane.u_acc.gen_bank[0].u_bank.macro_write_data[48]$_DFF_N_/QN`` to ``gen_lane[2].u_lane.u_acc.gen_bank[0].u_bank.u_macro/wd_in[48]``
+     - 371.2
+     - ``gen_lane[1].u_lane.u_acc.gen_bank[3].u_bank.macro_write_data[8]$_DFF_N_/QN`` to ``gen_lane[1].u_lane.u_acc.gen_bank[3].u_bank.u_macro/wd_in[8]``
    * - func
      - SRAM outputs
-     - 194.7
-     - ``gen_lane[0].u_lane.u_operand.u_sram_b.u_macro/rd_out[46]`` to ``gen_lane[0].u_lane.b_word[46]$_DFFE_PP_/D``
+     - 191.5
+     - ``gen_lane[0].u_lane.u_operand.u_sram_b.u_macro/rd_out[45]`` to ``gen_lane[0].u_lane.b_word[45]$_DFFE_PP_/D``
    * - func
      - Scan
      - 8.1
-     - ``u_stream_in.lane_data[38]$_DFFE_PP_/QN`` to ``u_stream_in.lane_data[33]$_DFFE_PP_/SI``
+     - ``gen_lane[0].u_lane.u_acc.gen_bank[0].u_bank.macro_write_data[62]$_DFF_N_/QN`` to ``gen_lane[0].u_lane.u_acc.gen_bank[0].u_bank.macro_write_data[61]$_DFF_N_/SI``
    * - func
      - Reset
-     - 21.7
-     - ``u_lite_reset_sync.stage1$_DFF_P_/QN`` to ``u_lite_reset_sync.data_out$_DFF_P_/D``
+     - 19.3
+     - ``u_lite_reset_sync.data_out$_DFF_P_/QN`` to ``lite_reset_delay$_DFF_P_/D``
    * - func
      - Ports
-     - 21.6
-     - ``s_axis_tdata[18]`` to ``u_stream_in.skid_data[18]$_DFF_P_/D``
+     - 28.7
+     - ``s_axis_tdest[0]`` to ``u_stream_in.open_operand$_DFFE_PP_/D``
    * - func
      - Register to register
-     - 8.8
-     - ``gen_lane[1].u_lane.u_sequencer.issue_token[13]$_SDFF_PP0_/QN`` to ``gen_lane[1].u_lane.u_sequencer.stage0[13]$_SDFF_PP0_/D``
+     - 9.8
+     - ``gen_lane[0].u_lane.u_mul.stage1_rows[9][52]$_DFF_P_/QN`` to ``gen_lane[0].u_lane.u_mul.stage2_rows[0][180]$_DFF_P_/D``
    * - shift
      - SRAM inputs
-     - 4953.5
-     - ``gen_lane[2].u_lane.u_acc.gen_bank[0].u_bank.macro_write_data[48]$_DFF_N_/QN`` to ``gen_lane[2].u_lane.u_acc.gen_bank[0].u_bank.u_macro/wd_in[48]``
+     - 4954.7
+     - ``gen_lane[1].u_lane.u_acc.gen_bank[3].u_bank.macro_write_data[8]$_DFF_N_/QN`` to ``gen_lane[1].u_lane.u_acc.gen_bank[3].u_bank.u_macro/wd_in[8]``
    * - shift
      - SRAM outputs
-     - 194.7
-     - ``gen_lane[0].u_lane.u_operand.u_sram_b.u_macro/rd_out[46]`` to ``gen_lane[0].u_lane.b_word[46]$_DFFE_PP_/D``
+     - 191.5
+     - ``gen_lane[0].u_lane.u_operand.u_sram_b.u_macro/rd_out[45]`` to ``gen_lane[0].u_lane.b_word[45]$_DFFE_PP_/D``
    * - shift
      - Scan
      - 8.1
-     - ``u_stream_in.lane_data[38]$_DFFE_PP_/QN`` to ``u_stream_in.lane_data[33]$_DFFE_PP_/SI``
+     - ``gen_lane[0].u_lane.u_acc.gen_bank[0].u_bank.macro_write_data[62]$_DFF_N_/QN`` to ``gen_lane[0].u_lane.u_acc.gen_bank[0].u_bank.macro_write_data[61]$_DFF_N_/SI``
    * - shift
      - Reset
-     - 21.7
-     - ``u_lite_reset_sync.stage1$_DFF_P_/QN`` to ``u_lite_reset_sync.data_out$_DFF_P_/D``
+     - 19.3
+     - ``u_lite_reset_sync.data_out$_DFF_P_/QN`` to ``lite_reset_delay$_DFF_P_/D``
    * - shift
      - Ports
-     - 9.8
-     - ``s_axil_arvalid`` to ``u_regfile.s_axil_rdata[31]$_SDFFE_PN0P_/D``
+     - 21.2
+     - ``s_axil_wdata[8]`` to ``u_regfile.w_data[8]$_DFFE_PP_/D``
    * - shift
      - Register to register
-     - 8.8
-     - ``gen_lane[1].u_lane.u_sequencer.issue_token[13]$_SDFF_PP0_/QN`` to ``gen_lane[1].u_lane.u_sequencer.stage0[13]$_SDFF_PP0_/D``
+     - 9.8
+     - ``gen_lane[0].u_lane.u_mul.stage1_rows[9][52]$_DFF_P_/QN`` to ``gen_lane[0].u_lane.u_mul.stage2_rows[0][180]$_DFF_P_/D``
 
 .. End of the figures written by scripts/layout_report.sh hold_closure.
 

@@ -78,31 +78,33 @@ takes its reset (*Dazaifu-MAC design review*, P1 to P4). `make port-rules`
 shows each case failing on the RTL of 17f46f1 (43 of 59 runs) and passing
 now (59 of 59, `runs/port_rules.rst`). The testbench's twelve runs and eight
 random-start runs, the four-lane runs, the mutants and the coverage pass on
-this RTL in CI, and sign-off's gate-level runs, equivalence and crossings
-passed on both layouts below.
+this RTL in CI.
 
-Both grades were laid out from this RTL (`runs/handshake_layouts.rst`),
-and neither is signed off:
+The tree stage of commit 7c5374c balances the spines finely and hangs the
+SRAMs off the spines (specification, Clock distribution;
+`runs/clock_tree.rst`, Balanced for the skew with the OCV). Both grades
+were laid out with it in one build folder that began empty, side by side
+on 8 threads each, with the flow of commit 7ba20cf:
 
-| Figure | 1.1 GHz, layout of commit 3032d15 | 1.2 GHz, layout of commit 2c5e82d |
+| Figure | 1.2 GHz, layout run of commit 7ba20cf | 1.1 GHz, same run |
 |---|---|---|
-| Sign-off (`signoff run --record`) | `SIGNOFF FAIL`: 28 passed, `slack` failed on hold in `shift` at FF (-5.2 ps on 2 endpoints, `s_axil_rready` to `u_regfile.s_axil_arready`) | `SIGNOFF FAIL`: 28 passed, `electrical` failed on one pin's slew (0.3247 ns against 0.32) and one pin's capacitance (23.1 fF against 23.04) |
-| Setup at SS, hold at FF | +20.2 ps, +8.0 ps in func | +12.9 ps, +8.1 ps |
-| Insertion delay, latest late arrival with the 5% OCV (limit 350 ps) | 348.9 ps, `clk_lite` 311.0 ps | 341.9 ps, `clk_lite` 312.8 ps |
-| SS timing model's `max_clock_tree_path`, rising and falling | 310.8 ps and 329.9 ps | 311.9 ps and 333.0 ps |
-| Skew with the 5% OCV (limit 80 ps) | **misses**: 97.7 ps SS, 80.8 ps TT | **misses**: 92.4 ps SS |
+| Sign-off | `SIGNOFF PASS dazaifu_mac_1g2: 29 passed; not applicable: frozen, antenna, levels, faults, record` (`signoff run --record`, which writes `runs/signoff.csv` in place of comparing it) | not reached: the engineering change round stopped after its four passes with 2 router markers (corner spacing on M2 and M3) on its changed nets |
+| Setup at SS, hold at FF, extracted | +6.1 ps, +8.1 ps (func and shift) | - |
+| Skew with the 5% OCV (limit 80 ps) | 56.6 ps SS, 54.2 ps TT, 56.1 ps FF (own check) | 52.0 ps SS, 53.7 ps TT, 56.6 ps FF on the routed database before the round, extracted by the round |
+| Insertion delay, latest late arrival with the 5% OCV (limit 350 ps) | 326.1 ps, `clk_lite` 303.8 ps | 312.5 ps, `clk_lite` 298.7 ps, before the round |
+| SS timing model's `max_clock_tree_path`, rising and falling | 301.6 ps and 324.3 ps | - |
+| Hold buffers, SLVT, utilization | 0.83% (787), 8.2%, 54.12% | - |
+| Power, IR drop | 184.3 mW (135.7 mW in the SRAMs), 2.13% | - |
 
-The flow committed after these layouts has not been run on this RTL: the
-horizontal clock trunk on M6 at the default width (the triple-width rule
-stays on M7, because the power grid's via-stack pads under each M9 strap
-leave no room for it on M6), hold repair in a shift session for the 1.1
-GHz grade too, and the round's repair of slew and capacitance at the
-extracted figures. A trial of the first two on the placement of 17f46f1
-gave 326.5 ps of insertion delay once routed and extracted, with hold
-met in `shift` too. On the 1.2 GHz layout the round's new repair found 10
-slew and 1 capacitance violations and inserted 16 buffers; that trial's
-routing was not finished, so whether sign-off's `electrical` then passes
-has not been shown. The skew under the OCV has no fix yet.
+The 1.2 GHz run's own steps passed (12 of 13: the clock-tree record
+failed on the first run, because the report did not know the tree's new
+SRAM feeders and delay buffers; with the report mended it was written,
+`runs/dazaifu_mac_1g2/clock_tree_report.txt`), the hand-off read-back
+and every damaged-input test included. The hand-off views in
+`handoff/dazaifu_mac_1g2/` and the grade's rows of `runs/signoff.csv` are
+this layout's. The 1.1 GHz grade's views and rows are still release 1.2's,
+and neither grade has been through one `make signoff` from a clean
+checkout on this RTL.
 
 ## Release 1.2
 
@@ -197,23 +199,27 @@ for byte (6,227 s), and `signoff run signoff/dazaifu_mac.toml` on it gave
   Its 1.2 GHz grade was not measured so; its midpoints read 326.8 ps and
   53.0 ps, and its SS model's longest clock path 341.8 ps. The release's
   own check took the midpoint of early and late arrival, the delay without
-  OCV. The layouts of the current RTL meet the insertion limit (348.9 ps
-  and 341.9 ps) and miss the skew limit (97.7 ps and 92.4 ps).
-* The current RTL has no signed-off layout (*Current RTL and its
-  layouts*). No `make signoff` from a clean checkout has been run on it.
-* The skew under the OCV has no fix yet. The tree balances midpoints to
-  about 70 ps at SS, and the OCV on the branches that two sinks do not
-  share adds about 23 ps; the latest sinks are the SRAM clock pins with
-  their internal latency.
+  OCV. The layouts of the current RTL with the tree stage of commit
+  7c5374c meet both limits (*Current RTL and its layouts*).
+* The current RTL has no release. Its 1.2 GHz layout passes sign-off
+  (*Current RTL and its layouts*); its 1.1 GHz layout stops in the
+  engineering change round, and no `make signoff` from a clean checkout
+  has been run on it.
+* The round's scratch router does not check corner spacing against the
+  held wires, so each pass can leave new markers that the check after the
+  copy finds. On the 1.1 GHz layout of commit 7ba20cf the passes left 2,
+  6, 1 and 2 markers, and the stage gave up after its four passes. A
+  run with eight passes of the same round was started and had not ended
+  when this was written.
+* The SRAM rounds of the tree stage name a delay buffer after their
+  label, and the label of the last round holds a space ("sram final"); no
+  such buffer was added in either layout, but one would carry a space in
+  its name.
 * Four checks of the port-rule bench were never seen to fail on a bad
   input: its check of the `clk_lite` phase, the check that no operand
   arrives inside a `LANE_ENABLE` change, the check that `m_axis_tvalid`
   does not fall before `m_axis_tready`, and the guard that keeps the
   unknown-lane case to three lanes (`runs/port_rules.rst`).
-* The 1.2 GHz layout's round was routed with the code of commit 2c5e82d.
-  Commit 3032d15 changes the routing only after a repeated marker, which
-  that round did not reach, so by reading the code the layout is the one
-  that the committed code builds; no rebuild has shown it.
 * Both half-cycle classes of the 1.2 GHz grade keep their slack by the
   flow's sizing and buffering alone (+8.6 ps and +8.7 ps at SS). Their
   cause stays: lane 2's operand address registers stand 232 to 246 um from
@@ -269,8 +275,8 @@ for byte (6,227 s), and `signoff run signoff/dazaifu_mac.toml` on it gave
 * The plan's double-width trunk is drawn at triple width, because the
   kit's rules M6.W.3 and M7.W.3 forbid a width that is an even multiple of
   the minimum (specification, Clock distribution). In the committed flow
-  the wide rule holds on M7 only; the released layouts and those of the
-  current RTL carry it on M6 too.
+  the wide rule holds on M7 only; the released layouts carry it on M6
+  too.
 * One control mutant survives the sign-off run: the term of the
   sequencer's read-after-write check that compares high columns with the
   token three cycles ahead, stuck at 0. `make proof` shows by k-induction
