@@ -220,7 +220,10 @@ while the current one runs, and no operand of product k+2 sent before the
 first word of product k's result, and ``m_axis_tready`` held high, the
 interval between the last result words of two consecutive products of any
 lane is at most 4,311 cycles of ``clk`` (0.95 limb products a cycle, 4,096
-limb products each), and never more than 4,320.
+limb products each), and never more than 4,320, with ``LANES`` = 3. With
+``LANES`` = 4 every product is still computed in 4,096 cycles, but a lane's
+result can wait for the results of other lanes that leave first, 127 cycles
+each, so that a single interval can exceed 4,320 cycles.
 
 Errors
 ------
@@ -395,7 +398,8 @@ point, including in the middle of any transfer.
        controller with it. Events in the main domain while the lite domain
        is in reset are not recorded. An event on one of the first 4 ``clk``
        edges after ``lite_aresetn`` rises may be recorded or not, and every
-       later event is recorded.
+       later event is recorded. ``STATUS`` can read 0 in the first 4
+       ``clk_lite`` cycles after ``lite_aresetn`` rises.
    * - Both
      - As ``aresetn`` alone.
      - As ``lite_aresetn`` alone.

@@ -75,7 +75,11 @@ configurations were synthesized from the same sources, at commit
 Three lanes come nearest the estimate of 50,000 cells, so ``LANES`` is 3. A
 lane is about 20,450 cells, of which the multiplier is about 6,500, and the
 shared logic is about 1,060 cells. Throughput scales with the lanes, and each
-lane keeps the figure of `Latency and throughput`_. The four-lane
+lane computes every product in the 4,096 cycles of `Latency and
+throughput`_. With four lanes a lane's result can wait for the results of
+other lanes that leave first, 127 cycles each, so that a single interval
+between two of its last result words can exceed 4,320 cycles; three lanes
+keep the figure. The four-lane
 configuration stays supported and has its own testbench target.
 
 Hierarchy

@@ -57,14 +57,14 @@ if {[llength $changed] > 0} {
   }
   close $channel
 
-  # Route, copy and check, up to four passes
+  # Route, copy and check, up to eight passes
   # The check after the copy runs the sign-off routing check's own checker
   # around each changed net. A pass that leaves a marker on a changed net
   # saves nothing; the next pass routes again from the changed database
   # with an obstruction over each marker so far, and routes again with
   # them each held net that met a changed net at the same marker twice.
   set start [clock seconds]
-  set passes 4
+  set passes 8
   for {set pass 1} {$pass <= $passes} {incr pass} {
     foreach step {route apply} {
       exec openroad -python -no_init -no_splash -exit $flow_dir/eco_held.py $step \

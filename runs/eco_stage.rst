@@ -423,7 +423,7 @@ database, where every net is a plain net again. A marker that names a
 changed net fails the pass, which saves nothing, and the next pass routes
 again from the changed database with a routing obstruction over each marker
 so far (widened by 10 nm, in the scratch database only). ``eco_route``
-allows four passes. On this round the 24 windows found the three sign-off
+allowed four passes then. On this round the 24 windows found the three sign-off
 markers and no other; the second pass left one new Corner Spacing marker on
 M2 (``_007176_`` and ``net7119``), and the third none::
 
@@ -481,6 +481,30 @@ not move (see What is open). The clean rebuild with the round, one
 ``make signoff`` of commit d709a0f, is recorded in ``release_run.rst``.
 
 
+The round on the 1.1 GHz layout of the balanced tree
+----------------------------------------------------
+
+The layout run of commit 7ba20cf (the tree stage of commit 7c5374c, on an
+empty build folder, 8 threads) gave the round 64 nets to route. Its passes
+left 2, 6, 1 and 2 markers on changed nets, and the stage stopped after
+its four passes. The same stage with eight passes, on the same database,
+left none after its fifth pass (7,182 s)::
+
+    eco_held: marker Short on M2 at (203899, 98586, 203963, 98604): _038037_ net7245
+    eco_held: 2 held nets met by changed nets, routed again next pass: _029286_ _038037_
+    eco_route: pass 1 leaves 2 markers on changed nets
+    eco_route: pass 2 leaves 6 markers on changed nets
+    eco_route: pass 3 leaves 1 markers on changed nets
+    eco_route: pass 4 leaves 2 markers on changed nets
+    eco_held: 4 held nets routed again: _001507_ _029286_ _038037_ _055217_
+    eco_route: pass 5, apply done at 7178 s
+
+The second and fourth passes' markers are corner spacing on M2 and M3
+between a changed net and a held one, which the scratch router does not
+check; each later pass routes the held net of such a marker again. The
+stage therefore allows eight passes.
+
+
 What is open
 ------------
 
@@ -499,7 +523,7 @@ What is open
   non-default rule, since special wiring carries no rule, as in the
   sign-off routing check.
 * An obstruction over a marker could close a pin's access, and the stage
-  gives up after four passes. DRT-1231 (a pin without access point) was not
+  gives up after eight passes. DRT-1231 (a pin without access point) was not
   met with the held nets, and nothing in the stage recovers from it.
 * The wire copy stops on any entry that the router does not write (a
   junction, a short, a virtual wire, a pin reference, a property), which a

@@ -122,8 +122,8 @@ GDS, the netlists, the LEF, the Liberty models, the SPEF and the SDCs of
 databases, and the LEF, Liberty and SDC files in `handoff/` and
 `handoff/dazaifu_mac_1g2/` are those views, with timing models of `func`
 and of `shift` at SS, TT and FF for each grade. `doc/integration.rst`
-tells the chip team how to use either grade. Nothing is listed in
-`signoff/pending`. What the release leaves open is below. Its own clock
+tells the chip team how to use either grade. What the release leaves
+open is below. Its own clock
 check took the midpoint of each sink's early and late arrival; measured
 with the 5% OCV, its 1.1 GHz grade misses the insertion delay and the skew
 at SS, so that grade is not signed off on them. The commits from 680cd21
@@ -193,6 +193,8 @@ for byte (6,227 s), and `signoff run signoff/dazaifu_mac.toml` on it gave
 * Measured with the 5% OCV that the targets hold at, release 1.2's 1.1 GHz
   grade misses the insertion limit (372.1 ps against 350 ps) and the skew
   limit at SS (98.2 ps against 80 ps), so it is not signed off on either.
+  Both misses are listed in `signoff/pending`, under keys of the own
+  check.
   These figures come from a flow run of commit 17f46f1 on an empty build
   folder, whose setup, hold and midpoint figures equal the release's; its
   netlist was not compared with the release's byte for byte.
@@ -208,9 +210,8 @@ for byte (6,227 s), and `signoff run signoff/dazaifu_mac.toml` on it gave
 * The round's scratch router does not check corner spacing against the
   held wires, so each pass can leave new markers that the check after the
   copy finds. On the 1.1 GHz layout of commit 7ba20cf the passes left 2,
-  6, 1 and 2 markers, and the stage gave up after its four passes. A
-  run with eight passes of the same round was started and had not ended
-  when this was written.
+  6, 1 and 2 markers, and the fifth none (7,182 s); the stage now allows
+  eight passes (`runs/eco_stage.rst`).
 * The SRAM rounds of the tree stage name a delay buffer after their
   label, and the label of the last round holds a space ("sram final"); no
   such buffer was added in either layout, but one would carry a space in
