@@ -242,10 +242,12 @@ bench:
 	tb/run.sh
 
 # Regression cases at the ports: operand checks at the handshake, errors
-# from words that wait, and handshakes around each reset
+# from words that wait, and handshakes around each reset, then the bench's
+# own checks on damaged inputs
 .PHONY: port-rules ci-port_rules
 port-rules:
 	tests/cases/port_rules_run.sh
+	tests/cases/port_rules_damaged.sh
 
 ci-port_rules: port-rules
 

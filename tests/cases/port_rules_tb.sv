@@ -83,6 +83,11 @@ module port_rules_tb #(
   int    max_cycles = 30000;
   int    error_count = 0;
 
+  // Cycles from a LANE_ENABLE write to the next operand
+  // Below ENABLE_LATENCY an operand can arrive inside the change, which the
+  // bench must reject, so only the damaged-input test sets it that low.
+  int    enable_wait = 8;
+
   function automatic void note(string message);
     $display("[%0d] %s: %s", cycle, case_name, message);
   endfunction
@@ -955,7 +960,7 @@ module port_rules_tb #(
       @(negedge clk);
     end
     lite_write(ADDR_LANE_ENABLE, 32'(ALL_LANES), bvalid_edge);
-    wait_cycles(8);
+    wait_cycles(enable_wait);
     void'(send_operand(lane_long, 1, 3));
     drain(4000);
     expect_results(lane_long, 3);
@@ -973,7 +978,7 @@ module port_rules_tb #(
 
     // Disable the other lane
     lite_write(ADDR_LANE_ENABLE, enable_all_but(lane_other), bvalid_edge);
-    wait_cycles(8);
+    wait_cycles(enable_wait);
 
     // Queue lane_long's products and a one-word A2, then a word for the other lane
     a2_first = queue_long_products(1);
@@ -995,7 +1000,7 @@ module port_rules_tb #(
     end
 
     // Send B2 and a product for the other lane
-    wait_cycles(8);
+    wait_cycles(enable_wait);
     void'(send_operand(lane_long, 1, 2));
     void'(send_operand(lane_other, 0, 1));
     void'(send_operand(lane_other, 1, 1));
@@ -1023,7 +1028,7 @@ module port_rules_tb #(
     // Prepare the cause
     if (kind == "disabled") begin
       lite_write(ADDR_LANE_ENABLE, enable_all_but(lane_other), bvalid_edge);
-      wait_cycles(8);
+      wait_cycles(enable_wait);
       bit_index = ERROR_DISABLED + lane_other;
     end else if (kind == "unknown") begin
       if (LANES != 3) begin
@@ -1277,6 +1282,7 @@ module port_rules_tb #(
     void'($value$plusargs("offset=%d", offset));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("max_cycles=%d", max_cycles));
+    void'($value$plusargs("enable_wait=%d", enable_wait));
     random_state = random_state ^ 64'(seed);
     note($sformatf("LANES=%0d offset %0d seed %0d", LANES, offset, seed));
     start_tile();
