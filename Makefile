@@ -43,7 +43,7 @@ help:
 	@echo "make bench       testbench runs on the RTL, from zeros and from random starts"
 	@echo "make bench-random  the random-start runs alone, and their damaged-input test"
 	@echo "make four-lane   the four-lane configuration"
-	@echo "make port-rules  port rules at the handshake and around each reset, three and four lanes"
+	@echo "make port-rules  port rules at the handshake and around each reset, three and four lanes, and four checks on damaged inputs"
 	@echo "make proof       multiplier proof and sequencer mutant proof"
 	@echo "make place       synthesis and the flow through detailed placement"
 	@echo "make layout      the whole flow to the final database and GDS"

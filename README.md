@@ -216,11 +216,10 @@ for byte (6,227 s), and `signoff run signoff/dazaifu_mac.toml` on it gave
   label, and the label of the last round holds a space ("sram final"); no
   such buffer was added in either layout, but one would carry a space in
   its name.
-* Four checks of the port-rule bench were never seen to fail on a bad
-  input: its check of the `clk_lite` phase, the check that no operand
-  arrives inside a `LANE_ENABLE` change, the check that `m_axis_tvalid`
-  does not fall before `m_axis_tready`, and the guard that keeps the
-  unknown-lane case to three lanes (`runs/port_rules.rst`).
+* The port-rule bench's check that no operand arrives inside a
+  `LANE_ENABLE` change guards the bench's own timing, so it is seen to
+  fail only on a wrong stimulus (`tests/cases/port_rules_damaged.sh`,
+  `runs/port_rules.rst`), not on a fault of the RTL.
 * Both half-cycle classes of the 1.2 GHz grade keep their slack by the
   flow's sizing and buffering alone (+8.6 ps and +8.7 ps at SS). Their
   cause stays: lane 2's operand address registers stand 232 to 246 um from
@@ -357,7 +356,7 @@ grade in `build/dazaifu_mac_1g2/` (the default is `LEVEL=dazaifu_mac`), and
 | `make bench` | the twelve testbench runs on the RTL, and eight from random register values (Verilator) |
 | `make bench-random` | the eight random-start runs and their damaged-input test |
 | `make four-lane` | the four-lane configuration's testbench runs |
-| `make port-rules` | cases at the ports, at three and four lanes: operand checks and error events at the handshake of a word that waits, and no handshake on an edge at which the logic behind a port takes its reset |
+| `make port-rules` | cases at the ports, at three and four lanes: operand checks and error events at the handshake of a word that waits, and no handshake on an edge at which the logic behind a port takes its reset, then four of the bench's checks on damaged inputs |
 | `make proof` | the multiplier proof and the sequencer mutant proof (sby, smtbmc with z3) |
 | `make views` | SRAM timing views with internal latency, and their check |
 | `make place` | synthesis and the flow stages through detailed placement |
