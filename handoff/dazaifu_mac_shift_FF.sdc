@@ -43,7 +43,7 @@ if {[llength $scan_flops]} {
 # Count budgets from the clock arrival
 # Sign-off counts each port budget from the clock arrival at the register
 # nearest the mean arrival. At FF in this database:
-#   clk_scan   235.4 ps late,  204.2 ps early at gen_lane[0].u_lane.u_acc.high_data6[12]$_DFFE_PP_/CLK (mean 219.8 ps)
+#   clk_scan   202.5 ps late,  175.6 ps early at u_regfile.error[5]$_SDFF_PP0_/CLK (mean 189.1 ps)
 # A max input delay adds the late arrival to the budget and a min input
 # delay the early one, and an output delay subtracts them.
 
@@ -51,7 +51,7 @@ if {[llength $scan_flops]} {
 # The resets are held high through shift, so they are timed as ordinary
 # inputs here.
 set shift_inputs [all_inputs -no_clocks]
-set_input_delay -clock clk_scan -max 3235.4 $shift_inputs ;# 3000 + 235.4
-set_input_delay -clock clk_scan -min 204.2 $shift_inputs ;# 0 + 204.2
-set_output_delay -clock clk_scan -max 2764.6 [all_outputs] ;# 3000 - 235.4
-set_output_delay -clock clk_scan -min -204.2 [all_outputs] ;# 0 - 204.2
+set_input_delay -clock clk_scan -max 3202.5 $shift_inputs ;# 3000 + 202.5
+set_input_delay -clock clk_scan -min 175.6 $shift_inputs ;# 0 + 175.6
+set_output_delay -clock clk_scan -max 2797.5 [all_outputs] ;# 3000 - 202.5
+set_output_delay -clock clk_scan -min -175.6 [all_outputs] ;# 0 - 175.6

@@ -43,7 +43,7 @@ if {[llength $scan_flops]} {
 # Count budgets from the clock arrival
 # Sign-off counts each port budget from the clock arrival at the register
 # nearest the mean arrival. At TT in this database:
-#   clk_scan   272.1 ps late,  234.3 ps early at gen_lane[2].u_lane.u_acc.gen_bank[1].u_bank.macro_write_data[22]$_DFF_N_/CLK (mean 253.2 ps)
+#   clk_scan   237.1 ps late,  203.8 ps early at gen_lane[1].u_lane.u_acc.low_data6[74]$_DFFE_PP_/CLK (mean 220.5 ps)
 # A max input delay adds the late arrival to the budget and a min input
 # delay the early one, and an output delay subtracts them.
 
@@ -51,7 +51,7 @@ if {[llength $scan_flops]} {
 # The resets are held high through shift, so they are timed as ordinary
 # inputs here.
 set shift_inputs [all_inputs -no_clocks]
-set_input_delay -clock clk_scan -max 3272.1 $shift_inputs ;# 3000 + 272.1
-set_input_delay -clock clk_scan -min 234.3 $shift_inputs ;# 0 + 234.3
-set_output_delay -clock clk_scan -max 2727.9 [all_outputs] ;# 3000 - 272.1
-set_output_delay -clock clk_scan -min -234.3 [all_outputs] ;# 0 - 234.3
+set_input_delay -clock clk_scan -max 3237.1 $shift_inputs ;# 3000 + 237.1
+set_input_delay -clock clk_scan -min 203.8 $shift_inputs ;# 0 + 203.8
+set_output_delay -clock clk_scan -max 2762.9 [all_outputs] ;# 3000 - 237.1
+set_output_delay -clock clk_scan -min -203.8 [all_outputs] ;# 0 - 203.8
