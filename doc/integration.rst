@@ -8,14 +8,12 @@ to place, connect, clock, reset, power and time a tile in the chip. Its
 behaviour at the ports and registers is given in *Dazaifu-MAC interface*,
 and its design in *Dazaifu-MAC specification*.
 
-Figures marked "release run" come from release 1.1, one ``make signoff``
-from a clean checkout of commit d709a0f, whose sign-off run and
-``signoff run --release`` on the same build gave SIGNOFF PASS. Its
-layout is that of release 1.0 (commit 9abe96d) with the one setup buffer
-and eleven hold buffers of the engineering change round on the routed
-database; the clock tree is unchanged. The hand-off views in ``handoff/`` are the ones that
-run built, and ``make check-handoff`` read them back in the same run. The
-figures are refreshed from each new layout by the targets named with them.
+Figures marked "release run" come from release 1.3, one ``make signoff``
+from a clean checkout of commit 33e4e39, which lays out and signs off both
+grades. The hand-off views in ``handoff/`` and ``handoff/dazaifu_mac_1g2/``
+are the ones that run built, and ``make check-handoff`` read them back in
+the same run. The figures are refreshed from each new layout by the
+targets named with them.
 
 
 Speed grades
@@ -46,34 +44,35 @@ where the grades differ.
      - 1,818 ps, 550 MHz
      - 1,666 ps, 600 MHz
    * - ``clk_main`` mean arrival at SS, TT, FF
-     - 316.7, 253.1, 219.7 ps
-     - 304.0, 243.4, 211.8 ps
-   * - ``clk_main`` register insertion at SS, midpoints
-     - 277.1 to 344.3 ps
-     - 273.8 to 326.8 ps
-   * - ``clk_main`` latest late arrival at SS with the 5% OCV (limit 350 ps)
-     - 372.1 ps, misses
-     - not measured
-   * - ``clk_lite`` register insertion at SS, midpoints (limit 420 ps)
-     - 316.1 to 322.1 ps
-     - 294.3 to 302.2 ps
+     - 279.5, 220.5, 189.1 ps
+     - 289.0, 229.3, 197.3 ps
+   * - ``clk_main`` register insertion at SS, earliest early to latest late
+       arrival with the 5% OCV (limit 350 ps on the latest)
+     - 248.1 to 312.4 ps
+     - 254.1 to 326.1 ps
+   * - ``clk_lite`` register insertion at SS, the same (limit 420 ps)
+     - 252.2 to 298.7 ps
+     - 255.7 to 303.8 ps
+   * - SS timing model's ``max_clock_tree_path`` at ``clk``, rising and
+       falling
+     - 288.6 and 314.0 ps
+     - 301.6 and 324.3 ps
    * - Skew at SS, SRAM latency counted, with the 5% OCV (limit 80 ps)
-     - 98.2 ps, misses (67.2 ps between midpoints)
-     - not measured (53.0 ps between midpoints)
-   * - Power on the workload (of which SRAMs)
-     - 169.8 mW (124.6 mW)
-     - 184.7 mW (135.7 mW)
-   * - Static drop, worst rail
+     - 52.0 ps
+     - 56.6 ps
+   * - Power on the workload, an estimate (of which SRAMs)
+     - 169.2 mW (124.6 mW)
+     - 184.3 mW (135.7 mW)
+   * - Static drop, worst rail (an estimate)
      - 1.96%
      - 2.13%
 
-The 1.2 GHz figures come from the grade's layout run of commit 29ad16f and
-its sign-off run (``runs/dazaifu_mac_1g2/``), and the release 1.2 run gave
-the same figures on the same layout. Release 1.2 holds both grades. Drive ``lite_phase`` for the
-1.2 GHz grade from a register on the 1.2 GHz clock, high in the main cycle
-before each rising edge of the chip's 600 MHz clock, exactly as described
-under `Driving lite_phase`_ for 550 MHz. Balance the chip's tree to the
-grade's own mean arrival; the two grades differ by 12.7 ps at SS.
+Both grades' figures come from the release run, and both grades meet every
+clock limit. Drive ``lite_phase`` for the 1.2 GHz grade from a register on
+the 1.2 GHz clock, high in the main cycle before each rising edge of the
+chip's 600 MHz clock, exactly as described under `Driving lite_phase`_ for
+550 MHz. Balance the chip's tree to the
+grade's own mean arrival, because the two grades differ by 9.5 ps at SS.
 
 
 Outline and placement
@@ -186,7 +185,8 @@ tile's ``clk`` pin as a sink with the tile's insertion delay and clocks the
 tile's registers together with the router's and the controller's. The
 hand-off SDCs give the same budgets as delays from the ``clk`` pin, for
 each corner. At SS, for example, an AXI4-Stream input may change until
-701.0 ps after the ``clk`` edge at the pin (release run).
+661.4 ps after the ``clk`` edge at the pin in the 1.1 GHz grade and until
+670.8 ps in the 1.2 GHz grade (release run).
 
 No output depends combinationally on an input, so you can chain the tile's
 port paths with any other block's without a combinational loop or a
@@ -203,7 +203,7 @@ the tile makes from ``clk`` by passing every other rising edge. ``clk_lite``
 has a period of 1,818 ps and is high for 454.5 ps, and it rises with the
 chip's 550 MHz clock.
 
-.. list-table:: Insertion delay from ``clk`` (ps), release run
+.. list-table:: Insertion delay from ``clk`` (ps), earliest early to latest late arrival with the 5% OCV, 1.1 GHz grade, release run
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -211,33 +211,39 @@ chip's 550 MHz clock.
      - SS
      - TT
      - FF
-   * - ``clk_main`` registers, earliest to latest
-     - 277.1 to 344.3
-     - 228.2 to 276.9
-     - 200.9 to 244.3
+   * - ``clk_main`` registers
+     - 248.1 to 312.4
+     - 195.6 to 249.9
+     - 166.2 to 218.6
    * - ``clk_main``, mean arrival
-     - 316.7
-     - 253.1
-     - 219.7
+     - 279.5
+     - 220.5
+     - 189.1
    * - ``clk_lite`` registers
-     - 316.1 to 322.1
-     - 254.1 to 258.9
-     - 221.3 to 225.5
-   * - SRAM clock pins with internal latency
-     - 311.9 to 336.6
-     - 257.6 to 281.4
-     - 226.0 to 253.5
+     - 252.2 to 298.7
+     - 200.0 to 236.1
+     - 172.0 to 202.9
+   * - SRAM clock pins with internal latency (estimate)
+     - 255.2 to 315.2
+     - 211.9 to 261.3
+     - 186.9 to 233.3
+   * - Timing model's ``max_clock_tree_path`` at ``clk``, rising / falling
+     - 288.6 / 314.0
+     - 228.8 / 243.4
+     - 199.3 / 211.8
 
 Balance your tree to the mean arrival of ``clk_main``. The specification
-limits the insertion delay to 350 ps for ``clk_main`` and 420 ps for
-``clk_lite`` at SS with the 5% OCV, and the skew to 80 ps. Measured with the
-OCV, the 1.1 GHz release reaches 372.1 ps for ``clk_main`` and 345.6 ps for
-``clk_lite``, and a skew of 98.2 ps at SS (73.7 ps at TT, 70.0 ps at FF),
-so it misses the ``clk_main`` limit and the skew limit at SS. The table
-above gives midpoints. The timing models give the range as the ``clk``
-pin's clock tree paths, without the port's driving cell and wire (11.4 ps
-at SS). ``make checks`` writes the tree report traced from the ``clk`` port
-to every register and SRAM clock pin (``build/checks/clock_tree/``).
+limits the insertion delay, the latest late arrival, to 350 ps for
+``clk_main`` and 420 ps for ``clk_lite`` at SS with the 5% OCV, and the
+skew to 80 ps. The 1.1 GHz grade reaches 312.4 ps for ``clk_main`` and
+298.7 ps for ``clk_lite``, and a skew of 52.0 ps at SS (53.7 ps at TT,
+56.6 ps at FF). The 1.2 GHz grade reaches 326.1 ps and 303.8 ps, and a
+skew of 56.6 ps at SS (54.2 ps at TT, 56.1 ps at FF). The timing models
+give the insertion delay as the ``clk`` pin's clock tree paths, which start
+at the pin and so leave out the port's driving cell. With that cell, the
+edge reaches the tile's root buffer 12.2 ps after the ideal edge at SS.
+``make checks`` writes the tree report traced from the ``clk`` port to
+every register and SRAM clock pin (``build/checks/clock_tree/``).
 
 Driving ``lite_phase``
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -331,7 +337,7 @@ chains run from ``scan_in[k]`` to ``scan_out[k]``. In normal operation hold
    * - Chains
      - 8
    * - Flops a chain
-     - 1,377 to 1,378 (release run)
+     - 1,379 (release run)
    * - Shift clock
      - 10 ns, ports 3 ns in and out
 
@@ -367,14 +373,14 @@ must be analysed again with the real bump positions. In the grid trials on
 an earlier placed design an array 11 um further north-east raised the drop
 by about a third.
 
-.. list-table:: Power, release run (sign-off run)
+.. list-table:: Power of the 1.1 GHz grade, release run (sign-off)
    :header-rows: 1
    :widths: 50 50
 
    * - Figure
      - Value
    * - Workload run at TT, whole tile
-     - 169.8 mW
+     - 169.2 mW
    * - Workload run at TT, SRAMs
      - 124.6 mW
    * - Added to the SRAMs' typical views (12 x 4.5 mW and 6 x 2.5 mW)
@@ -382,9 +388,11 @@ by about a third.
    * - Static drop, ``VSS`` (worst rail)
      - 1.96% (13.7 mV), limit 3%
    * - Static drop, ``VDD``
-     - 1.45% (10.1 mV), limit 3%
+     - 1.44% (10.1 mV), limit 3%
 
-The SRAM power in these figures is that of the SRAMs' typical views and of
+The 1.2 GHz grade draws 184.3 mW, of which 135.7 mW in the SRAMs, with
+75.3 mW added to their typical views, and its drop is 2.13% (14.9 mV) on
+``VSS`` and 1.56% (10.9 mV) on ``VDD``. The SRAM power in these figures is that of the SRAMs' typical views and of
 the specification's figure for each macro, so every figure is an estimate.
 
 
@@ -459,10 +467,11 @@ hand-off SDCs gives each input (27 ps at ``clk`` at SS). If you drive
 ``clk`` with a much sharper or slower edge, time the netlist instead.
 
 The read-back of the hand-off views found every port's slack in the model
-within 2.2 ps of the netlist's at SS (1.6 ps at TT, 1.3 ps at FF). The
-hand-off SDCs put the AXI4-Lite inputs up to 26.8 ps below the tile's own
-sign-off at SS, because a chip register shares no clock path with the
-tile's registers.
+within 2.2 ps of the netlist's at SS (1.6 ps at TT, 1.3 ps at FF) in the
+1.1 GHz grade, and within 2.2, 1.6 and 1.4 ps in the 1.2 GHz grade. The
+hand-off SDCs put the AXI4-Lite inputs up to 23.6 ps (1.2 GHz grade
+23.9 ps) below the tile's own sign-off at SS, because a chip register
+shares no clock path with the tile's registers.
 
 
 What the chip must check
@@ -474,12 +483,9 @@ The tile's sign-off leaves these to the chip:
   internal clock latency and derated by 10%. Every timing figure that
   crosses an SRAM is an estimate until you re-time the tile with corner
   views of the macros.
-- Sign-off ran the DRC deck on sampled windows only. On the release run's
-  layout three draws of 120 of the die's 600 windows passed (sign-off,
-  ``--release`` and one more), and release 1.0's layout, which differs only
-  by the engineering change round's 12 buffers and their 24 nets, passed
-  six. The draws overlap. Run the full deck on the chip's GDS over the
-  tile.
+- Sign-off ran the DRC deck on sampled windows only. On each grade's
+  layout the release run's draw of 120 of the die's 600 windows passed.
+  Run the full deck on the chip's GDS over the tile.
 - The static drop covers the tile's own 3% with the bump array of
   `Power`_. Add the drop of your package, bumps and upper grid, and analyse
   the tile again if your bumps lie elsewhere.

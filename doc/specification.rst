@@ -18,13 +18,9 @@ not fit. Throughput scales with the number of lanes. What you see at the
 ports and registers is given in *Dazaifu-MAC interface*. This document
 describes how the tile is built and derives its main sizes and margins.
 
-Figures marked "release run" are of the 1.1 GHz grade and come from
-release 1.1, one ``make signoff``
-from a clean checkout of commit d709a0f, whose sign-off run and
-``signoff run --release`` on the same build gave SIGNOFF PASS. Its
-layout is that of release 1.0 (commit 9abe96d) with the one setup buffer
-and eleven hold buffers of the engineering change round on the routed
-database; the clock tree is unchanged. The run is recorded in ``runs/release_run.rst``.
+Figures marked "release run" come from release 1.3, one ``make signoff``
+from a clean checkout of commit 33e4e39, which lays out and signs off both
+grades.
 
 .. list-table:: Build figures
    :header-rows: 1
@@ -35,12 +31,12 @@ database; the clock tree is unchanged. The run is recorded in ``runs/release_run
    * - ``LANES``
      - 3, chosen at the first synthesis (see `Lane count`_)
    * - Cells after synthesis
-     - 62,414 with three lanes at the first synthesis, 62,401 in the release
+     - 62,414 with three lanes at the first synthesis, 62,261 in the release
        run; 82,866 with four (about 50,000 estimated)
    * - SRAM macros
      - 18 for three lanes (12 ``fakeram_256x128``, 6 ``fakeram_256x64``)
    * - Utilization of the routed design
-     - 54.21% in the release run (target 54%), 52.2% in the first full pass
+     - 54.12% in the release run (target 54%), 52.2% in the first full pass
        on the first outline (see `RTL freeze`_)
    * - Outline
      - Core 293.76 x 194.4 um, die 298.08 x 198.72 um (59,234 um2), see
@@ -742,25 +738,39 @@ L, 40 ps for a ``fakeram_256x128`` and 30 ps for a ``fakeram_256x64``. The
 targets hold with the 5% OCV: insertion delay is the latest late arrival
 from the ideal edge at the ``clk`` port, and skew the late arrival of one
 sink against the early arrival of another, less the spread of the last pin
-that their paths share. The release's figures below come from the own
-check of commit c56d30a on its 1.1 GHz layout, rebuilt from commit 17f46f1.
+that their paths share. The figures below are those of the own clock check
+in the release run, for both grades, and of the SS timing model in each
+grade's hand-off views.
 
-.. list-table:: Clock targets, at each corner
+.. list-table:: Clock targets with the 5% OCV, release run
    :header-rows: 1
-   :widths: 56 22 22
+   :widths: 46 18 18 18
 
    * - Figure
      - Limit
-     - Release
-   * - Insertion delay from ``clk``, ``clk_main``, SS
+     - 1.1 GHz
+     - 1.2 GHz
+   * - Insertion delay from ``clk``, ``clk_main``, SS, latest late arrival
      - 350 ps
-     - 372.1 ps, misses (344.3 ps midpoint)
-   * - Insertion delay from ``clk``, ``clk_lite``, SS
+     - 312.4 ps
+     - 326.1 ps
+   * - Insertion delay from ``clk``, ``clk_lite``, SS, latest late arrival
      - 420 ps
-     - 345.6 ps
-   * - Skew over registers and SRAM clock pins, with L
+     - 298.7 ps
+     - 303.8 ps
+   * - SS timing model's ``max_clock_tree_path`` at ``clk``, rising and
+       falling
+     - 350 ps
+     - 288.6 and 314.0 ps
+     - 301.6 and 324.3 ps
+   * - Skew over registers and SRAM clock pins, with L, at SS, TT and FF
      - 80 ps
-     - 98.2 ps SS, misses; 73.7 ps TT, 70.0 ps FF
+     - 52.0, 53.7 and 56.6 ps
+     - 56.6, 54.2 and 56.1 ps
+
+The timing model's path starts at the ``clk`` pin and leaves out the
+port's driving cell, which the own check counts. Every SRAM figure rests
+on the typical-only SRAM views and is an estimate.
 
 
 Power
@@ -807,14 +817,14 @@ As built (``flow/pdn.tcl``, record in ``runs/power_grid_m8.rst``):
    * - Tile average
      - Near 2 W/mm2 (estimate)
    * - Workload run at TT, whole tile, release run
-     - 169.8 mW, of which 124.6 mW in the SRAMs
+     - 169.2 mW, of which 124.6 mW in the SRAMs
    * - Logic power from the workload run, release run
-     - 45.2 mW (clock network 9.6 mW, registers 18.7 mW, combinational
+     - 44.6 mW (clock network 9.0 mW, registers 18.8 mW, combinational
        logic 16.8 mW)
    * - Static drop, ``VSS``, release run
      - 1.96% (13.7 mV), limit 3%
    * - Static drop, ``VDD``, release run
-     - 1.45% (10.1 mV), limit 3%
+     - 1.44% (10.1 mV), limit 3%
 
 A bank pair draws about 3.2 W/mm2, against a tile average near 2 W/mm2, so
 the straps are sized for the bank rows. The supply comes from the chip's bump
@@ -908,9 +918,9 @@ The 1.2 GHz grade serves chips whose DDR5-4800 channels run the controller
 clock at 1.2 GHz (1:2). It is built from the same RTL, the same top module
 ``dazaifu_mac`` and the same scripts as the 1.1 GHz grade, and it is a
 sign-off level of its own, ``dazaifu_mac_1g2``, with its own locked limits.
-The 1.1 GHz grade stays as released. This section gives the grade's targets
-and budgets; its measured figures are in the README and in
-``runs/dazaifu_mac_1g2/``.
+The 1.1 GHz grade keeps its targets. This section gives the 1.2 GHz grade's
+targets and budgets, and its measured clock figures are in `Clock
+distribution`_.
 
 .. list-table:: Speed grades
    :header-rows: 1
@@ -1042,16 +1052,16 @@ it is.
 Closure of the 1.2 GHz grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The release run closed setup at +9.2 ps with 8.1% SLVT cells. At 833 ps a
-full-cycle path loses 76 ps and a half-cycle path 38 ps, so the grade's
-worst paths must gain about that much. Setup is closed in this order:
+The release run closes setup of the 1.1 GHz grade at +12.2 ps with 8.2%
+SLVT cells. At 833 ps a full-cycle path loses 76 ps and a half-cycle path
+38 ps, so the grade's worst paths must gain about that much. Setup is closed in this order:
 
 #. Read the worst paths of each class at 833 ps on the released floorplan
    at global route.
 #. Move the critical classes to SLVT, within 35% of cells, since it costs no
    area.
 #. Size and buffer within the area that the fixed die leaves. The core of
-   57,107 um2 holds 30,956 um2 in the release run (54.2%).
+   57,107 um2 holds 30,904 um2 in the release run (54.1%).
 #. Restructure logic within the same cycle, where a class's report shows
    that no physical fix reaches it.
 
@@ -1059,20 +1069,23 @@ An RTL change for the grade must be switched by a define that only the
 grade's design description sets, so that the 1.1 GHz grade's netlist does
 not change.
 
-Faster cells shorten hold paths too. The release run's worst hold path
-(+2.8 ps at FF, ``s_axil_arvalid`` to the AXI4-Lite read data) is a port
-path of ``shift``, timed against ``clk_scan``. The flow's repair sees it
-only in ``func``, where it reads 16 ps better (``runs/hold_closure.rst``).
-The grade's hold is therefore repaired at FF in a ``shift`` session as well
-as a ``func`` one: its flow settings (``flow/dazaifu_mac_1g2.tcl``) add the
-stage ``eco_shift`` to the engineering change round, which repairs hold
-with the shift constraints after the functional repairs. Hold is recorded
-by mode and path class, and the hold buffers must stay under 10% of cell
-area.
+Faster cells shorten hold paths too. ``shift`` times every port against
+the mean arrival of the whole tree, and the AXI4-Lite inputs reach
+registers behind the lite gate, so their hold slack in ``shift`` can be
+smaller than in ``func``, where the flow's repair sees them. Hold is therefore
+repaired at FF in a ``shift`` session as well as a ``func`` one, in both
+grades: their flow settings (``flow/dazaifu_mac.tcl`` and
+``flow/dazaifu_mac_1g2.tcl``) add the stage ``eco_shift`` to the
+engineering change round, which repairs hold with the shift constraints
+after the functional repairs. In the release run the worst hold slack of
+either grade is +8.1 ps at FF in both modes, on a scan path, and the worst
+port path in ``shift`` has 19.3 ps (21.2 ps in the 1.2 GHz grade). Hold is
+recorded by mode and path class, and the hold buffers must stay under 10%
+of cell area (0.84% and 0.83% in the release run).
 
 On the grade's layout the flow's sizing and buffering closed every class
-(lever 3 above), with the same SLVT share as the 1.1 GHz grade (8.1%), so
-neither the RTL nor the floorplan differs between the grades.
+(lever 3 above) at +6.1 ps, with the same SLVT share as the 1.1 GHz grade
+(8.2%), so neither the RTL nor the floorplan differs between the grades.
 
 To build the grade, give make ``LEVEL=dazaifu_mac_1g2`` (the default is
 ``LEVEL=dazaifu_mac``). The constraints read the main period from
@@ -1191,22 +1204,21 @@ must be counted.
      - Value
    * - Testbench runs
      - The twelve runs pass on the RTL and on the synthesized and final
-       netlists of each grade, in the release run and in the sign-off runs
-       of ``runs/handshake_layouts.rst``. The eight random-start runs and
-       the 59 port-rule runs pass on the RTL in CI and beside those
-       sign-off runs (``make signoff`` runs both), and the five four-lane
-       runs on the RTL in CI. None of these is made on a netlist
+       netlists of each grade in the release run. The eight random-start
+       runs and the 59 port-rule runs pass on the RTL in CI and beside the
+       release run's sign-off (``make signoff`` runs both), and the five
+       four-lane runs on the RTL in CI. None of these is made on a netlist
    * - Coverage and mutants
      - 100% of lines and branches, 30 of 30 mutants and 19 of 20 control
-       mutants caught, in the release run
+       mutants caught, in the release run at both levels
    * - Proofs ``formal/mac_mul32`` and ``formal/sequencer_mutant``
      - Pass in the CI run of commit ``221228b`` (``make proof``), which the
        release run does not repeat
    * - Sign-off
-     - ``SIGNOFF PASS`` with 30 checks passed, and frozen, antenna, levels
-       and faults not applicable, in the release run and in ``signoff run
-       --release`` on its build
+     - ``SIGNOFF PASS dazaifu_mac`` and ``SIGNOFF PASS dazaifu_mac_1g2``
+       in the release run, with frozen, antenna, levels and faults not
+       applicable at either level
    * - Own checks and simulations
-     - Pass in the release run, the read-back of the hand-off views
-       within 2.2 ps at SS (*Dazaifu-MAC integration notes*, Hand-off
-       views)
+     - Pass in the release run at both levels, the read-back of the
+       hand-off views within 2.2 ps at SS in either grade (*Dazaifu-MAC
+       integration notes*, Hand-off views)
