@@ -321,6 +321,24 @@ the global route itself. DRC is the detailed router's count of markers.
      - 0
      - 0
      - 30,916 and 30,913
+   * - Balanced tree, SRAMs off the spines, both grades (commit 7ba20cf; the 1.1 GHz round with eight passes of commit 996e649; clock_tree.rst, eco_stage.rst)
+     - 3
+     - final
+     - 12.2 and 6.1 (extracted)
+     - 0.0
+     - 8.1 and 8.1
+     - 0
+     - 0
+     - 30,904 and 30,906
+   * - Seventh clean rebuild, release 1.3 run, both grades side by side (commit 33e4e39; each final netlist and DEF equal to the layout run of commit 7ba20cf)
+     - 3
+     - final
+     - 12.2 and 6.1 (extracted)
+     - 0.0
+     - 8.1 and 8.1
+     - 0
+     - 0
+     - 30,904 and 30,906
 
 Area is the design area, standard cells, taps and macros together, at the
 last stage that the run reached. The records below give the cause and the

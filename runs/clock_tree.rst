@@ -303,5 +303,6 @@ stopped; the feeder buffer replaced it.
 Both grades were then laid out with this stage (layout run of commit
 7ba20cf, see README, Current RTL and its layouts). Extracted, the own
 check read at SS a skew of 56.6 ps (limit 80) and an insertion delay of
-326.1 ps at 1.2 GHz on the final database, and 52.0 ps and 312.5 ps at
-1.1 GHz on the routed database before the engineering change round.
+326.1 ps at 1.2 GHz, and 52.0 ps and 312.4 ps at 1.1 GHz, on the final
+databases. The release 1.3 run rebuilt both layouts
+(``release_run.rst``, seventh rebuild).

@@ -502,7 +502,9 @@ left none after its fifth pass (7,182 s)::
 The second and fourth passes' markers are corner spacing on M2 and M3
 between a changed net and a held one, which the scratch router does not
 check; each later pass routes the held net of such a marker again. The
-stage therefore allows eight passes.
+stage therefore allows eight passes. The release 1.3 run (commit 33e4e39)
+repeated the same five passes in 5,819 s, and its 1.2 GHz round routed
+48 nets in two passes (1,460 s).
 
 
 What is open

@@ -406,3 +406,127 @@ by side in folders of their own (``-j 6`` each), while a trial flow run at
        antenna, levels, faults``
 
 This build is release 1.2.
+
+Seventh rebuild, commit 33e4e39 (release 1.3 run)
+-------------------------------------------------
+
+``make signoff`` was run once in a new clone of commit 33e4e39, with
+``build/`` pointing at an empty folder, and built and signed off both
+levels side by side (``scripts/signoff.sh``, 8 threads for each flow,
+``-j 6`` for each sign-off run), with the random-start testbench runs and
+the port-rule cases on the RTL beside them. A clean-checkout CI run shared
+the machine for about 15 minutes during the 1.1 GHz round.
+
+Both layouts are those of the layout run of commit 7ba20cf (the 1.1 GHz
+round with the eight passes of commit 996e649): each grade's final
+netlist and DEF equal that run's byte for byte, and every stage stamp's
+output hash is equal except the 1.1 GHz grade's global route and fill
+databases, whose logs are equal line for line but for the clone's path.
+The hand-off views built by the run equal the committed ones, so
+``rebuilt`` passed at both levels, and ``record`` held both levels'
+figures to ``runs/signoff.csv``. The 1.1 GHz round routed 64 nets and
+needed five passes, as in the layout run (2, 6, 1 and 2 markers, then
+none); the 1.2 GHz round routed 48 nets in two passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Step
+     - 1.1 GHz grade
+     - 1.2 GHz grade
+   * - Layout, synthesis to the final database (8 threads each)
+     - 10,129 s (global placement 603 s, tree 594 s, detailed route
+       1,894 s, ECO round 134 s, shift hold repair 74 s and routing
+       5,819 s)
+     - 5,688 s (global placement 573 s, tree 569 s, detailed route
+       1,900 s, ECO round 139 s, shift hold repair 77 s and routing
+       1,460 s)
+   * - Hand-off views
+     - 968 s
+     - 698 s
+   * - Sign-off run, beside the own steps
+     - 3,130 s
+     - 2,017 s
+   * - Own checks, four-state and scan shift simulations, pins, clock-tree,
+       hold and setup-class reports
+     - 339 s, 23 s, 948 s, 14 s, 109 s, 228 s, 95 s
+     - 97 s, 16 s, 383 s, 6 s, 60 s, 125 s, 49 s
+   * - Read-back of the hand-off views, damaged-input tests
+     - 2,182 s, 1,550 s
+     - 1,634 s, 835 s
+   * - Steps passed
+     - 13 of 13
+     - 13 of 13
+
+The random-start runs with their damaged-input test and the port-rule
+cases with theirs passed on the RTL (74 s each). ``make signoff`` ended
+after 14,232 s with ``signoff: every level and the RTL runs passed``. The sign-off runs gave::
+
+    PASS  rebuilt      19 of 19 items passed, 1 s
+    PASS  routing      6 of 6 items passed, 1513 s
+    PASS  drc          3 of 3 items passed, 2218 s
+    PASS  record       17 of 17 items passed, 0 s
+    figures: ... cell_area_um2=9630.1 ... power_mw=169.16 period_ns=0.909 setup_slack_ns=0.01222 hold_slack_ns=0.008078 ...
+    SIGNOFF PASS dazaifu_mac: 30 passed; not applicable: frozen, antenna, levels, faults
+
+    PASS  rebuilt      19 of 19 items passed, 1 s
+    PASS  routing      6 of 6 items passed, 786 s
+    PASS  drc          3 of 3 items passed, 1381 s
+    PASS  record       17 of 17 items passed, 0 s
+    figures: ... cell_area_um2=9631.4 ... power_mw=184.35 period_ns=0.833 setup_slack_ns=0.00605 hold_slack_ns=0.008085 ...
+    SIGNOFF PASS dazaifu_mac_1g2: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The own checks gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Own check
+     - 1.1 GHz grade
+     - 1.2 GHz grade
+   * - Skew with the 5% OCV at SS, TT, FF (SRAM latency counted)
+     - 52.0, 53.7, 56.6 ps
+     - 56.6, 54.2, 56.1 ps
+   * - Insertion at SS, latest late arrival, ``clk_main`` and ``clk_lite``
+     - 312.4 ps, 298.7 ps
+     - 326.1 ps, 303.8 ps
+   * - Hold buffers, SLVT share, utilization
+     - 0.84% (796), 8.2% (5,348 of 65,528), 54.12%
+     - 0.83% (787), 8.2% (5,353 of 65,496), 54.12%
+   * - Hand-off read-back, largest difference at SS, TT, FF
+     - func 2.2, 1.6, 1.3 ps; shift 0.0 ps
+     - func 2.2, 1.6, 1.4 ps; shift 0.0 ps
+   * - Pins against the released abstract
+     - size and 270 pins equal
+     - size and 270 pins equal
+   * - Scan shift, four-state simulation
+     - every chain, no mismatch; pass
+     - every chain, no mismatch; pass
+
+``signoff run --release`` then ran on each level of the same build, in
+folders of their own (``-j 6`` each), the 1.2 GHz one started while the
+1.1 GHz level's sign-off run was still going and the 1.1 GHz one beside
+that level's sign-off run and own steps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ``--release``
+     - 1.1 GHz grade
+     - 1.2 GHz grade
+   * - Time
+     - 2,036 s
+     - 1,920 s
+   * - ``rebuilt``, ``routing``, ``drc``, ``record``
+     - 19 of 19, 6 of 6, 3 of 3, 17 of 17 items passed
+     - 19 of 19, 6 of 6, 3 of 3, 17 of 17 items passed
+   * - Verdict
+     - ``SIGNOFF PASS dazaifu_mac: 30 passed; not applicable: frozen,
+       antenna, levels, faults``
+     - ``SIGNOFF PASS dazaifu_mac_1g2: 30 passed; not applicable: frozen,
+       antenna, levels, faults``
+
+This build is release 1.3.
