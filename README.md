@@ -173,6 +173,9 @@ own steps. The clock-tree report, the hold record and the class figures in
   and 1,052 s at low priority beside layout runs (commits 66e8667 and
   2434e83), and 1,078 s at commit 996e649 beside a flow stage and its
   checks.
+* The hold repairs' logs of the 1.1 GHz layout add up to 576 buffers,
+  while the own check counts 796 cells named `hold<N>` in the final
+  database (`runs/hold_closure.rst`); the difference was not traced.
 * The margins are small: in the 1.1 GHz grade setup +12.2 ps at SS and
   hold +8.1 ps at FF; in the 1.2 GHz grade setup +6.1 ps at SS and hold
   +8.1 ps at FF.
