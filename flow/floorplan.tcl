@@ -159,10 +159,12 @@ tapcell \
 # Place the clock pin
 # The clock enters on the north edge at the northeast corner, over the east
 # bank column of the last lane, on M7, which the fakeram leaves free. The
-# pin stands 1 um inside the core's east edge.
+# pin stands 1 um inside the core's east edge, centred on an M7 track. It is
+# as wide as the trunk (96 nm, three times the minimum), since the kit's rule
+# M7.W.3 forbids an M7 width that is an even multiple of the 32 nm minimum.
 set clock_x [expr {round(($core_left + $core_width - 1.0 - 0.016) / 0.064) * 0.064 + 0.016}]
 place_pin -pin_name clk -layer M7 -location [list $clock_x $die_height] \
-  -pin_size {0.064 0.512} -force_to_die_boundary
+  -pin_size {0.096 0.512} -force_to_die_boundary
 
 # Sort the other pins by edge
 set west_pins {}
@@ -192,6 +194,13 @@ set slice_high [expr {$core_left + $column_width + $operand_channel - 2.0}]
 set_io_pin_constraint -pin_names $west_pins -region left:$band_low-$band_high
 set_io_pin_constraint -pin_names $south_pins -region bottom:$slice_low-$slice_high
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+
+# Check the pin widths
+# Pins on M4 to M7 must not be an even multiple of their layer's minimum
+# width (flow/pin_widths.tcl).
+source [file join [file dirname [info script]] pin_widths.tcl]
+set pin_shapes [check_pin_widths $block]
+puts "$pin_shapes pin shapes on M4 to M7, none an even multiple of its layer's minimum width"
 
 # Check the macros
 # Every macro must lie in the core, on the manufacturing grid and clear of

@@ -156,6 +156,9 @@ proc stage_inputs {stage} {
     if {$::grade_settings ne ""} {
       lappend inputs [content_hash $::grade_settings]
     }
+    if {$stage eq "floorplan"} {
+      lappend inputs [content_hash $flow_dir/pin_widths.tcl]
+    }
     if {$stage eq "final"} {
       lappend inputs [content_hash [list $flow_dir/gds.sh [file dirname $flow_dir]/scripts/check_gds.py]]
     }
