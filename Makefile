@@ -32,7 +32,7 @@ export MAIN_PERIOD_PS
 
 .PHONY: ci model bench four-lane proof views synth place layout gds bumps checks netsim handoff picture signoff help
 .PHONY: handoff-update check-handoff check-pins
-.PHONY: eco eco-compare
+.PHONY: eco eco-compare edge-gaps ci-edge_gaps
 .PHONY: clock-report clock-record hold-report hold-record setup-report setup-classes layout-report-test
 .PHONY: ci-lock ci-model ci-function ci-function_1g2 ci-four_lane ci-proof ci-views ci-sdc ci-netsim
 .PHONY: ci-synth ci-stitch ci-detail_place ci-early ci-floorplan ci-floorplan_tests ci-constraints
@@ -49,6 +49,7 @@ help:
 	@echo "make layout      the whole flow to the final database and GDS"
 	@echo "make eco         the flow through the engineering change round (eco-compare: its kept wires)"
 	@echo "make checks      the project's own timing and area checks on the final database"
+	@echo "make edge-gaps   gaps at short metal edges in the final GDS, over the whole die"
 	@echo "make netsim      four-state and scan shift simulations of the final netlist"
 	@echo "make handoff     LEF, Liberty, netlist, SPEF and SDC for integration"
 	@echo "make handoff-update  the hand-off views, copied into handoff/ (handoff/LEVEL/ for a grade) for commit"
@@ -141,6 +142,7 @@ ci-floorplan:
 
 ci-floorplan_tests:
 	tests/cases/check_floorplan_damaged.sh $(FLOW_BUILD_DIR)/detail_place.odb
+	tests/cases/pin_widths_damaged.sh $(FLOW_BUILD_DIR)/detail_place.odb
 
 # Flow constraint checks on damaged constraints
 ci-constraints:
@@ -170,6 +172,14 @@ eco-compare:
 # Bump sources of the drop analysis, written from the final database
 bumps:
 	openroad -no_init -no_splash -exit scripts/bump_sources.tcl
+
+# Gaps at short metal edges in the final GDS, over the whole die, and the
+# check's drawn test cases
+edge-gaps:
+	$${PYTHON_EXE:-python3} scripts/check_edge_gaps.py $(FLOW_BUILD_DIR)/final.gds
+
+ci-edge_gaps:
+	tests/cases/edge_gaps_damaged.sh
 
 # Own checks of the final database and netlist
 checks:

@@ -50,7 +50,7 @@ step() {
 ) &
 layout=$!
 
-for name in lock model function function_1g2 four_lane bench_random port_rules proof views; do
+for name in lock model function function_1g2 four_lane bench_random port_rules proof views edge_gaps; do
     step "$name"
 done
 wait "$layout"
@@ -61,7 +61,7 @@ passed=0
 failed=0
 failures=()
 echo "=== summary (start and length of each step)"
-for name in lock model function function_1g2 four_lane bench_random port_rules proof views synth sdc netsim stitch early detail_place \
+for name in lock model function function_1g2 four_lane bench_random port_rules proof views edge_gaps synth sdc netsim stitch early detail_place \
     floorplan floorplan_tests constraints; do
     if [ ! -f "$log_dir/${name}.status" ]; then
         failed=$((failed + 1))
