@@ -8,6 +8,21 @@ if {![info exists ::env(FLOW_ECO)] || $::env(FLOW_ECO) ne "0"} {
 } else {
   load_stage detail_route both
 }
+
+# Remove the routing keep-outs
+# The detailed routing stage drew them beside the grid's M3 pads, and they
+# are the database's only obstructions; with the wires drawn they have no
+# further use, and the stream has no layer for them.
+set block [ord::get_db_block]
+set keepouts [$block getObstructions]
+foreach obstruction $keepouts {
+  if {[[[$obstruction getBBox] getTechLayer] getName] ne "M3"} {
+    error "an obstruction off M3 is not one of the routing keep-outs"
+  }
+  odb::dbObstruction_destroy $obstruction
+}
+puts "removed [llength $keepouts] routing keep-outs"
+
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]

@@ -69,6 +69,8 @@ damaged_checks() {
         tests/cases/four_state_damaged.sh "$FLOW_BUILD_DIR/final.v" &&
         tests/cases/scan_shift_damaged.sh &&
         tests/cases/gds_check_damaged.sh "$FLOW_BUILD_DIR/final.def" &&
+        tests/cases/edge_gaps_damaged.sh &&
+        tests/cases/pin_widths_damaged.sh "$database" &&
         tests/cases/sram_views_check.sh &&
         tests/cases/layout_report_damaged.sh "$database" &&
         tests/cases/setup_classes_damaged.sh "$database" &&
@@ -121,6 +123,7 @@ sign_off_level() {
     ) &
     local damaged_pid=$!
     step checks scripts/run_checks.sh -j 4
+    step edge_gaps make --no-print-directory edge-gaps LEVEL="$LEVEL"
     step four_state scripts/four_state_sim.sh "$FLOW_BUILD_DIR/final.v"
     step pins make --no-print-directory check-pins LEVEL="$LEVEL"
     step clock_report make --no-print-directory clock-report LEVEL="$LEVEL"
