@@ -18,6 +18,12 @@
 #     S.2  one edge under 80 nm, the other 80 nm or over  43 nm
 #     S.3  both edges under 80 nm                         46 nm
 #
+# Each failing item also counts the pairs that two parts of the layer hold
+# by themselves: the shapes outside the kit's cells (the router's wires and
+# vias and the power grid), and the kit's cells as placed. A part is merged
+# on its own, so its edges can differ from those of the whole layer, and
+# its count is a guide to the cause rather than a share of the total.
+#
 # Facing edges are measured by projection: two edges count when their
 # outsides face each other and one projects onto the other. Corners that do
 # not face each other fall under the corner-to-corner rules, which the deck
@@ -116,6 +122,12 @@ for name in layers:
     shapes.unselect_cells(f"*{KIT_CELL}*")
     drawn = db.Region(shapes)
     drawn.merge()
+    # The kit's cells alone, to tell which pairs the cells' own draw holds
+    shapes = top.begin_shapes_rec(index)
+    shapes.unselect_all_cells()
+    shapes.select_cells(f"*{KIT_CELL}*")
+    cells = db.Region(shapes)
+    cells.merge()
     if region.is_empty():
         report(f"{name} shapes", False, "the layer holds no shape")
         continue
@@ -130,6 +142,9 @@ for name in layers:
     drawn_edges = drawn.edges()
     drawn_class = {label: drawn_edges.with_length(to_units(low, unit_nm), to_units(high, unit_nm), False)
                    for label, (low, high) in classes.items()}
+    cell_edges = cells.edges()
+    cell_class = {label: cell_edges.with_length(to_units(low, unit_nm), to_units(high, unit_nm), False)
+                  for label, (low, high) in classes.items()}
 
     def close_pairs(edge_class, first, second, distance):
         if first == second:
@@ -141,6 +156,7 @@ for name in layers:
         distance = to_units(space_nm, unit_nm)
         pairs = close_pairs(by_class, first, second, distance)
         alone = close_pairs(drawn_class, first, second, distance).count()
+        in_cells = close_pairs(cell_class, first, second, distance).count()
         places = []
         gaps = collections.Counter()
         for pair in pairs.each():
@@ -154,7 +170,8 @@ for name in layers:
             shown = "; ".join(f"{gap:.2f} nm at ({x:.3f}, {y:.3f}) um"
                               for x, y, gap in places[:arguments.places])
             smallest = min(gaps)
-            detail += f" ({alone} of them without the kit's cells), smallest {smallest:.2f} nm; {shown}"
+            detail += (f" ({alone} of them without the kit's cells, {in_cells} in the kit's cells alone),"
+                       f" smallest {smallest:.2f} nm; {shown}")
         report(f"{name}.{rule} {first}-{second}", not places, detail)
 
 if failures:

@@ -63,6 +63,16 @@ if case in extra:
     layer, *values = extra[case]
     box(layer, *values[:4])
     box(layer, *values[4:])
+elif case in ("cell_pair", "cell_and_wire"):
+    # A cell named as the kit's: its own M1 tip 20 nm from its side, or a
+    # top-level wire's tip 20 nm from the cell's side
+    cell = layout.create_cell("BUFx2_ASAP7_75t_L")
+    cell.shapes(layers["M1"]).insert(db.Box(0, 0, 400 * 4, 100 * 4))
+    if case == "cell_pair":
+        cell.shapes(layers["M1"]).insert(db.Box(420 * 4, 40 * 4, 900 * 4, 58 * 4))
+    else:
+        box("M1", 4420, 1240, 4900, 1258)
+    top.insert(db.CellInstArray(cell.cell_index(), db.Trans(db.Point(4000 * 4, 1200 * 4))))
 elif case == "no_m9":
     top.shapes(layers["M9"]).clear()
 elif case != "clean":
@@ -73,25 +83,27 @@ PYTHON
 
 # Run the check and compare its verdict and its failing item
 expect() {
-    local name=$1 verdict=$2 item=$3
+    local name=$1 verdict=$2 item=$3 says=${4:-}
     "$python" scripts/check_edge_gaps.py "$work/$name.gds" > "$work/$name.log" 2>&1
     local status=$?
     if [ "$verdict" = pass ] && [ $status -eq 0 ] && ! grep -q "^FAIL" "$work/$name.log"; then
         echo "ok    $name: the check passes"
         passed=$((passed + 1))
     elif [ "$verdict" = fail ] && [ $status -ne 0 ] && grep -q "^FAIL  $item" "$work/$name.log" &&
-        [ "$(grep -c "^FAIL " "$work/$name.log")" -eq 1 ]; then
+        [ "$(grep -c "^FAIL " "$work/$name.log")" -eq 1 ] &&
+        { [ -z "$says" ] || grep "^FAIL  $item" "$work/$name.log" | grep -qF "$says"; }; then
         echo "ok    $name: the check fails on $item alone"
         grep "^FAIL  $item" "$work/$name.log"
         passed=$((passed + 1))
     else
-        echo "FAIL  $name: expected $verdict${item:+ on $item}, exit $status"
+        echo "FAIL  $name: expected $verdict${item:+ on $item}${says:+ saying $says}, exit $status"
         grep -E "^(FAIL|Traceback)" "$work/$name.log" | head -5
         failed=$((failed + 1))
     fi
 }
 
-for name in clean m2_tip_side m1_end_end m3_tip_tip m2_end_tip m8_short_long m9_short_short no_m9; do
+for name in clean m2_tip_side m1_end_end m3_tip_tip m2_end_tip m8_short_long m9_short_short \
+    cell_pair cell_and_wire no_m9; do
     if ! draw "$name" "$name"; then
         echo "FAIL  $name: the stream could not be drawn"
         tail -5 "$work/$name.draw.log"
@@ -105,6 +117,8 @@ expect m3_tip_tip fail "M3.S.4 tip-tip:"
 expect m2_end_tip fail "M2.S.5 end-tip:"
 expect m8_short_long fail "M8.S.2 short-long:"
 expect m9_short_short fail "M9.S.3 short-short:"
+expect cell_pair fail "M1.S.2 tip-side:" "(0 of them without the kit's cells, 1 in the kit's cells alone)"
+expect cell_and_wire fail "M1.S.2 tip-side:" "(0 of them without the kit's cells, 0 in the kit's cells alone)"
 expect no_m9 fail "M9 shapes:"
 
 # A stream that can't be read
