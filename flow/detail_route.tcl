@@ -5,14 +5,16 @@ source [file join [file dirname [info script]] setup.tcl]
 load_stage fill
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Keep wires off the short ends of the grid's M3 pads
+# Keep wires 25 nm from the grid's M3 pads
 # Each via stack of the power grid leaves an M3 pad 34 nm tall and wider
-# than long, so its east and west edges are short. The kit's rule M3.S.2
+# than tall, so its east and west edges are short. The kit's rule M3.S.2
 # (M1-M3 Design Rules) wants 25 nm between an edge of 36 nm or less and a
-# longer edge, but the router holds only the 18 nm minimum to a side, and
-# put wires 19 nm from these pad ends. A routing obstruction over each such
-# pad, 7 nm wider at each end, keeps wires at the 18 nm minimum from it and
-# so 25 nm from the pad. The final stage removes the obstructions.
+# longer edge: between a pad's end and a wire's side, and between a wire's
+# tip and a pad's side. The router holds only the 18 nm minimum to a side
+# and 20 nm from a tip, and put wires 19 nm from pad ends and a via's tip
+# 20 nm from a pad's side. A routing obstruction over each such pad, 7 nm
+# larger on every side, keeps wires at the router's distances from it and
+# so at least 25 nm from the pad. The final stage removes the obstructions.
 proc add_pad_keepouts {block layer_name extend_nm} {
   set layer [[[$block getDataBase] getTech] findLayer $layer_name]
   set dbu [$block getDbUnitsPerMicron]
@@ -36,8 +38,8 @@ proc add_pad_keepouts {block layer_name extend_nm} {
             continue
           }
           odb::dbObstruction_create $block $layer \
-            [expr {$x + [$box xMin] - $extend}] [expr {$y + [$box yMin]}] \
-            [expr {$x + [$box xMax] + $extend}] [expr {$y + [$box yMax]}]
+            [expr {$x + [$box xMin] - $extend}] [expr {$y + [$box yMin] - $extend}] \
+            [expr {$x + [$box xMax] + $extend}] [expr {$y + [$box yMax] + $extend}]
           incr count
         }
       }
@@ -49,7 +51,7 @@ set keepouts [add_pad_keepouts [ord::get_db_block] M3 7]
 if {$keepouts == 0} {
   error "the power grid has no M3 pad with short ends, so no keep-out was drawn"
 }
-puts "$keepouts keep-outs beside the short ends of the grid's M3 pads"
+puts "$keepouts keep-outs around the grid's M3 pads"
 
 # Route in detail
 # The guides come from the global routing saved with the database. The
