@@ -121,7 +121,8 @@ below M8, and M8 and M9 are filled with straps at a pitch of 1.35 um and
      - M5
      - 128
    * - ``clk``
-     - North, over the east bank column at the northeast corner
+     - North, over the east bank column at the northeast corner; 96 nm
+       wide, 512 nm long
      - M7
      - 1
    * - ``VDD``, ``VSS``

@@ -642,7 +642,9 @@ band to each lane, and result words travel west to the operand slice.
        the rest of the edge
    * - ``clk``
      - North edge at the northeast corner, on M7 over lane 2's east bank
-       column, 1 um inside the core's east edge
+       column, 1 um inside the core's east edge; 96 nm wide (three times
+       the minimum, since the kit's M7.W.3 forbids an even multiple) and
+       512 nm long
 
 The 139 stream pins get about 150 nm each over the 21.3 um of the middle
 band left clear of the stacked operand SRAMs and the north row by 2 um, and
@@ -898,9 +900,13 @@ from the first run.
    * - ``fill``
      - Decap and filler cells in both flavours, before detailed routing.
    * - ``detail_route``
-     - Detailed routing and the antenna check.
+     - Detailed routing, with a routing obstruction 7 nm beyond every side
+       of each M3 pad of the power grid's via stacks, so that wires keep
+       the kit's 25 nm (M3.S.2) from the pads' short ends and long sides,
+       and the antenna check.
    * - ``final``
-     - Database, DEF, netlist, extracted SPEF and the merged GDS.
+     - The obstructions removed; database, DEF, netlist, extracted SPEF and
+       the merged GDS.
 
 Each stage saves its database in ``build/flow/`` (``build/dazaifu_mac_1g2/flow/``
 for the 1.2 GHz grade) and runs again only when the

@@ -179,6 +179,22 @@ own steps. The clock-tree report, the hold record and the class figures in
 * The margins are small: in the 1.1 GHz grade setup +12.2 ps at SS and
   hold +8.1 ps at FF; in the 1.2 GHz grade setup +6.1 ps at SS and hold
   +8.1 ps at FF.
+* Gaps at short M1 edges break the kit's M1.S.2, M1.S.4 and M1.S.5 at both
+  grades: 7,735, 643, 8,087 and 3,394 pairs closer than the rule at
+  1.1 GHz (tip to side, end to side, tip to tip, end to tip) and 7,635,
+  657, 8,094 and 3,475 at 1.2 GHz, the smallest 18 nm where the rules ask 25 and 31 nm
+  (`make edge-gaps`, `runs/edge_gaps.rst`). Each pair needs both a router
+  via's M1 pad (18 by 22 nm) standing partly off a cell's M1 pin and the
+  cell's next M1 edge; the router holds only the LEF's M1 spacing. The
+  flow's stock design `gcd`, run through the platform's own flow, has the
+  same kind (82, 2, 19 and 10 pairs). No fix was made, so the `edge_gaps`
+  step of `make signoff` fails at both levels. The sign-off deck does not
+  measure these rules.
+* The trunk and the `clk` pin, 96 nm wide on M7 and centred on a track,
+  have their outside edges on the edges of the neighbouring tracks. The
+  kit's M6.AUX.4, which holds for M7 too, forbids that for a wide polygon;
+  the manual does not say whether 96 nm counts as wide. Nothing in the
+  project or the sign-off deck measures it.
 * DRC ran on sampled windows only: on each grade, the draw of 120 of the
   die's 600 windows of the layout run's sign-off run, of the release 1.3
   run and of its `--release` run (whether runs without `--seed` take the
@@ -220,13 +236,13 @@ checks of every landing: the locked limits, the reference model and its tests,
 `signoff run --only lock,design,bench,mutants,coverage` of the 1.1 GHz
 grade and `--only lock,design,bench` of the 1.2 GHz grade, the four-lane
 testbench, the eight random-start testbench runs and their damaged-input
-test, the port-rule cases at three and four lanes with their damaged-input test, the multiplier and sequencer mutant proofs, the SRAM view check, the constraints on the
+test, the port-rule cases at three and four lanes with their damaged-input test, the multiplier and sequencer mutant proofs, the SRAM view check, the edge gap check's drawn cases, the constraints on the
 synthesized netlist, the four-state simulation of the synthesized netlist,
 the scan shift simulation of a small stitched netlist and the flow through
 detailed placement. `signoff run --early` reads the database of global
 placement once the scan chains are stitched, because it leaves the scan
 outputs unjudged on open chains. The floorplan and scan chain check and its
-damaged cases read the database of detailed placement, because global
+damaged cases, and the pin width cases, read the database of detailed placement, because global
 placement leaves cells inside the macro keep-outs (5,257 of them at commit
 4982d07).
 
@@ -281,6 +297,7 @@ grade in `build/dazaifu_mac_1g2/` (the default is `LEVEL=dazaifu_mac`), and
 | `make check-pins` | the level's LEF against the released pins and size, and the damaged abstracts that it must fail on |
 | `make setup-classes` | the worst setup path of each path class at SS, on the final database or on a stage (`STAGE=global_route`) |
 | `make check-handoff` | the hand-off views read back as the chip would, and the damaged views that it must fail on |
+| `make edge-gaps` | the gaps at short metal edges of the final GDS over the whole die, by the kit's rules that the sign-off deck does not measure (`runs/edge_gaps.rst`) |
 | `make bumps` | the bump sources of the drop analysis, written from the final database |
 | `make eco` | the same flow as `make layout`, which ends with the engineering change round on the routed database (`runs/eco_stage.rst`); `make eco-compare` lists the wires it changed |
 | `make clock-report` | the clock tree traced from the `clk` port at SS, TT and FF; `make clock-record` also writes `runs/clock_tree_report.txt` |
