@@ -63,8 +63,8 @@ if {[llength $lite_gate]} {
 # Count budgets from the clock arrival
 # Sign-off counts each port budget from the clock arrival at the register
 # nearest the mean arrival. At FF in this database:
-#   clk_main   202.3 ps late,  175.9 ps early at gen_lane[0].u_lane.u_mul.stage1_rows[9][31]$_DFF_P_/CLK (mean 189.1 ps)
-#   clk_lite   201.2 ps late,  174.5 ps early at u_regfile.error_sample[8]$_SDFF_PP0_/CLK (mean 187.9 ps)
+#   clk_main   202.8 ps late,  175.3 ps early at gen_lane[2].u_lane.u_acc.high_data6[50]$_DFFE_PP_/CLK (mean 189.1 ps)
+#   clk_lite   201.4 ps late,  174.6 ps early at u_regfile.w_data[15]$_DFFE_PP_/CLK (mean 188.0 ps)
 # A max input delay adds the late arrival to the budget and a min input
 # delay the early one, and an output delay subtracts them. The AXI4-Lite
 # ports count from the arrival of clk_lite.
@@ -72,30 +72,30 @@ if {[llength $lite_gate]} {
 # Time AXI4-Stream on clk_main
 set stream_inputs [get_ports -filter "direction == input" {s_axis_* m_axis_*}]
 set stream_outputs [get_ports -filter "direction == output" {s_axis_* m_axis_*}]
-set_input_delay -clock clk_main -max 562.3 $stream_inputs ;# 360 + 202.3
-set_input_delay -clock clk_main -min 175.9 $stream_inputs ;# 0 + 175.9
-set_output_delay -clock clk_main -max 177.7 $stream_outputs ;# 380 - 202.3
-set_output_delay -clock clk_main -min -175.9 $stream_outputs ;# 0 - 175.9
+set_input_delay -clock clk_main -max 562.8 $stream_inputs ;# 360 + 202.8
+set_input_delay -clock clk_main -min 175.3 $stream_inputs ;# 0 + 175.3
+set_output_delay -clock clk_main -max 177.2 $stream_outputs ;# 380 - 202.8
+set_output_delay -clock clk_main -min -175.3 $stream_outputs ;# 0 - 175.3
 
 # Time lite_phase on clk_main
-set_input_delay -clock clk_main -max 562.3 [get_ports lite_phase] ;# 360 + 202.3
-set_input_delay -clock clk_main -min 175.9 [get_ports lite_phase] ;# 0 + 175.9
+set_input_delay -clock clk_main -max 562.8 [get_ports lite_phase] ;# 360 + 202.8
+set_input_delay -clock clk_main -min 175.3 [get_ports lite_phase] ;# 0 + 175.3
 
 # Time AXI4-Lite and irq on the 550 MHz clock
 set lite_inputs [get_ports -filter "direction == input" s_axil_*]
 set lite_outputs [get_ports -filter "direction == output" {s_axil_* irq}]
-set_input_delay -clock clk_lite_virtual -max 1151.2 $lite_inputs ;# 950 + 201.2
-set_input_delay -clock clk_lite_virtual -min 174.5 $lite_inputs ;# 0 + 174.5
-set_output_delay -clock clk_lite_virtual -max 798.8 $lite_outputs ;# 1000 - 201.2
-set_output_delay -clock clk_lite_virtual -min -174.5 $lite_outputs ;# 0 - 174.5
+set_input_delay -clock clk_lite_virtual -max 1151.4 $lite_inputs ;# 950 + 201.4
+set_input_delay -clock clk_lite_virtual -min 174.6 $lite_inputs ;# 0 + 174.6
+set_output_delay -clock clk_lite_virtual -max 798.6 $lite_outputs ;# 1000 - 201.4
+set_output_delay -clock clk_lite_virtual -min -174.6 $lite_outputs ;# 0 - 174.6
 
 # Bound the asynchronous resets
 # Both resets enter two-flop synchronizers on clk_main. The max delay bounds
 # each path to its synchronizer to one main period, counted from the late
 # arrival above, and the min delay keeps the hold check of shift sign-off.
 set reset_ports [get_ports {aresetn lite_aresetn}]
-set_input_delay -clock clk_main -max 202.3 $reset_ports ;# 0 + 202.3
-set_input_delay -clock clk_main -min 175.9 $reset_ports ;# 0 + 175.9
+set_input_delay -clock clk_main -max 202.8 $reset_ports ;# 0 + 202.8
+set_input_delay -clock clk_main -min 175.3 $reset_ports ;# 0 + 175.3
 if {[llength $lite_gate]} {
   set_max_delay -ignore_clock_latency 909 -from $reset_ports
 } else {
@@ -109,9 +109,9 @@ if {[llength $lite_gate]} {
 # They are constant in this mode. The delays are those of the flow
 # constraints, which give the chain ends their hold checks.
 set scan_controls [get_ports {scan_en test_mode}]
-set_input_delay -clock clk_main -max 202.3 $scan_controls ;# 0 + 202.3
-set_input_delay -clock clk_main -min 175.9 $scan_controls ;# 0 + 175.9
-set_input_delay -clock clk_main -max 202.3 [get_ports scan_in*] ;# 0 + 202.3
-set_input_delay -clock clk_main -min 175.9 [get_ports scan_in*] ;# 0 + 175.9
-set_output_delay -clock clk_main -max -202.3 [get_ports scan_out*] ;# 0 - 202.3
-set_output_delay -clock clk_main -min -175.9 [get_ports scan_out*] ;# 0 - 175.9
+set_input_delay -clock clk_main -max 202.8 $scan_controls ;# 0 + 202.8
+set_input_delay -clock clk_main -min 175.3 $scan_controls ;# 0 + 175.3
+set_input_delay -clock clk_main -max 202.8 [get_ports scan_in*] ;# 0 + 202.8
+set_input_delay -clock clk_main -min 175.3 [get_ports scan_in*] ;# 0 + 175.3
+set_output_delay -clock clk_main -max -202.8 [get_ports scan_out*] ;# 0 - 202.8
+set_output_delay -clock clk_main -min -175.3 [get_ports scan_out*] ;# 0 - 175.3

@@ -63,8 +63,8 @@ if {[llength $lite_gate]} {
 # Count budgets from the clock arrival
 # Sign-off counts each port budget from the clock arrival at the register
 # nearest the mean arrival. At SS in this database:
-#   clk_main   301.4 ps late,  257.6 ps early at gen_lane[1].u_lane.u_acc.high_data5[24]$_DFFE_PP_/CLK (mean 279.5 ps)
-#   clk_lite   296.8 ps late,  256.0 ps early at u_regfile.product_count[54]$_SDFFE_PP0P_/CLK (mean 276.4 ps)
+#   clk_main   301.5 ps late,  257.5 ps early at gen_lane[1].u_lane.u_sequencer.token_valid$_SDFF_PP0_/CLK (mean 279.5 ps)
+#   clk_lite   297.0 ps late,  256.3 ps early at u_regfile.product_count[40]$_SDFFE_PP0P_/CLK (mean 276.6 ps)
 # A max input delay adds the late arrival to the budget and a min input
 # delay the early one, and an output delay subtracts them. The AXI4-Lite
 # ports count from the arrival of clk_lite.
@@ -72,30 +72,30 @@ if {[llength $lite_gate]} {
 # Time AXI4-Stream on clk_main
 set stream_inputs [get_ports -filter "direction == input" {s_axis_* m_axis_*}]
 set stream_outputs [get_ports -filter "direction == output" {s_axis_* m_axis_*}]
-set_input_delay -clock clk_main -max 661.4 $stream_inputs ;# 360 + 301.4
-set_input_delay -clock clk_main -min 257.6 $stream_inputs ;# 0 + 257.6
-set_output_delay -clock clk_main -max 78.6 $stream_outputs ;# 380 - 301.4
-set_output_delay -clock clk_main -min -257.6 $stream_outputs ;# 0 - 257.6
+set_input_delay -clock clk_main -max 661.5 $stream_inputs ;# 360 + 301.5
+set_input_delay -clock clk_main -min 257.5 $stream_inputs ;# 0 + 257.5
+set_output_delay -clock clk_main -max 78.5 $stream_outputs ;# 380 - 301.5
+set_output_delay -clock clk_main -min -257.5 $stream_outputs ;# 0 - 257.5
 
 # Time lite_phase on clk_main
-set_input_delay -clock clk_main -max 661.4 [get_ports lite_phase] ;# 360 + 301.4
-set_input_delay -clock clk_main -min 257.6 [get_ports lite_phase] ;# 0 + 257.6
+set_input_delay -clock clk_main -max 661.5 [get_ports lite_phase] ;# 360 + 301.5
+set_input_delay -clock clk_main -min 257.5 [get_ports lite_phase] ;# 0 + 257.5
 
 # Time AXI4-Lite and irq on the 550 MHz clock
 set lite_inputs [get_ports -filter "direction == input" s_axil_*]
 set lite_outputs [get_ports -filter "direction == output" {s_axil_* irq}]
-set_input_delay -clock clk_lite_virtual -max 1246.8 $lite_inputs ;# 950 + 296.8
-set_input_delay -clock clk_lite_virtual -min 256.0 $lite_inputs ;# 0 + 256.0
-set_output_delay -clock clk_lite_virtual -max 703.2 $lite_outputs ;# 1000 - 296.8
-set_output_delay -clock clk_lite_virtual -min -256.0 $lite_outputs ;# 0 - 256.0
+set_input_delay -clock clk_lite_virtual -max 1247.0 $lite_inputs ;# 950 + 297.0
+set_input_delay -clock clk_lite_virtual -min 256.3 $lite_inputs ;# 0 + 256.3
+set_output_delay -clock clk_lite_virtual -max 703.0 $lite_outputs ;# 1000 - 297.0
+set_output_delay -clock clk_lite_virtual -min -256.3 $lite_outputs ;# 0 - 256.3
 
 # Bound the asynchronous resets
 # Both resets enter two-flop synchronizers on clk_main. The max delay bounds
 # each path to its synchronizer to one main period, counted from the late
 # arrival above, and the min delay keeps the hold check of shift sign-off.
 set reset_ports [get_ports {aresetn lite_aresetn}]
-set_input_delay -clock clk_main -max 301.4 $reset_ports ;# 0 + 301.4
-set_input_delay -clock clk_main -min 257.6 $reset_ports ;# 0 + 257.6
+set_input_delay -clock clk_main -max 301.5 $reset_ports ;# 0 + 301.5
+set_input_delay -clock clk_main -min 257.5 $reset_ports ;# 0 + 257.5
 if {[llength $lite_gate]} {
   set_max_delay -ignore_clock_latency 909 -from $reset_ports
 } else {
@@ -109,9 +109,9 @@ if {[llength $lite_gate]} {
 # They are constant in this mode. The delays are those of the flow
 # constraints, which give the chain ends their hold checks.
 set scan_controls [get_ports {scan_en test_mode}]
-set_input_delay -clock clk_main -max 301.4 $scan_controls ;# 0 + 301.4
-set_input_delay -clock clk_main -min 257.6 $scan_controls ;# 0 + 257.6
-set_input_delay -clock clk_main -max 301.4 [get_ports scan_in*] ;# 0 + 301.4
-set_input_delay -clock clk_main -min 257.6 [get_ports scan_in*] ;# 0 + 257.6
-set_output_delay -clock clk_main -max -301.4 [get_ports scan_out*] ;# 0 - 301.4
-set_output_delay -clock clk_main -min -257.6 [get_ports scan_out*] ;# 0 - 257.6
+set_input_delay -clock clk_main -max 301.5 $scan_controls ;# 0 + 301.5
+set_input_delay -clock clk_main -min 257.5 $scan_controls ;# 0 + 257.5
+set_input_delay -clock clk_main -max 301.5 [get_ports scan_in*] ;# 0 + 301.5
+set_input_delay -clock clk_main -min 257.5 [get_ports scan_in*] ;# 0 + 257.5
+set_output_delay -clock clk_main -max -301.5 [get_ports scan_out*] ;# 0 - 301.5
+set_output_delay -clock clk_main -min -257.5 [get_ports scan_out*] ;# 0 - 257.5

@@ -63,8 +63,8 @@ if {[llength $lite_gate]} {
 # Count budgets from the clock arrival
 # Sign-off counts each port budget from the clock arrival at the register
 # nearest the mean arrival. At TT in this database:
-#   clk_main   236.8 ps late,  204.2 ps early at gen_lane[1].u_lane.u_mul.bit_propagate[63]$_DFF_P_/CLK (mean 220.5 ps)
-#   clk_lite   234.4 ps late,  202.9 ps early at u_regfile.s_axil_rdata[21]$_SDFFE_PP0P_/CLK (mean 218.7 ps)
+#   clk_main   236.6 ps late,  204.4 ps early at gen_lane[2].u_lane.u_acc.low_data5[49]$_DFFE_PP_/CLK (mean 220.5 ps)
+#   clk_lite   234.5 ps late,  203.1 ps early at u_regfile.aw_word[7]$_DFFE_PP_/CLK (mean 218.8 ps)
 # A max input delay adds the late arrival to the budget and a min input
 # delay the early one, and an output delay subtracts them. The AXI4-Lite
 # ports count from the arrival of clk_lite.
@@ -72,30 +72,30 @@ if {[llength $lite_gate]} {
 # Time AXI4-Stream on clk_main
 set stream_inputs [get_ports -filter "direction == input" {s_axis_* m_axis_*}]
 set stream_outputs [get_ports -filter "direction == output" {s_axis_* m_axis_*}]
-set_input_delay -clock clk_main -max 596.8 $stream_inputs ;# 360 + 236.8
-set_input_delay -clock clk_main -min 204.2 $stream_inputs ;# 0 + 204.2
-set_output_delay -clock clk_main -max 143.2 $stream_outputs ;# 380 - 236.8
-set_output_delay -clock clk_main -min -204.2 $stream_outputs ;# 0 - 204.2
+set_input_delay -clock clk_main -max 596.6 $stream_inputs ;# 360 + 236.6
+set_input_delay -clock clk_main -min 204.4 $stream_inputs ;# 0 + 204.4
+set_output_delay -clock clk_main -max 143.4 $stream_outputs ;# 380 - 236.6
+set_output_delay -clock clk_main -min -204.4 $stream_outputs ;# 0 - 204.4
 
 # Time lite_phase on clk_main
-set_input_delay -clock clk_main -max 596.8 [get_ports lite_phase] ;# 360 + 236.8
-set_input_delay -clock clk_main -min 204.2 [get_ports lite_phase] ;# 0 + 204.2
+set_input_delay -clock clk_main -max 596.6 [get_ports lite_phase] ;# 360 + 236.6
+set_input_delay -clock clk_main -min 204.4 [get_ports lite_phase] ;# 0 + 204.4
 
 # Time AXI4-Lite and irq on the 550 MHz clock
 set lite_inputs [get_ports -filter "direction == input" s_axil_*]
 set lite_outputs [get_ports -filter "direction == output" {s_axil_* irq}]
-set_input_delay -clock clk_lite_virtual -max 1184.4 $lite_inputs ;# 950 + 234.4
-set_input_delay -clock clk_lite_virtual -min 202.9 $lite_inputs ;# 0 + 202.9
-set_output_delay -clock clk_lite_virtual -max 765.6 $lite_outputs ;# 1000 - 234.4
-set_output_delay -clock clk_lite_virtual -min -202.9 $lite_outputs ;# 0 - 202.9
+set_input_delay -clock clk_lite_virtual -max 1184.5 $lite_inputs ;# 950 + 234.5
+set_input_delay -clock clk_lite_virtual -min 203.1 $lite_inputs ;# 0 + 203.1
+set_output_delay -clock clk_lite_virtual -max 765.5 $lite_outputs ;# 1000 - 234.5
+set_output_delay -clock clk_lite_virtual -min -203.1 $lite_outputs ;# 0 - 203.1
 
 # Bound the asynchronous resets
 # Both resets enter two-flop synchronizers on clk_main. The max delay bounds
 # each path to its synchronizer to one main period, counted from the late
 # arrival above, and the min delay keeps the hold check of shift sign-off.
 set reset_ports [get_ports {aresetn lite_aresetn}]
-set_input_delay -clock clk_main -max 236.8 $reset_ports ;# 0 + 236.8
-set_input_delay -clock clk_main -min 204.2 $reset_ports ;# 0 + 204.2
+set_input_delay -clock clk_main -max 236.6 $reset_ports ;# 0 + 236.6
+set_input_delay -clock clk_main -min 204.4 $reset_ports ;# 0 + 204.4
 if {[llength $lite_gate]} {
   set_max_delay -ignore_clock_latency 909 -from $reset_ports
 } else {
@@ -109,9 +109,9 @@ if {[llength $lite_gate]} {
 # They are constant in this mode. The delays are those of the flow
 # constraints, which give the chain ends their hold checks.
 set scan_controls [get_ports {scan_en test_mode}]
-set_input_delay -clock clk_main -max 236.8 $scan_controls ;# 0 + 236.8
-set_input_delay -clock clk_main -min 204.2 $scan_controls ;# 0 + 204.2
-set_input_delay -clock clk_main -max 236.8 [get_ports scan_in*] ;# 0 + 236.8
-set_input_delay -clock clk_main -min 204.2 [get_ports scan_in*] ;# 0 + 204.2
-set_output_delay -clock clk_main -max -236.8 [get_ports scan_out*] ;# 0 - 236.8
-set_output_delay -clock clk_main -min -204.2 [get_ports scan_out*] ;# 0 - 204.2
+set_input_delay -clock clk_main -max 236.6 $scan_controls ;# 0 + 236.6
+set_input_delay -clock clk_main -min 204.4 $scan_controls ;# 0 + 204.4
+set_input_delay -clock clk_main -max 236.6 [get_ports scan_in*] ;# 0 + 236.6
+set_input_delay -clock clk_main -min 204.4 [get_ports scan_in*] ;# 0 + 204.4
+set_output_delay -clock clk_main -max -236.6 [get_ports scan_out*] ;# 0 - 236.6
+set_output_delay -clock clk_main -min -204.4 [get_ports scan_out*] ;# 0 - 204.4

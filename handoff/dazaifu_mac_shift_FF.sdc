@@ -43,7 +43,7 @@ if {[llength $scan_flops]} {
 # Count budgets from the clock arrival
 # Sign-off counts each port budget from the clock arrival at the register
 # nearest the mean arrival. At FF in this database:
-#   clk_scan   202.5 ps late,  175.6 ps early at u_regfile.error[5]$_SDFF_PP0_/CLK (mean 189.1 ps)
+#   clk_scan   202.5 ps late,  175.6 ps early at gen_lane[1].u_lane.u_operand.pending_data[0][63]$_DFFE_PP_/CLK (mean 189.1 ps)
 # A max input delay adds the late arrival to the budget and a min input
 # delay the early one, and an output delay subtracts them.
 

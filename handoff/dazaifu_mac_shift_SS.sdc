@@ -43,7 +43,7 @@ if {[llength $scan_flops]} {
 # Count budgets from the clock arrival
 # Sign-off counts each port budget from the clock arrival at the register
 # nearest the mean arrival. At SS in this database:
-#   clk_scan   301.4 ps late,  257.5 ps early at gen_lane[1].u_lane.u_sequencer.token_valid$_SDFF_PP0_/CLK (mean 279.4 ps)
+#   clk_scan   300.7 ps late,  258.3 ps early at gen_lane[2].u_lane.u_mul.bit_propagate[21]$_DFF_P_/CLK (mean 279.5 ps)
 # A max input delay adds the late arrival to the budget and a min input
 # delay the early one, and an output delay subtracts them.
 
@@ -51,7 +51,7 @@ if {[llength $scan_flops]} {
 # The resets are held high through shift, so they are timed as ordinary
 # inputs here.
 set shift_inputs [all_inputs -no_clocks]
-set_input_delay -clock clk_scan -max 3301.4 $shift_inputs ;# 3000 + 301.4
-set_input_delay -clock clk_scan -min 257.5 $shift_inputs ;# 0 + 257.5
-set_output_delay -clock clk_scan -max 2698.6 [all_outputs] ;# 3000 - 301.4
-set_output_delay -clock clk_scan -min -257.5 [all_outputs] ;# 0 - 257.5
+set_input_delay -clock clk_scan -max 3300.7 $shift_inputs ;# 3000 + 300.7
+set_input_delay -clock clk_scan -min 258.3 $shift_inputs ;# 0 + 258.3
+set_output_delay -clock clk_scan -max 2699.3 [all_outputs] ;# 3000 - 300.7
+set_output_delay -clock clk_scan -min -258.3 [all_outputs] ;# 0 - 258.3

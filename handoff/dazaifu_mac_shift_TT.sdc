@@ -43,7 +43,7 @@ if {[llength $scan_flops]} {
 # Count budgets from the clock arrival
 # Sign-off counts each port budget from the clock arrival at the register
 # nearest the mean arrival. At TT in this database:
-#   clk_scan   237.1 ps late,  203.8 ps early at gen_lane[1].u_lane.u_acc.low_data6[74]$_DFFE_PP_/CLK (mean 220.5 ps)
+#   clk_scan   236.7 ps late,  204.2 ps early at gen_lane[1].u_lane.u_mul.stage1_rows[4][54]$_DFF_P_/CLK (mean 220.5 ps)
 # A max input delay adds the late arrival to the budget and a min input
 # delay the early one, and an output delay subtracts them.
 
@@ -51,7 +51,7 @@ if {[llength $scan_flops]} {
 # The resets are held high through shift, so they are timed as ordinary
 # inputs here.
 set shift_inputs [all_inputs -no_clocks]
-set_input_delay -clock clk_scan -max 3237.1 $shift_inputs ;# 3000 + 237.1
-set_input_delay -clock clk_scan -min 203.8 $shift_inputs ;# 0 + 203.8
-set_output_delay -clock clk_scan -max 2762.9 [all_outputs] ;# 3000 - 237.1
-set_output_delay -clock clk_scan -min -203.8 [all_outputs] ;# 0 - 203.8
+set_input_delay -clock clk_scan -max 3236.7 $shift_inputs ;# 3000 + 236.7
+set_input_delay -clock clk_scan -min 204.2 $shift_inputs ;# 0 + 204.2
+set_output_delay -clock clk_scan -max 2763.3 [all_outputs] ;# 3000 - 236.7
+set_output_delay -clock clk_scan -min -204.2 [all_outputs] ;# 0 - 204.2

@@ -63,8 +63,8 @@ if {[llength $lite_gate]} {
 # Count budgets from the clock arrival
 # Sign-off counts each port budget from the clock arrival at the register
 # nearest the mean arrival. At FF in this database:
-#   clk_main   211.4 ps late,  183.2 ps early at gen_lane[2].u_lane.u_resolve.add_sum[12]$_DFFE_PP_/CLK (mean 197.3 ps)
-#   clk_lite   205.0 ps late,  177.7 ps early at u_regfile.product_count[28]$_SDFFE_PP0P_/CLK (mean 191.4 ps)
+#   clk_main   212.2 ps late,  184.0 ps early at gen_lane[2].u_lane.u_acc.high_data5[70]$_DFFE_PP_/CLK (mean 198.1 ps)
+#   clk_lite   204.2 ps late,  177.2 ps early at u_regfile.w_data[24]$_DFFE_PP_/CLK (mean 190.7 ps)
 # A max input delay adds the late arrival to the budget and a min input
 # delay the early one, and an output delay subtracts them. The AXI4-Lite
 # ports count from the arrival of clk_lite.
@@ -72,30 +72,30 @@ if {[llength $lite_gate]} {
 # Time AXI4-Stream on clk_main
 set stream_inputs [get_ports -filter "direction == input" {s_axis_* m_axis_*}]
 set stream_outputs [get_ports -filter "direction == output" {s_axis_* m_axis_*}]
-set_input_delay -clock clk_main -max 571.4 $stream_inputs ;# 360 + 211.4
-set_input_delay -clock clk_main -min 183.2 $stream_inputs ;# 0 + 183.2
-set_output_delay -clock clk_main -max 168.6 $stream_outputs ;# 380 - 211.4
-set_output_delay -clock clk_main -min -183.2 $stream_outputs ;# 0 - 183.2
+set_input_delay -clock clk_main -max 572.2 $stream_inputs ;# 360 + 212.2
+set_input_delay -clock clk_main -min 184.0 $stream_inputs ;# 0 + 184.0
+set_output_delay -clock clk_main -max 167.8 $stream_outputs ;# 380 - 212.2
+set_output_delay -clock clk_main -min -184.0 $stream_outputs ;# 0 - 184.0
 
 # Time lite_phase on clk_main
-set_input_delay -clock clk_main -max 571.4 [get_ports lite_phase] ;# 360 + 211.4
-set_input_delay -clock clk_main -min 183.2 [get_ports lite_phase] ;# 0 + 183.2
+set_input_delay -clock clk_main -max 572.2 [get_ports lite_phase] ;# 360 + 212.2
+set_input_delay -clock clk_main -min 184.0 [get_ports lite_phase] ;# 0 + 184.0
 
 # Time AXI4-Lite and irq on the 550 MHz clock
 set lite_inputs [get_ports -filter "direction == input" s_axil_*]
 set lite_outputs [get_ports -filter "direction == output" {s_axil_* irq}]
-set_input_delay -clock clk_lite_virtual -max 1155.0 $lite_inputs ;# 950 + 205.0
-set_input_delay -clock clk_lite_virtual -min 177.7 $lite_inputs ;# 0 + 177.7
-set_output_delay -clock clk_lite_virtual -max 795.0 $lite_outputs ;# 1000 - 205.0
-set_output_delay -clock clk_lite_virtual -min -177.7 $lite_outputs ;# 0 - 177.7
+set_input_delay -clock clk_lite_virtual -max 1154.2 $lite_inputs ;# 950 + 204.2
+set_input_delay -clock clk_lite_virtual -min 177.2 $lite_inputs ;# 0 + 177.2
+set_output_delay -clock clk_lite_virtual -max 795.8 $lite_outputs ;# 1000 - 204.2
+set_output_delay -clock clk_lite_virtual -min -177.2 $lite_outputs ;# 0 - 177.2
 
 # Bound the asynchronous resets
 # Both resets enter two-flop synchronizers on clk_main. The max delay bounds
 # each path to its synchronizer to one main period, counted from the late
 # arrival above, and the min delay keeps the hold check of shift sign-off.
 set reset_ports [get_ports {aresetn lite_aresetn}]
-set_input_delay -clock clk_main -max 211.4 $reset_ports ;# 0 + 211.4
-set_input_delay -clock clk_main -min 183.2 $reset_ports ;# 0 + 183.2
+set_input_delay -clock clk_main -max 212.2 $reset_ports ;# 0 + 212.2
+set_input_delay -clock clk_main -min 184.0 $reset_ports ;# 0 + 184.0
 if {[llength $lite_gate]} {
   set_max_delay -ignore_clock_latency 833 -from $reset_ports
 } else {
@@ -109,9 +109,9 @@ if {[llength $lite_gate]} {
 # They are constant in this mode. The delays are those of the flow
 # constraints, which give the chain ends their hold checks.
 set scan_controls [get_ports {scan_en test_mode}]
-set_input_delay -clock clk_main -max 211.4 $scan_controls ;# 0 + 211.4
-set_input_delay -clock clk_main -min 183.2 $scan_controls ;# 0 + 183.2
-set_input_delay -clock clk_main -max 211.4 [get_ports scan_in*] ;# 0 + 211.4
-set_input_delay -clock clk_main -min 183.2 [get_ports scan_in*] ;# 0 + 183.2
-set_output_delay -clock clk_main -max -211.4 [get_ports scan_out*] ;# 0 - 211.4
-set_output_delay -clock clk_main -min -183.2 [get_ports scan_out*] ;# 0 - 183.2
+set_input_delay -clock clk_main -max 212.2 $scan_controls ;# 0 + 212.2
+set_input_delay -clock clk_main -min 184.0 $scan_controls ;# 0 + 184.0
+set_input_delay -clock clk_main -max 212.2 [get_ports scan_in*] ;# 0 + 212.2
+set_input_delay -clock clk_main -min 184.0 [get_ports scan_in*] ;# 0 + 184.0
+set_output_delay -clock clk_main -max -212.2 [get_ports scan_out*] ;# 0 - 212.2
+set_output_delay -clock clk_main -min -184.0 [get_ports scan_out*] ;# 0 - 184.0

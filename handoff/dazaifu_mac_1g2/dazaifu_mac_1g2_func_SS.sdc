@@ -63,8 +63,8 @@ if {[llength $lite_gate]} {
 # Count budgets from the clock arrival
 # Sign-off counts each port budget from the clock arrival at the register
 # nearest the mean arrival. At SS in this database:
-#   clk_main   310.8 ps late,  267.3 ps early at gen_lane[0].u_lane.u_acc.retire[49]$_DFFE_PP_/CLK (mean 289.0 ps)
-#   clk_lite   301.1 ps late,  260.1 ps early at u_regfile.s_axil_rdata[8]$_SDFFE_PP0P_/CLK (mean 280.6 ps)
+#   clk_main   311.5 ps late,  268.3 ps early at gen_lane[2].u_lane.u_mul.stage1_rows[4][30]$_DFF_P_/CLK (mean 289.9 ps)
+#   clk_lite   300.2 ps late,  259.3 ps early at u_regfile.product_count[18]$_SDFFE_PP0P_/CLK (mean 279.8 ps)
 # A max input delay adds the late arrival to the budget and a min input
 # delay the early one, and an output delay subtracts them. The AXI4-Lite
 # ports count from the arrival of clk_lite.
@@ -72,30 +72,30 @@ if {[llength $lite_gate]} {
 # Time AXI4-Stream on clk_main
 set stream_inputs [get_ports -filter "direction == input" {s_axis_* m_axis_*}]
 set stream_outputs [get_ports -filter "direction == output" {s_axis_* m_axis_*}]
-set_input_delay -clock clk_main -max 670.8 $stream_inputs ;# 360 + 310.8
-set_input_delay -clock clk_main -min 267.3 $stream_inputs ;# 0 + 267.3
-set_output_delay -clock clk_main -max 69.2 $stream_outputs ;# 380 - 310.8
-set_output_delay -clock clk_main -min -267.3 $stream_outputs ;# 0 - 267.3
+set_input_delay -clock clk_main -max 671.5 $stream_inputs ;# 360 + 311.5
+set_input_delay -clock clk_main -min 268.3 $stream_inputs ;# 0 + 268.3
+set_output_delay -clock clk_main -max 68.5 $stream_outputs ;# 380 - 311.5
+set_output_delay -clock clk_main -min -268.3 $stream_outputs ;# 0 - 268.3
 
 # Time lite_phase on clk_main
-set_input_delay -clock clk_main -max 670.8 [get_ports lite_phase] ;# 360 + 310.8
-set_input_delay -clock clk_main -min 267.3 [get_ports lite_phase] ;# 0 + 267.3
+set_input_delay -clock clk_main -max 671.5 [get_ports lite_phase] ;# 360 + 311.5
+set_input_delay -clock clk_main -min 268.3 [get_ports lite_phase] ;# 0 + 268.3
 
 # Time AXI4-Lite and irq on the 550 MHz clock
 set lite_inputs [get_ports -filter "direction == input" s_axil_*]
 set lite_outputs [get_ports -filter "direction == output" {s_axil_* irq}]
-set_input_delay -clock clk_lite_virtual -max 1251.1 $lite_inputs ;# 950 + 301.1
-set_input_delay -clock clk_lite_virtual -min 260.1 $lite_inputs ;# 0 + 260.1
-set_output_delay -clock clk_lite_virtual -max 698.9 $lite_outputs ;# 1000 - 301.1
-set_output_delay -clock clk_lite_virtual -min -260.1 $lite_outputs ;# 0 - 260.1
+set_input_delay -clock clk_lite_virtual -max 1250.2 $lite_inputs ;# 950 + 300.2
+set_input_delay -clock clk_lite_virtual -min 259.3 $lite_inputs ;# 0 + 259.3
+set_output_delay -clock clk_lite_virtual -max 699.8 $lite_outputs ;# 1000 - 300.2
+set_output_delay -clock clk_lite_virtual -min -259.3 $lite_outputs ;# 0 - 259.3
 
 # Bound the asynchronous resets
 # Both resets enter two-flop synchronizers on clk_main. The max delay bounds
 # each path to its synchronizer to one main period, counted from the late
 # arrival above, and the min delay keeps the hold check of shift sign-off.
 set reset_ports [get_ports {aresetn lite_aresetn}]
-set_input_delay -clock clk_main -max 310.8 $reset_ports ;# 0 + 310.8
-set_input_delay -clock clk_main -min 267.3 $reset_ports ;# 0 + 267.3
+set_input_delay -clock clk_main -max 311.5 $reset_ports ;# 0 + 311.5
+set_input_delay -clock clk_main -min 268.3 $reset_ports ;# 0 + 268.3
 if {[llength $lite_gate]} {
   set_max_delay -ignore_clock_latency 833 -from $reset_ports
 } else {
@@ -109,9 +109,9 @@ if {[llength $lite_gate]} {
 # They are constant in this mode. The delays are those of the flow
 # constraints, which give the chain ends their hold checks.
 set scan_controls [get_ports {scan_en test_mode}]
-set_input_delay -clock clk_main -max 310.8 $scan_controls ;# 0 + 310.8
-set_input_delay -clock clk_main -min 267.3 $scan_controls ;# 0 + 267.3
-set_input_delay -clock clk_main -max 310.8 [get_ports scan_in*] ;# 0 + 310.8
-set_input_delay -clock clk_main -min 267.3 [get_ports scan_in*] ;# 0 + 267.3
-set_output_delay -clock clk_main -max -310.8 [get_ports scan_out*] ;# 0 - 310.8
-set_output_delay -clock clk_main -min -267.3 [get_ports scan_out*] ;# 0 - 267.3
+set_input_delay -clock clk_main -max 311.5 $scan_controls ;# 0 + 311.5
+set_input_delay -clock clk_main -min 268.3 $scan_controls ;# 0 + 268.3
+set_input_delay -clock clk_main -max 311.5 [get_ports scan_in*] ;# 0 + 311.5
+set_input_delay -clock clk_main -min 268.3 [get_ports scan_in*] ;# 0 + 268.3
+set_output_delay -clock clk_main -max -311.5 [get_ports scan_out*] ;# 0 - 311.5
+set_output_delay -clock clk_main -min -268.3 [get_ports scan_out*] ;# 0 - 268.3

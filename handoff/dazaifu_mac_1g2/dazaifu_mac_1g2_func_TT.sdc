@@ -63,8 +63,8 @@ if {[llength $lite_gate]} {
 # Count budgets from the clock arrival
 # Sign-off counts each port budget from the clock arrival at the register
 # nearest the mean arrival. At TT in this database:
-#   clk_main   245.7 ps late,  212.9 ps early at gen_lane[0].u_lane.u_mul.stage1_rows[6][55]$_DFF_P_/CLK (mean 229.3 ps)
-#   clk_lite   238.4 ps late,  206.4 ps early at u_regfile.product_count[26]$_SDFFE_PP0P_/CLK (mean 222.4 ps)
+#   clk_main   246.9 ps late,  213.2 ps early at gen_lane[1].u_lane.u_acc.low_data6[109]$_DFFE_PP_/CLK (mean 230.1 ps)
+#   clk_lite   237.6 ps late,  205.7 ps early at u_regfile.product_count[26]$_SDFFE_PP0P_/CLK (mean 221.6 ps)
 # A max input delay adds the late arrival to the budget and a min input
 # delay the early one, and an output delay subtracts them. The AXI4-Lite
 # ports count from the arrival of clk_lite.
@@ -72,30 +72,30 @@ if {[llength $lite_gate]} {
 # Time AXI4-Stream on clk_main
 set stream_inputs [get_ports -filter "direction == input" {s_axis_* m_axis_*}]
 set stream_outputs [get_ports -filter "direction == output" {s_axis_* m_axis_*}]
-set_input_delay -clock clk_main -max 605.7 $stream_inputs ;# 360 + 245.7
-set_input_delay -clock clk_main -min 212.9 $stream_inputs ;# 0 + 212.9
-set_output_delay -clock clk_main -max 134.3 $stream_outputs ;# 380 - 245.7
-set_output_delay -clock clk_main -min -212.9 $stream_outputs ;# 0 - 212.9
+set_input_delay -clock clk_main -max 606.9 $stream_inputs ;# 360 + 246.9
+set_input_delay -clock clk_main -min 213.2 $stream_inputs ;# 0 + 213.2
+set_output_delay -clock clk_main -max 133.1 $stream_outputs ;# 380 - 246.9
+set_output_delay -clock clk_main -min -213.2 $stream_outputs ;# 0 - 213.2
 
 # Time lite_phase on clk_main
-set_input_delay -clock clk_main -max 605.7 [get_ports lite_phase] ;# 360 + 245.7
-set_input_delay -clock clk_main -min 212.9 [get_ports lite_phase] ;# 0 + 212.9
+set_input_delay -clock clk_main -max 606.9 [get_ports lite_phase] ;# 360 + 246.9
+set_input_delay -clock clk_main -min 213.2 [get_ports lite_phase] ;# 0 + 213.2
 
 # Time AXI4-Lite and irq on the 550 MHz clock
 set lite_inputs [get_ports -filter "direction == input" s_axil_*]
 set lite_outputs [get_ports -filter "direction == output" {s_axil_* irq}]
-set_input_delay -clock clk_lite_virtual -max 1188.4 $lite_inputs ;# 950 + 238.4
-set_input_delay -clock clk_lite_virtual -min 206.4 $lite_inputs ;# 0 + 206.4
-set_output_delay -clock clk_lite_virtual -max 761.6 $lite_outputs ;# 1000 - 238.4
-set_output_delay -clock clk_lite_virtual -min -206.4 $lite_outputs ;# 0 - 206.4
+set_input_delay -clock clk_lite_virtual -max 1187.6 $lite_inputs ;# 950 + 237.6
+set_input_delay -clock clk_lite_virtual -min 205.7 $lite_inputs ;# 0 + 205.7
+set_output_delay -clock clk_lite_virtual -max 762.4 $lite_outputs ;# 1000 - 237.6
+set_output_delay -clock clk_lite_virtual -min -205.7 $lite_outputs ;# 0 - 205.7
 
 # Bound the asynchronous resets
 # Both resets enter two-flop synchronizers on clk_main. The max delay bounds
 # each path to its synchronizer to one main period, counted from the late
 # arrival above, and the min delay keeps the hold check of shift sign-off.
 set reset_ports [get_ports {aresetn lite_aresetn}]
-set_input_delay -clock clk_main -max 245.7 $reset_ports ;# 0 + 245.7
-set_input_delay -clock clk_main -min 212.9 $reset_ports ;# 0 + 212.9
+set_input_delay -clock clk_main -max 246.9 $reset_ports ;# 0 + 246.9
+set_input_delay -clock clk_main -min 213.2 $reset_ports ;# 0 + 213.2
 if {[llength $lite_gate]} {
   set_max_delay -ignore_clock_latency 833 -from $reset_ports
 } else {
@@ -109,9 +109,9 @@ if {[llength $lite_gate]} {
 # They are constant in this mode. The delays are those of the flow
 # constraints, which give the chain ends their hold checks.
 set scan_controls [get_ports {scan_en test_mode}]
-set_input_delay -clock clk_main -max 245.7 $scan_controls ;# 0 + 245.7
-set_input_delay -clock clk_main -min 212.9 $scan_controls ;# 0 + 212.9
-set_input_delay -clock clk_main -max 245.7 [get_ports scan_in*] ;# 0 + 245.7
-set_input_delay -clock clk_main -min 212.9 [get_ports scan_in*] ;# 0 + 212.9
-set_output_delay -clock clk_main -max -245.7 [get_ports scan_out*] ;# 0 - 245.7
-set_output_delay -clock clk_main -min -212.9 [get_ports scan_out*] ;# 0 - 212.9
+set_input_delay -clock clk_main -max 246.9 $scan_controls ;# 0 + 246.9
+set_input_delay -clock clk_main -min 213.2 $scan_controls ;# 0 + 213.2
+set_input_delay -clock clk_main -max 246.9 [get_ports scan_in*] ;# 0 + 246.9
+set_input_delay -clock clk_main -min 213.2 [get_ports scan_in*] ;# 0 + 213.2
+set_output_delay -clock clk_main -max -246.9 [get_ports scan_out*] ;# 0 - 246.9
+set_output_delay -clock clk_main -min -213.2 [get_ports scan_out*] ;# 0 - 213.2

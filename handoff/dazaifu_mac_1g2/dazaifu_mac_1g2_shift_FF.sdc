@@ -43,7 +43,7 @@ if {[llength $scan_flops]} {
 # Count budgets from the clock arrival
 # Sign-off counts each port budget from the clock arrival at the register
 # nearest the mean arrival. At FF in this database:
-#   clk_scan   211.3 ps late,  183.0 ps early at gen_lane[1].u_lane.u_resolve.middle[8]$_DFFE_PP_/CLK (mean 197.2 ps)
+#   clk_scan   212.1 ps late,  183.7 ps early at gen_lane[1].u_lane.u_resolve.total[29]$_DFFE_PP_/CLK (mean 197.9 ps)
 # A max input delay adds the late arrival to the budget and a min input
 # delay the early one, and an output delay subtracts them.
 
@@ -51,7 +51,7 @@ if {[llength $scan_flops]} {
 # The resets are held high through shift, so they are timed as ordinary
 # inputs here.
 set shift_inputs [all_inputs -no_clocks]
-set_input_delay -clock clk_scan -max 3211.3 $shift_inputs ;# 3000 + 211.3
-set_input_delay -clock clk_scan -min 183.0 $shift_inputs ;# 0 + 183.0
-set_output_delay -clock clk_scan -max 2788.7 [all_outputs] ;# 3000 - 211.3
-set_output_delay -clock clk_scan -min -183.0 [all_outputs] ;# 0 - 183.0
+set_input_delay -clock clk_scan -max 3212.1 $shift_inputs ;# 3000 + 212.1
+set_input_delay -clock clk_scan -min 183.7 $shift_inputs ;# 0 + 183.7
+set_output_delay -clock clk_scan -max 2787.9 [all_outputs] ;# 3000 - 212.1
+set_output_delay -clock clk_scan -min -183.7 [all_outputs] ;# 0 - 183.7

@@ -43,7 +43,7 @@ if {[llength $scan_flops]} {
 # Count budgets from the clock arrival
 # Sign-off counts each port budget from the clock arrival at the register
 # nearest the mean arrival. At SS in this database:
-#   clk_scan   310.3 ps late,  267.3 ps early at gen_lane[2].u_lane.u_resolve.low_limb[24]$_DFFE_PP_/CLK (mean 288.8 ps)
+#   clk_scan   311.5 ps late,  267.8 ps early at gen_lane[2].u_lane.a_word[63]$_DFFE_PP_/CLK (mean 289.7 ps)
 # A max input delay adds the late arrival to the budget and a min input
 # delay the early one, and an output delay subtracts them.
 
@@ -51,7 +51,7 @@ if {[llength $scan_flops]} {
 # The resets are held high through shift, so they are timed as ordinary
 # inputs here.
 set shift_inputs [all_inputs -no_clocks]
-set_input_delay -clock clk_scan -max 3310.3 $shift_inputs ;# 3000 + 310.3
-set_input_delay -clock clk_scan -min 267.3 $shift_inputs ;# 0 + 267.3
-set_output_delay -clock clk_scan -max 2689.7 [all_outputs] ;# 3000 - 310.3
-set_output_delay -clock clk_scan -min -267.3 [all_outputs] ;# 0 - 267.3
+set_input_delay -clock clk_scan -max 3311.5 $shift_inputs ;# 3000 + 311.5
+set_input_delay -clock clk_scan -min 267.8 $shift_inputs ;# 0 + 267.8
+set_output_delay -clock clk_scan -max 2688.5 [all_outputs] ;# 3000 - 311.5
+set_output_delay -clock clk_scan -min -267.8 [all_outputs] ;# 0 - 267.8

@@ -43,7 +43,7 @@ if {[llength $scan_flops]} {
 # Count budgets from the clock arrival
 # Sign-off counts each port budget from the clock arrival at the register
 # nearest the mean arrival. At TT in this database:
-#   clk_scan   245.9 ps late,  212.4 ps early at gen_lane[1].u_lane.u_resolve.low_limb[20]$_DFFE_PP_/CLK (mean 229.1 ps)
+#   clk_scan   246.5 ps late,  213.3 ps early at gen_lane[2].u_lane.u_acc.high_data6[62]$_DFFE_PP_/CLK (mean 229.9 ps)
 # A max input delay adds the late arrival to the budget and a min input
 # delay the early one, and an output delay subtracts them.
 
@@ -51,7 +51,7 @@ if {[llength $scan_flops]} {
 # The resets are held high through shift, so they are timed as ordinary
 # inputs here.
 set shift_inputs [all_inputs -no_clocks]
-set_input_delay -clock clk_scan -max 3245.9 $shift_inputs ;# 3000 + 245.9
-set_input_delay -clock clk_scan -min 212.4 $shift_inputs ;# 0 + 212.4
-set_output_delay -clock clk_scan -max 2754.1 [all_outputs] ;# 3000 - 245.9
-set_output_delay -clock clk_scan -min -212.4 [all_outputs] ;# 0 - 212.4
+set_input_delay -clock clk_scan -max 3246.5 $shift_inputs ;# 3000 + 246.5
+set_input_delay -clock clk_scan -min 213.3 $shift_inputs ;# 0 + 213.3
+set_output_delay -clock clk_scan -max 2753.5 [all_outputs] ;# 3000 - 246.5
+set_output_delay -clock clk_scan -min -213.3 [all_outputs] ;# 0 - 213.3

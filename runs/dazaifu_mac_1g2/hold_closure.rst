@@ -22,7 +22,7 @@ Figures
 
 .. Begin of the figures written by scripts/layout_report.sh hold_closure.
 
-Figures of the layout run of commit 7ba20cf (``build/dazaifu_mac_1g2/flow``),
+Figures of the layout run of commit b92520c (``build/dazaifu_mac_1g2/flow``),
 read from its extracted parasitics in one session for each mode and corner.
 
 .. list-table:: Worst hold slack (ps) and hold buffers by class
@@ -42,75 +42,75 @@ read from its extracted parasitics in one session for each mode and corner.
    * - SRAM inputs
      - 2,088
      - 2,088
-     - 371.2
-     - 420.4
-     - 4,954.7
-     - 5,003.9
+     - 371.5
+     - 420.3
+     - 4,955.0
+     - 5,003.8
      - 0
      - 0.00
      - 0.000%
    * - SRAM outputs
      - 1,404
      - 1,404
-     - 191.5
-     - 181.3
-     - 191.5
-     - 181.3
+     - 191.6
+     - 180.7
+     - 191.6
+     - 180.7
      - 0
      - 0.00
      - 0.000%
    * - Scan
      - 11,024
      - 11,044
-     - 8.1
-     - 19.1
-     - 8.1
-     - 19.1
+     - 8.0
+     - 19.2
+     - 8.0
+     - 19.2
      - 523
      - 53.40
      - 0.554%
    * - Reset
      - 1,551
      - 1,551
-     - 19.3
-     - 49.4
-     - 19.3
-     - 49.4
+     - 19.0
+     - 49.1
+     - 19.0
+     - 49.1
      - 8
      - 0.82
      - 0.008%
    * - Ports
      - 487
      - 487
-     - 28.7
-     - 70.8
-     - 21.2
-     - 59.1
+     - 30.2
+     - 73.0
+     - 22.5
+     - 60.5
      - 194
      - 19.81
      - 0.206%
    * - Register to register
      - 11,022
      - 11,022
-     - 9.8
-     - 36.6
-     - 9.8
-     - 36.6
+     - 10.2
+     - 37.1
+     - 10.2
+     - 37.1
      - 62
      - 6.33
      - 0.066%
    * - All
      - 24,254
      - 24,274
-     - 8.1
-     - 19.1
-     - 8.1
-     - 19.1
+     - 8.0
+     - 19.2
+     - 8.0
+     - 19.2
      - 787
      - 80.35
      - 0.834%
 
-The standard-cell area is 9,631.4 um2, without macros, fill, decap and tap cells.
+The standard-cell area is 9,631.6 um2, without macros, fill, decap and tap cells.
 
 .. list-table:: Worst hold path of each class at FF
    :header-rows: 1
@@ -122,51 +122,51 @@ The standard-cell area is 9,631.4 um2, without macros, fill, decap and tap cells
      - Path
    * - func
      - SRAM inputs
-     - 371.2
+     - 371.5
      - ``gen_lane[1].u_lane.u_acc.gen_bank[3].u_bank.macro_write_data[8]$_DFF_N_/QN`` to ``gen_lane[1].u_lane.u_acc.gen_bank[3].u_bank.u_macro/wd_in[8]``
    * - func
      - SRAM outputs
-     - 191.5
-     - ``gen_lane[0].u_lane.u_operand.u_sram_b.u_macro/rd_out[45]`` to ``gen_lane[0].u_lane.b_word[45]$_DFFE_PP_/D``
+     - 191.6
+     - ``gen_lane[0].u_lane.u_operand.u_sram_b.u_macro/rd_out[40]`` to ``gen_lane[0].u_lane.b_word[40]$_DFFE_PP_/D``
    * - func
      - Scan
-     - 8.1
-     - ``gen_lane[0].u_lane.u_acc.gen_bank[0].u_bank.macro_write_data[62]$_DFF_N_/QN`` to ``gen_lane[0].u_lane.u_acc.gen_bank[0].u_bank.macro_write_data[61]$_DFF_N_/SI``
+     - 8.0
+     - ``gen_lane[0].u_lane.u_acc.gen_bank[0].u_bank.macro_write_data[56]$_DFF_N_/QN`` to ``gen_lane[0].u_lane.u_acc.gen_bank[0].u_bank.macro_write_data[85]$_DFF_N_/SI``
    * - func
      - Reset
-     - 19.3
+     - 19.0
      - ``u_lite_reset_sync.data_out$_DFF_P_/QN`` to ``lite_reset_delay$_DFF_P_/D``
    * - func
      - Ports
-     - 28.7
-     - ``s_axis_tdest[0]`` to ``u_stream_in.open_operand$_DFFE_PP_/D``
+     - 30.2
+     - ``s_axis_tdest[0]`` to ``u_stream_in.balance[2][2]$_SDFFCE_PN0P_/D``
    * - func
      - Register to register
-     - 9.8
+     - 10.2
      - ``gen_lane[0].u_lane.u_mul.stage1_rows[9][52]$_DFF_P_/QN`` to ``gen_lane[0].u_lane.u_mul.stage2_rows[0][180]$_DFF_P_/D``
    * - shift
      - SRAM inputs
-     - 4954.7
+     - 4955.0
      - ``gen_lane[1].u_lane.u_acc.gen_bank[3].u_bank.macro_write_data[8]$_DFF_N_/QN`` to ``gen_lane[1].u_lane.u_acc.gen_bank[3].u_bank.u_macro/wd_in[8]``
    * - shift
      - SRAM outputs
-     - 191.5
-     - ``gen_lane[0].u_lane.u_operand.u_sram_b.u_macro/rd_out[45]`` to ``gen_lane[0].u_lane.b_word[45]$_DFFE_PP_/D``
+     - 191.6
+     - ``gen_lane[0].u_lane.u_operand.u_sram_b.u_macro/rd_out[40]`` to ``gen_lane[0].u_lane.b_word[40]$_DFFE_PP_/D``
    * - shift
      - Scan
-     - 8.1
-     - ``gen_lane[0].u_lane.u_acc.gen_bank[0].u_bank.macro_write_data[62]$_DFF_N_/QN`` to ``gen_lane[0].u_lane.u_acc.gen_bank[0].u_bank.macro_write_data[61]$_DFF_N_/SI``
+     - 8.0
+     - ``gen_lane[0].u_lane.u_acc.gen_bank[0].u_bank.macro_write_data[56]$_DFF_N_/QN`` to ``gen_lane[0].u_lane.u_acc.gen_bank[0].u_bank.macro_write_data[85]$_DFF_N_/SI``
    * - shift
      - Reset
-     - 19.3
+     - 19.0
      - ``u_lite_reset_sync.data_out$_DFF_P_/QN`` to ``lite_reset_delay$_DFF_P_/D``
    * - shift
      - Ports
-     - 21.2
+     - 22.5
      - ``s_axil_wdata[8]`` to ``u_regfile.w_data[8]$_DFFE_PP_/D``
    * - shift
      - Register to register
-     - 9.8
+     - 10.2
      - ``gen_lane[0].u_lane.u_mul.stage1_rows[9][52]$_DFF_P_/QN`` to ``gen_lane[0].u_lane.u_mul.stage2_rows[0][180]$_DFF_P_/D``
 
 .. End of the figures written by scripts/layout_report.sh hold_closure.
