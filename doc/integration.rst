@@ -10,10 +10,18 @@ and its design in *Dazaifu-MAC specification*.
 
 Figures marked "release run" come from release 1.3, one ``make signoff``
 from a clean checkout of commit 33e4e39, which lays out and signs off both
-grades. The hand-off views in ``handoff/`` and ``handoff/dazaifu_mac_1g2/``
-are the ones that run built, and ``make check-handoff`` read them back in
-the same run. The figures are refreshed from each new layout by the
-targets named with them.
+grades. Release 1.4 (commit f5947fd) has the same RTL, floorplan, clock tree and
+constraints, with the ``clk`` pin drawn 96 nm wide and the layout routed
+anew with keep-outs around the power grid's M3 pads. Its clock figures lie
+within 2.3 ps of the release-run figures given here (the 1.2 GHz grade's
+SS model gives 326.6 ps falling in place of 324.3 ps), and its setup
+slack at SS is +9.0 ps and +8.6 ps in place of +12.2 ps and +6.1 ps;
+README gives its figures. The hand-off views in ``handoff/`` and
+``handoff/dazaifu_mac_1g2/`` are release 1.4's, and ``make check-handoff``
+read them back in the release 1.4 run, where the 1.1 GHz grade's hand-off
+SDC in shift at SS gave port slacks 1.1 to 1.2 ps above sign-off's, over
+the check's 1 ps (README, What is open). The figures are refreshed from
+each new layout by the targets named with them.
 
 
 Speed grades

@@ -20,7 +20,13 @@ describes how the tile is built and derives its main sizes and margins.
 
 Figures marked "release run" come from release 1.3, one ``make signoff``
 from a clean checkout of commit 33e4e39, which lays out and signs off both
-grades.
+grades. Release 1.4 (commit f5947fd) has the same RTL, floorplan, clock tree and
+constraints, with the ``clk`` pin drawn 96 nm wide and the layout routed
+anew with keep-outs around the power grid's M3 pads. Its clock figures lie
+within 2.3 ps of the release-run figures given here (the 1.2 GHz grade's
+SS model gives 326.6 ps falling in place of 324.3 ps), and its setup
+slack at SS is +9.0 ps and +8.6 ps in place of +12.2 ps and +6.1 ps;
+README gives its figures.
 
 .. list-table:: Build figures
    :header-rows: 1

@@ -339,6 +339,42 @@ the global route itself. DRC is the detailed router's count of markers.
      - 0
      - 0
      - 30,904 and 30,906
+   * - Clock pin 96 nm wide, one make signoff from an empty build (commit 1f5313b; edge_gaps.rst)
+     - 3
+     - final
+     - 8.6 and 6.1 (extracted)
+     - 0.0
+     - 8.1 and 8.1
+     - 0
+     - 0
+     - 30,904 and 30,906
+   * - Keep-outs at the short ends of the grid's M3 pads, both grades (commit 233b940; edge_gaps.rst)
+     - 3
+     - final
+     - 9.7 and 8.0 (extracted, flow's final report)
+     - 0.0
+     - 8.1 and 8.0
+     - 0
+     - 0
+     - 30,903 and 30,905
+   * - Keep-outs around every side of the pads, both grades (commit b92520c; edge_gaps.rst)
+     - 3
+     - final
+     - 9.0 and 8.6 (extracted)
+     - 0.0
+     - 8.1 and 8.0
+     - 0
+     - 0
+     - 30,903 and 30,906
+   * - Release 1.4 run, make signoff on the build of commit b92520c (commit f5947fd; release_run.rst)
+     - 3
+     - final
+     - 9.0 and 8.6 (extracted)
+     - 0.0
+     - 8.1 and 8.0
+     - 0
+     - 0
+     - 30,903 and 30,906
 
 Area is the design area, standard cells, taps and macros together, at the
 last stage that the run reached. The records below give the cause and the
@@ -359,6 +395,8 @@ fix behind each change.
   operands at the handshake, the stops of the round's routing and their
   fixes, and the clock figures with the 5% OCV.
 * Port rules: the port-rule runs on the RTL before and after the change.
+* Clock pin width and gaps at short edges: the ``clk`` pin's width, the
+  gaps at short metal edges by layout run, and the M3 keep-outs.
 * Grid via stacks: why the stacks under the straps are two cuts wide.
 * Power grid on M8 and M9: the grids tried against the static drop, and
   why the M8 straps are drawn by script.

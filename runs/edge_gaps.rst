@@ -27,7 +27,9 @@ with ``clk`` 96 nm wide (CI runs it on the database of detailed placement,
 commit 1f5313b (96 nm pin, no keep-outs; each in a folder of its own, one
 job): ``PASS drc 3 of 3 items passed`` at both grades (3,717 s and
 3,732 s), with 69,252 and 68,888 markers in the 19 rules that stock blocks
-break too.
+break too. The same command on the layouts of commit b92520c (two jobs)
+passed at both grades as well (2,131 s and 2,130 s), and so did the
+default draw of the release 1.4 run's sign-off runs.
 
 Gaps at short edges
 -------------------
@@ -123,8 +125,8 @@ b92520c the obstructions stand 7 nm beyond every side of each pad. The
 changed nets of the engineering change round are routed in a scratch
 database read from the changed database's DEF, which carries the
 obstructions too. Each grade's detailed route ended with no marker
-(1,535 s and 1,533 s), and the round took three passes at 1.1 GHz and
-four at 1.2 GHz (the stage allows eight), and the check finds no M3 pair
+(1,535 s and 1,533 s), and the round took three passes at 1.1 GHz (3,122 s)
+and four at 1.2 GHz (4,182 s) (the stage allows eight), and the check finds no M3 pair
 in either grade.
 
 M1: router via pads at the kit's cell pins

@@ -3,7 +3,8 @@ Clean rebuilds
 
 ``make signoff`` was run from a fresh clone of the repository, with
 ``build/`` pointing at an empty folder, so that every stage from synthesis
-on was built from committed files.
+on was built from committed files. The eighth run is the exception: it
+read a layout that was built in steps (its section says how).
 
 First rebuild, commit 4982d07
 -----------------------------
@@ -530,3 +531,61 @@ that level's sign-off run and own steps:
        antenna, levels, faults``
 
 This build is release 1.3.
+
+Eighth run, commit f5947fd (release 1.4 run)
+--------------------------------------------
+
+This run is not a rebuild from an empty ``build/``. ``make layout`` of
+commit b92520c built both grades side by side (8 threads each) from the
+fill stage's databases, which a ``make signoff`` of commit 1f5313b had
+built from an empty ``build/`` with the same scripts for every stage
+before detailed routing: detailed route 1,535 s and 1,533 s, the
+engineering change round in three passes (5 and 1 markers, then none;
+3,122 s) at 1.1 GHz and four (2, 10 and 1, then none; 4,182 s) at
+1.2 GHz, 5,056 s and 6,074 s to the final database. ``make
+handoff-update`` of each grade wrote the hand-off views of commit f5947fd.
+``make signoff`` of commit f5947fd then found every stage of both grades
+up to date by its content stamps and ran for 2,911 s (``-j 6`` for each
+sign-off run), with a clean-checkout CI run and two ``--only drc --seed
+91`` runs on the machine for its first part.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Step
+     - 1.1 GHz grade
+     - 1.2 GHz grade
+   * - Layout (stamps up to date)
+     - 3 s
+     - 3 s
+   * - Hand-off views
+     - 760 s
+     - 758 s
+   * - Sign-off run, beside the own steps
+     - 1,665 s
+     - 2,147 s
+   * - Own checks, gaps at short edges, four-state and scan shift
+       simulations, pins, clock-tree, hold and setup-class reports
+     - 246 s, 148 s (fails), 19 s, 687 s, 6 s, 69 s, 193 s, 77 s
+     - 230 s, 180 s (fails), 21 s, 701 s, 11 s, 86 s, 185 s, 74 s
+   * - Read-back of the hand-off views, damaged-input tests
+     - 978 s (fails), 1,150 s
+     - 1,446 s, 1,161 s
+   * - Steps passed
+     - 12 of 14
+     - 13 of 14
+
+The random-start runs with their damaged-input test (55 s) and the
+port-rule cases with theirs (19 s) passed on the RTL. ``make signoff``
+ended with ``signoff: a level or an RTL run failed``. The sign-off runs
+gave ``SIGNOFF PASS dazaifu_mac: 30 passed; not applicable: frozen,
+antenna, levels, faults`` and the same for ``dazaifu_mac_1g2``, with
+``rebuilt`` (19 of 19) and ``record`` (17 of 17) passing, and::
+
+    figures: ... cell_area_um2=9628.9 wire_length_um=6.4625e+05 power_mw=169.17 period_ns=0.909 setup_slack_ns=0.009037 hold_slack_ns=0.008062 ...
+    figures: ... cell_area_um2=9631.6 wire_length_um=6.4655e+05 power_mw=184.37 period_ns=0.833 setup_slack_ns=0.008611 hold_slack_ns=0.008032 ...
+
+``edge_gaps`` failed at both grades on the four M1 items only
+(``runs/edge_gaps.rst``), and ``handoff_read_back`` at 1.1 GHz on
+``sdc/shift/SS`` only (12 of 13 items; README, What is open).

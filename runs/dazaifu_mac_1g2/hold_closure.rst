@@ -10,10 +10,13 @@ session (stage ``eco_shift``), because ``shift`` times every port against
 the mean arrival of the whole tree, where the AXI4-Lite inputs reach
 registers behind the lite gate.
 
-This record is of the grade's layout run of commit ``29ad16f``, whose flow
-scripts equal those of later commits. In that run the ``shift`` session
-found no path under its 8 ps margin (worst hold +8.1 ps at FF before and
-after) and added no buffer. The tables under *Figures* are written by::
+The prose is of the grade's layout run of commit ``29ad16f``. In that run
+the ``shift`` session found no path under its 8 ps margin (worst hold
++8.1 ps at FF before and after) and added no buffer. The tables under
+*Figures* are of the layout that their first line names, now the layout
+run of commit ``b92520c`` (release 1.4), whose engineering change round
+inserted 8 hold buffers in the functional session and 3 in the ``shift``
+session. The tables are written by::
 
     make hold-record LEVEL=dazaifu_mac_1g2 LAYOUT_RUN="..."
 

@@ -14,85 +14,92 @@ and results move on 64-bit AXI4-Stream, control on 32-bit AXI4-Lite.
 
 Figures come from the runs named in the last column. `runs/README.rst` has
 the table of flow runs and a record of each run that decided something.
-"Release 1.3 run" is one `make signoff` from a clean checkout of commit
-33e4e39, with `build/` empty at first, which built and signed off both
-grades side by side in 14,232 s (`runs/release_run.rst`, seventh
-rebuild): for each grade synthesis to GDS with the engineering change
-round on the routed database, the hand-off views, `signoff run`, the own
-checks and simulations, and the tests that show each own check failing,
-and beside them the random-start testbench runs and the port-rule cases on
-the RTL. Every timing figure that crosses an SRAM rests on typical-only
+"Release 1.4 run" is one `make signoff` of commit f5947fd (`runs/release_run.rst`,
+eighth run) on the build of the layout run of commit b92520c, whose stages
+it found up to date by their content stamps; it was not a rebuild from an
+empty `build/`. In 2,911 s it built for each grade the hand-off views and
+ran `signoff run`, the own checks and simulations, and the tests that show
+each own check failing, and beside them the random-start testbench runs
+and the port-rule cases on the RTL. Every timing figure that crosses an SRAM rests on typical-only
 SRAM views, so it is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Main clock | 909 ps (1.1 GHz) | every stage run at 909 ps | `constraints/flow.sdc` |
-| Back-to-back 2,048-bit products, worst lane | at most 4,320 cycles (4,311 for 0.95) | 4,096 cycles, checked exactly | release 1.3 run, bench test=workload |
+| Back-to-back 2,048-bit products, worst lane | at most 4,320 cycles (4,311 for 0.95) | 4,096 cycles, checked exactly | release 1.4 run, bench test=workload |
 | Limb products per cycle | at least 0.95 | 1.000 | same |
-| Cells after synthesis | about 50,000 (ceiling 100,000) | 62,261 with `LANES` = 3 (82,866 with 4) | release 1.3 run, size (four lanes: the lane-count synthesis, specification, Lane count) |
-| Setup slack, SS, extracted | 0 or more | +12.2 ps (func; shift +1,631.3 ps) | release 1.3 run, slack |
-| Hold slack, FF, extracted | 0 or more | +8.1 ps in func and in shift | release 1.3 run, slack |
-| Port skew at port registers | within 5% of the period | 10.3 ps, passes | release 1.3 run, clocks |
-| Clock skew, SRAM latency counted, with the 5% OCV | at most 80 ps | 52.0 ps SS, 53.7 ps TT, 56.6 ps FF | own check, release 1.3 run |
-| Insertion delay from `clk`, latest late arrival with the 5% OCV | at most 350 ps, 420 ps for `clk_lite` (SS) | 312.4 ps, 298.7 ps for `clk_lite`; the SS timing model's `max_clock_tree_path` is 288.6 ps rising and 314.0 ps falling, without the port driver | same |
-| Hold buffers | under 10% of cell area | 0.84% (796 buffers) | same |
-| SLVT share of cells | at most 35% | 8.2% (5,348 of 65,528) | same |
-| Utilization, routed | 54% | 54.12% | same |
-| Outline | 1.5:1 at 54%, die at most 59,400 um2 | core 293.76 x 194.4 um, die 298.08 x 198.72 um (59,234 um2) | release 1.3 run, goals |
-| Global-route overflow | 0 | 0 | release 1.3 run, flow's global route |
-| Router markers | 0 | 0 | release 1.3 run, routing |
-| Static IR drop | within 3% per rail | 1.96% at most | release 1.3 run, ir |
-| DRC | no class of error beyond a stock block's | passes on the draw of 120 of the 600 windows | release 1.3 run, drc |
-| LVS | clean | passes | release 1.3 run, lvs |
-| Equivalence, RTL match, crossings | pass | pass | release 1.3 run |
-| Gate-level bench, coverage | pass, 90% | pass, 100% lines and branches | release 1.3 run |
-| Mutants caught | 85% of 30, 70% of 20 in control | 100% (30 of 30), 95% (19 of 20) | release 1.3 run, mutants |
-| Power, workload | no limit | 169.2 mW, of which 124.6 mW in the SRAMs | release 1.3 run, power |
-| Four-state simulation after reset | no unknown control output | none | own simulation, release 1.3 run |
-| Input-to-output paths | none | none (8 from `test_mode` to `scan_out` in the free mode only) | own check, release 1.3 run |
-| Scan shift through all eight chains | every bit back at `scan_out` | every chain, no mismatch | own simulation, release 1.3 run |
-| Hand-off views read back | model within 5 ps of the netlist | func 2.2 ps SS, 1.6 ps TT, 1.3 ps FF; shift 0.0 ps | own check, release 1.3 run |
+| Cells after synthesis | about 50,000 (ceiling 100,000) | 62,261 with `LANES` = 3 (82,866 with 4) | release 1.4 run, size (four lanes: the lane-count synthesis, specification, Lane count) |
+| Setup slack, SS, extracted | 0 or more | +9.0 ps (func; shift +1,632.4 ps) | release 1.4 run, slack |
+| Hold slack, FF, extracted | 0 or more | +8.1 ps in func and in shift | release 1.4 run, slack |
+| Port skew at port registers | within 5% of the period | 10.3 ps at most (shift, SS), passes | release 1.4 run, clocks |
+| Clock skew, SRAM latency counted, with the 5% OCV | at most 80 ps | 51.9 ps SS, 53.9 ps TT, 56.8 ps FF | own check, release 1.4 run |
+| Insertion delay from `clk`, latest late arrival with the 5% OCV | at most 350 ps, 420 ps for `clk_lite` (SS) | 312.3 ps, 299.4 ps for `clk_lite`; the SS timing model's `max_clock_tree_path` is 288.5 ps rising and 314.0 ps falling, without the port driver | same |
+| Hold buffers | under 10% of cell area | 0.84% (789 buffers) | same |
+| SLVT share of cells | at most 35% | 8.2% (5,347 of 65,518) | same |
+| Utilization, routed | 54% | 54.11% | same |
+| Outline | 1.5:1 at 54%, die at most 59,400 um2 | core 293.76 x 194.4 um, die 298.08 x 198.72 um (59,234 um2) | release 1.4 run, goals |
+| Global-route overflow | 0 | 0 | layout run of commit b92520c, flow's global route |
+| Router markers | 0 | 0 | release 1.4 run, routing |
+| Static IR drop | within 3% per rail | 1.96% at most | release 1.4 run, ir |
+| DRC | no class of error beyond a stock block's | passes on the draw of 120 of the 600 windows, and on the draw of `--seed 91`, which takes the window of the `clk` pin | release 1.4 run, drc; `signoff run --only drc --seed 91` on the same layouts |
+| Gaps at short edges (the kit's M1 to M3 S.2 to S.5, M8 and M9 S.2 and S.3), whole die | none closer than the rule | M2, M3, M8, M9: none; M1: 19,859 pairs (7,735 tip to side, 643 end to side, 8,087 tip to tip, 3,394 end to tip), smallest 18 nm: **miss** (What is open) | own check (`make edge-gaps`), release 1.4 run |
+| LVS | clean | passes | release 1.4 run, lvs |
+| Equivalence, RTL match, crossings | pass | pass | release 1.4 run |
+| Gate-level bench, coverage | pass, 90% | pass, 100% lines and branches | release 1.4 run |
+| Mutants caught | 85% of 30, 70% of 20 in control | 100% (30 of 30), 95% (19 of 20) | release 1.4 run, mutants |
+| Power, workload | no limit | 169.2 mW | release 1.4 run, power |
+| Four-state simulation after reset | no unknown control output | none | own simulation, release 1.4 run |
+| Input-to-output paths | none | none (8 from `test_mode` to `scan_out` in the free mode only) | own check, release 1.4 run |
+| Scan shift through all eight chains | every bit back at `scan_out` | every chain, no mismatch | own simulation, release 1.4 run |
+| Hand-off views read back | model within 5 ps of the netlist; port slacks with the hand-off SDC within 1 ps above sign-off's | model: func 2.2 ps SS, 1.6 ps TT, 1.3 ps FF; shift 0.0 ps. SDC: fails at shift SS, 117 port slacks 1.1 to 1.2 ps above sign-off's: **miss** (What is open) | own check, release 1.4 run |
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is commit 33e4e39. It holds both grades of the tile on the same
+Release 1.4 is commit f5947fd. It holds both grades of the tile on the same
 die and pins, the 1.1 GHz grade `dazaifu_mac` and the 1.2 GHz grade
-`dazaifu_mac_1g2` (below), built from the current RTL. The stream input
-judges each operand (lane, `LANE_ENABLE`, order rule) on the edge of its
-first word's handshake and raises every error from that edge, and every
+`dazaifu_mac_1g2` (below), from the RTL of release 1.3. The `clk` pin is
+96 nm wide on M7 (`RECT 294.880 198.208 294.976 198.720` in both LEFs),
+three times the minimum, since the kit's M7.W.3 forbids an even multiple,
+and the floorplan stage stops on any pin on M4 to M7 of such a width. The
+detailed router keeps its wires at least 25 nm from the power grid's M3
+via pads (the kit's M3.S.2) by routing obstructions that the final stage
+removes (`flow/README.rst`, Detailed routing). `make edge-gaps` measures
+the gaps at short metal edges that the sign-off deck does not measure
+(`runs/edge_gaps.rst`). The stream input judges each operand (lane,
+`LANE_ENABLE`, order rule) on the edge of its first word's handshake, every
 port's ready and valid clear one register ahead of the reset of the logic
-behind the port, so that no handshake completes on an edge at which that
-logic takes its reset (*Dazaifu-MAC design review*, P1 to P4). The tree
+behind the port (*Dazaifu-MAC design review*, P1 to P4), and the tree
 stage balances the spines finely and hangs the SRAMs off the spines
-(specification, Clock distribution; `runs/clock_tree.rst`, Balanced for
-the skew with the OCV), so both grades meet the insertion and skew limits
-with the 5% OCV.
+(specification, Clock distribution; `runs/clock_tree.rst`).
 
-The release 1.3 run signed it off: `SIGNOFF PASS dazaifu_mac: 30 passed;
-not applicable: frozen, antenna, levels, faults` and `SIGNOFF PASS
-dazaifu_mac_1g2: 30 passed; not applicable: frozen, antenna, levels,
-faults`, with `rebuilt` holding the committed hand-off views to the ones just built and
-`record` holding the figures to `runs/signoff.csv`. Every own check,
-simulation and damaged-input test of both grades passed (13 of 13 steps each), and
-so did the eight random-start testbench runs with their damaged-input test
-and the port-rule cases with theirs. Both layouts are those of the layout
-run of commit 7ba20cf, whose 1.1 GHz round ran with the limit of eight
-passes of commit 996e649: the final netlist and DEF of each grade that the release run
-built equal that run's byte for byte. The hand-off views in `handoff/` and `handoff/dazaifu_mac_1g2/`
-and the clock-tree reports and hold records in `runs/` come from that
-layout run's build. `signoff/pending` is empty.
-
-`signoff run --release` on each level of the same build, in folders of
-their own, gave `SIGNOFF PASS dazaifu_mac: 30 passed` (2,036 s) and
-`SIGNOFF PASS dazaifu_mac_1g2: 30 passed` (1,920 s), with `rebuilt` and
-`record` passing in both and frozen, antenna, levels and faults not
-applicable.
+The release 1.4 run signed it off: `SIGNOFF PASS dazaifu_mac: 30 passed;
+not applicable: frozen, antenna, levels, faults` (1,665 s) and `SIGNOFF
+PASS dazaifu_mac_1g2: 30 passed; not applicable: frozen, antenna, levels,
+faults` (2,147 s), with `rebuilt` holding the committed hand-off views to
+the ones just built and `record` holding the figures to `runs/signoff.csv`
+(not rewritten). Of the own steps, the 1.1 GHz grade passed 12 of 14 and
+the 1.2 GHz grade 13 of 14: `edge_gaps` fails at both grades on the M1
+pairs, and `handoff_read_back` fails at 1.1 GHz on the hand-off SDC in
+shift at SS (What is open). The random-start testbench runs and the
+port-rule cases passed with their damaged-input tests. `signoff run
+--only drc --seed 91` on the same layouts, each in a folder of its own,
+passed at both grades (2,131 s and 2,130 s). `signoff run --release` was
+not run on this build. The hand-off views in `handoff/` and
+`handoff/dazaifu_mac_1g2/`, the clock-tree reports, the hold records and
+the routed picture in `runs/` come from the layout run of commit b92520c,
+and `signoff/pending` is empty.
 
 Every script of the engineering change round runs in this layout's flow
 (`make layout`), so no change script or patch of an earlier release stands
 outside it.
 
-Release 1.2 is commit 680cd21 (`runs/release_run.rst`, sixth rebuild).
+Release 1.3 is commit 33e4e39 (`runs/release_run.rst`, seventh rebuild),
+signed off by one `make signoff` from a clean checkout. Its `clk` pin is
+64 nm wide on M7, which the kit's M7.W.3 forbids, outside the sign-off
+deck's sampled windows. The layouts of commit 1f5313b, routed by release
+1.3's routing scripts, have signal wires 19 nm from the ends of the grid's
+M3 pads (6,512 and 6,333 pairs at the two grades, `runs/edge_gaps.rst`);
+release 1.3's own GDS was not measured. Release 1.2 is commit 680cd21 (`runs/release_run.rst`, sixth rebuild).
 Its own clock check took the midpoint of each sink's early and late
 arrival, the delay without OCV; measured with the 5% OCV its 1.1 GHz grade
 missed the insertion limit (372.1 ps) and the skew limit at SS (98.2 ps),
@@ -106,40 +113,43 @@ The grade is the sign-off level `dazaifu_mac_1g2` (833 ps main clock,
 `signoff/dazaifu_mac_1g2.toml`, `designs/dazaifu_mac_1g2.json`), built
 from the same RTL, top module, constraints and scripts with
 `make ... LEVEL=dazaifu_mac_1g2` into `build/dazaifu_mac_1g2/`. The figures
-below come from the release 1.3 run: its sign-off run of the level and its
-own steps. The clock-tree report, the hold record and the class figures in
+below come from the release 1.4 run: its sign-off run of the level and its
+own steps. The clock-tree report and the hold record in
 `runs/dazaifu_mac_1g2/` were written from the layout run of commit
-7ba20cf, which the release run rebuilt.
+b92520c, which the release run read; the class figures there are of the
+layout run of commit 7ba20cf.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Main clock | 833 ps (1.2 GHz) | every stage run at 833 ps | `designs/dazaifu_mac_1g2.json` |
-| Back-to-back 2,048-bit products, worst lane | at most 4,320 cycles | 4,096 cycles | release 1.3 run, bench |
-| Setup slack, SS, extracted | 0 or more | +6.1 ps (func; shift +1,704.4 ps) | release 1.3 run, slack |
-| Hold slack, FF, extracted | 0 or more | +8.1 ps in func and in shift | release 1.3 run, slack |
-| Reset bound | one main period, 833 ps | 0.833 ns, passes | release 1.3 run, sdc and record |
-| Port skew at port registers | within 5% of the period | 13.3 ps, passes | release 1.3 run, clocks |
-| Clock skew, SRAM latency counted, with the 5% OCV | at most 80 ps | 56.6 ps SS, 54.2 ps TT, 56.1 ps FF | own check, release 1.3 run |
-| Insertion delay from `clk`, latest late arrival with the 5% OCV | at most 350 ps, 420 ps for `clk_lite` (SS) | 326.1 ps, 303.8 ps for `clk_lite`; the SS timing model's `max_clock_tree_path` is 301.6 ps rising and 324.3 ps falling | same |
+| Back-to-back 2,048-bit products, worst lane | at most 4,320 cycles | 4,096 cycles | release 1.4 run, bench |
+| Setup slack, SS, extracted | 0 or more | +8.6 ps (func; shift +1,704.4 ps) | release 1.4 run, slack |
+| Hold slack, FF, extracted | 0 or more | +8.0 ps in func and in shift | release 1.4 run, slack |
+| Reset bound | one main period, 833 ps | 0.833 ns, passes | release 1.4 run, sdc and record |
+| Port skew at port registers | within 5% of the period | 15.1 ps at most (shift, SS), passes | release 1.4 run, clocks |
+| Clock skew, SRAM latency counted, with the 5% OCV | at most 80 ps | 57.5 ps SS, 56.8 ps TT, 58.7 ps FF | own check, release 1.4 run |
+| Insertion delay from `clk`, latest late arrival with the 5% OCV | at most 350 ps, 420 ps for `clk_lite` (SS) | 326.6 ps, 303.2 ps for `clk_lite`; the SS timing model's `max_clock_tree_path` is 302.1 ps rising and 326.6 ps falling | same |
 | Hold buffers | under 10% of cell area | 0.83% (787 buffers) | same |
-| SLVT share of cells | at most 35% | 8.2% (5,353 of 65,496) | same |
+| SLVT share of cells | at most 35% | 8.2% (5,353 of 65,497) | same |
 | Utilization, routed | reported | 54.12% | same |
-| Die | 298.08 x 198.72 um | 298.08 x 198.72 um | release 1.3 run, goals |
-| Pins | those of the released LEF | size and all 270 pins equal | own check (`make check-pins`), release 1.3 run |
-| Hand-off views read back | model within 5 ps of the netlist | func 2.2 ps SS, 1.6 ps TT, 1.4 ps FF; shift 0.0 ps | own check, release 1.3 run |
-| Router markers, overflow | 0 | 0 | release 1.3 run, routing; flow's global route |
-| Static IR drop (4.91 and 2.73 mW per SRAM) | within 3% per rail | 2.13% at most | release 1.3 run, ir |
-| DRC, LVS | as the 1.1 GHz grade | pass (DRC on its draw of 120 windows) | release 1.3 run |
-| Mutants caught, coverage | as the 1.1 GHz grade | 100% (30 of 30), 95% (19 of 20); 100% lines and branches | release 1.3 run |
-| Power, workload at 833 ps | no limit | 184.3 mW, of which 135.7 mW in the SRAMs | release 1.3 run, power |
-| Four-state simulation, scan shift | as the 1.1 GHz grade | pass; every chain, no mismatch | own simulations, release 1.3 run |
+| Die | 298.08 x 198.72 um | 298.08 x 198.72 um | release 1.4 run, goals |
+| Pins | those of the released LEF | size and all 270 pins equal | own check (`make check-pins`), release 1.4 run |
+| Hand-off views read back | model within 5 ps of the netlist | model: func 2.2 ps SS, 1.7 ps TT, 1.4 ps FF; shift 0.0 ps; SDC within its bounds | own check, release 1.4 run |
+| Router markers, overflow | 0 | 0 | release 1.4 run, routing; flow's global route |
+| Static IR drop (4.91 and 2.73 mW per SRAM) | within 3% per rail | 2.13% at most | release 1.4 run, ir |
+| DRC, LVS | as the 1.1 GHz grade | pass (DRC on its draw of 120 windows, and on the draw of `--seed 91`) | release 1.4 run; `signoff run --only drc --seed 91` |
+| Gaps at short edges, whole die | as the 1.1 GHz grade | M2, M3, M8, M9: none; M1: 19,861 pairs (7,635, 657, 8,094, 3,475), smallest 18 nm: **miss** | own check (`make edge-gaps`), release 1.4 run |
+| Mutants caught, coverage | as the 1.1 GHz grade | 100% (30 of 30), 95% (19 of 20); 100% lines and branches | release 1.4 run |
+| Power, workload at 833 ps | no limit | 184.4 mW | release 1.4 run, power |
+| Four-state simulation, scan shift | as the 1.1 GHz grade | pass; every chain, no mismatch | own simulations, release 1.4 run |
 
 ## What is open
 
 * The round's scratch router does not check corner spacing against the
   held wires, so each pass can leave new markers that the check after the
-  copy finds. On the 1.1 GHz layout the passes left 2, 6, 1 and 2 markers
-  and the fifth none (7,182 s); the stage allows eight passes
+  copy finds. In the layout run of commit b92520c the passes left 5 and 1
+  markers and the third none at 1.1 GHz (3,122 s), and 2, 10 and 1 and the
+  fourth none at 1.2 GHz (4,182 s); the stage allows eight passes
   (`runs/eco_stage.rst`). A rule that only the kit's deck holds is seen
   near a changed net only by the sampled sign-off DRC. New wires are held
   only to the LEF's spacing against a held clock net with a non-default
@@ -157,8 +167,8 @@ own steps. The clock-tree report, the hold record and the class figures in
   (interface, Throughput). The project's four-lane runs measured 4,096
   cycles and have not reproduced a longer interval.
 * Both half-cycle classes of the 1.2 GHz grade keep their slack by the
-  flow's sizing and buffering alone (+6.0 ps rising to falling, +18.2 ps
-  into the operand SRAMs at SS, `make setup-classes` in the release 1.3
+  flow's sizing and buffering alone (+9.5 ps rising to falling, +16.8 ps
+  into the operand SRAMs at SS, `make setup-classes` in the release 1.4
   run). Their cause stays: lane 2's operand address registers stand 232 to
   246 um from the SRAM pins that they drive, and the `lane_reset`
   registers drive their banks and operand SRAMs about 200 um apart. Three
@@ -173,12 +183,25 @@ own steps. The clock-tree report, the hold record and the class figures in
   and 1,052 s at low priority beside layout runs (commits 66e8667 and
   2434e83), and 1,078 s at commit 996e649 beside a flow stage and its
   checks.
-* The hold repairs' logs of the 1.1 GHz layout add up to 576 buffers,
-  while the own check counts 796 cells named `hold<N>` in the final
-  database (`runs/hold_closure.rst`); the difference was not traced.
-* The margins are small: in the 1.1 GHz grade setup +12.2 ps at SS and
-  hold +8.1 ps at FF; in the 1.2 GHz grade setup +6.1 ps at SS and hold
-  +8.1 ps at FF.
+* The hold repairs' logs of the 1.1 GHz layout add up to 569 buffers
+  (552, 4, 10 and 3), while the own check counts 789 cells named
+  `hold<N>` in the final database (`runs/hold_closure.rst`); the
+  difference was not traced.
+* The margins are small: in the 1.1 GHz grade setup +9.0 ps at SS and
+  hold +8.1 ps at FF; in the 1.2 GHz grade setup +8.6 ps at SS and hold
+  +8.0 ps at FF.
+* The hand-off read-back of the 1.1 GHz grade fails on the hand-off SDC in
+  shift at SS: 117 port slacks lie 1.1 to 1.2 ps above sign-off's, where
+  the check allows 1 ps (release 1.4 run). The layout run of commit 1f5313b
+  failed the same way at TT (1.2 ps), and the 1.2 GHz grade passes. The
+  hand-off SDC counts each budget from the late arrival at one register
+  that its own session found nearest the mean arrival; at SS that session
+  took `bit_propagate[21]` of lane 2 in shift (300.7 ps late, 258.3 ps
+  early, mean 279.5 ps) and `token_valid` of lane 1 in func (301.5 ps,
+  257.5 ps, the same mean), so registers equally near the mean differ by
+  about a picosecond in their late arrival. Which register the sign-off
+  constraints took in the check's session was not read, so the cause is
+  not traced.
 * Gaps at short M1 edges break the kit's M1.S.2, M1.S.4 and M1.S.5 at both
   grades: 7,735, 643, 8,087 and 3,394 pairs closer than the rule at
   1.1 GHz (tip to side, end to side, tip to tip, end to tip) and 7,635,
@@ -196,9 +219,9 @@ own steps. The clock-tree report, the hold record and the class figures in
   the manual does not say whether 96 nm counts as wide. Nothing in the
   project or the sign-off deck measures it.
 * DRC ran on sampled windows only: on each grade, the draw of 120 of the
-  die's 600 windows of the layout run's sign-off run, of the release 1.3
-  run and of its `--release` run (whether runs without `--seed` take the
-  same windows was not checked), all passing. The windows that no draw took have not been run
+  die's 600 windows of the release 1.4 run, and the draw of `--seed 91`,
+  which takes the window of the `clk` pin, both passing (whether runs
+  without `--seed` always take the same windows was not checked). The windows that no draw took have not been run
   through the deck; the sign-off routing check reads the whole die.
 * Every SRAM timing figure rests on typical-only views with a 10% derate.
 * The plan's double-width trunk is drawn at triple width, because the
