@@ -83,11 +83,13 @@ pairs, and `handoff_read_back` fails at 1.1 GHz on the hand-off SDC in
 shift at SS (What is open). The random-start testbench runs and the
 port-rule cases passed with their damaged-input tests. `signoff run
 --only drc --seed 91` on the same layouts, each in a folder of its own,
-passed at both grades (2,131 s and 2,130 s). `signoff run --release` was
-not run on this build. The hand-off views in `handoff/` and
+passed at both grades (2,131 s and 2,130 s). `signoff run --release` on
+the same build, each level in a folder of its own (`-j 4`), gave `SIGNOFF
+PASS dazaifu_mac: 30 passed` and `SIGNOFF PASS dazaifu_mac_1g2: 30
+passed`, with frozen, antenna, levels and faults not applicable. The hand-off views in `handoff/` and
 `handoff/dazaifu_mac_1g2/`, the clock-tree reports, the hold records and
 the routed picture in `runs/` come from the layout run of commit b92520c,
-and `signoff/pending` is empty.
+and there is no `signoff/pending`.
 
 Every script of the engineering change round runs in this layout's flow
 (`make layout`), so no change script or patch of an earlier release stands
