@@ -229,7 +229,8 @@ layout-report-test:
 # their own in handoff/.
 
 handoff:
-	FLOW_BUILD_DIR=$(FLOW_BUILD_DIR) HANDOFF_DIR=$(HANDOFF_DIR) openroad -no_init -no_splash -exit -threads 4 flow/handoff.tcl
+	FLOW_BUILD_DIR=$(FLOW_BUILD_DIR) HANDOFF_DIR=$(HANDOFF_DIR) PYTHONHASHSEED=0 \
+	  setarch $$(uname -m) -R openroad -no_init -no_splash -exit -threads 4 flow/handoff.tcl
 
 handoff-update: handoff
 	mkdir -p $(LEVEL_HANDOFF)

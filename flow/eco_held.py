@@ -461,7 +461,10 @@ def window_markers(design, block, names):
                 seen.add(key)
                 found.append(marker)
     print(f"eco_held: {len(names)} windows checked")
-    return found
+    # The markers go in a fixed order (layer, box, type, nets), so that the
+    # obstructions and the files of the next pass do not depend on the
+    # order in which the checker reports them.
+    return sorted(found, key=lambda marker: (marker[2], marker[3], marker[0], sorted(marker[1])))
 
 
 def count_markers(report, blocks, units):

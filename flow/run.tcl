@@ -4,6 +4,36 @@
 set flow_dir [file dirname [file normalize [info script]]]
 set repo [file dirname $flow_dir]
 
+# Run every stage with a fixed address layout
+# OpenROAD keeps some of its tables in Abseil hash maps, whose hash seed is
+# the address of a variable in the program, so with address-space layout
+# randomization the order in which a tool visits those entries changes
+# from one run to the next. The driver starts itself again under
+# setarch -R, which turns the randomization off for it and for every
+# program that it starts; PYTHONHASHSEED fixes the string hash of the
+# Python steps the same way.
+set channel [open /proc/self/personality]
+set personality [string trim [read $channel]]
+close $channel
+if {![string is xdigit -strict $personality]} {
+  puts stderr "cannot read the process personality: $personality"
+  exit 1
+}
+if {([scan $personality %x] & 0x0040000) == 0 || ![info exists env(PYTHONHASHSEED)] || $env(PYTHONHASHSEED) ne "0"} {
+  set env(PYTHONHASHSEED) 0
+  set status [catch {exec setarch [exec uname -m] -R [info nameofexecutable] [info script] {*}$argv \
+    >@ stdout 2>@ stderr <@ stdin} message options]
+  if {$status == 0} {
+    exit 0
+  }
+  set code [dict get $options -errorcode]
+  if {[lindex $code 0] eq "CHILDSTATUS"} {
+    exit [lindex $code 2]
+  }
+  puts stderr "flow driver: cannot start under setarch -R: $message"
+  exit 1
+}
+
 # Pick the speed grade
 # FLOW_LEVEL names the sign-off level: dazaifu_mac (1.1 GHz, the default,
 # built in build/flow from design.json) or dazaifu_mac_1g2 (1.2 GHz, built
