@@ -27,12 +27,14 @@ set block [ord::get_db_block]
 # Record the nets and cells before the edits
 record_eco_state
 
-# Start the incremental global route
-# The global router takes its routes from the guides saved with the
-# database and routes again only the nets that change from here on.
+# Route globally
+# A whole global route, not an incremental one, as in the global-route
+# stage (runs/repeatable_build.rst). It gives the estimates of nets that
+# the repairs change; the changed nets take their guides from the whole
+# route at the end of the stage.
 remove_fillers
 set_global_routing_layer_adjustment $signal_layers 0.25
-global_route -start_incremental
+global_route
 
 # Time with the extracted parasitics
 # Global-route estimates come first, so that a net changed by the repairs
@@ -87,8 +89,8 @@ set channel [open $build_dir/reports/eco.nets.txt w]
 puts -nonewline $channel [join [lsort $changed] \n]
 close $channel
 
-# Route the changed nets globally
-global_route -end_incremental -congestion_report_file $build_dir/reports/eco.congestion.rpt
+# Route the design globally again, for the changed nets' guides
+global_route -congestion_report_file $build_dir/reports/eco.congestion.rpt
 progress "routed globally"
 
 # Fill the rows again

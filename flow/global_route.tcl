@@ -16,21 +16,24 @@ global_route -congestion_report_file $build_dir/reports/global_route.congestion.
 
 # Repair with routed parasitics
 # Long routes that the placement estimate missed get their slew and setup
-# repaired, then hold at FF again, and the moved cells are routed anew.
+# repaired, then hold at FF again, and the design is routed anew after
+# each repair. Each new route is a whole global route, not an incremental
+# one: in runs of this stage on one clock-tree database, three nets near
+# the point 21, 100 um that the first incremental route took again came
+# out with different guides from run to run (runs/repeatable_build.rst).
+# A whole route takes under half a minute here.
 estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 10
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/reports/global_route.congestion.rpt
+global_route -congestion_report_file $build_dir/reports/global_route.congestion.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 50
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 8 -max_buffer_percent 10
 set_dont_use $::env(FLOW_DONT_USE)
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/reports/global_route.congestion.rpt
+global_route -congestion_report_file $build_dir/reports/global_route.congestion.rpt
 
 check_placement -verbose
 connect_supplies
