@@ -2,6 +2,16 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
+# Run the round's own session on one thread
+# The round routes globally by increments: a whole global route on the
+# routed database left one pin of net _020145_ without a route at 1.1 GHz
+# (EST-0026), and repair_design then stopped (RSZ-0074). With eight
+# threads, incremental routes of the global-route stage gave different
+# guides from run to run on one database (runs/repeatable_build.rst), so
+# this session runs on one. Extraction runs in a session of its own on the
+# flow's threads.
+set_thread_count 1
+
 # Report the time of each step
 set started [clock seconds]
 proc progress {step} {
@@ -27,14 +37,12 @@ set block [ord::get_db_block]
 # Record the nets and cells before the edits
 record_eco_state
 
-# Route globally
-# A whole global route, not an incremental one, as in the global-route
-# stage (runs/repeatable_build.rst). It gives the estimates of nets that
-# the repairs change; the changed nets take their guides from the whole
-# route at the end of the stage.
+# Start the incremental global route
+# The global router takes its routes from the guides saved with the
+# database and routes again only the nets that change from here on.
 remove_fillers
 set_global_routing_layer_adjustment $signal_layers 0.25
-global_route
+global_route -start_incremental
 
 # Time with the extracted parasitics
 # Global-route estimates come first, so that a net changed by the repairs
@@ -89,8 +97,8 @@ set channel [open $build_dir/reports/eco.nets.txt w]
 puts -nonewline $channel [join [lsort $changed] \n]
 close $channel
 
-# Route the design globally again, for the changed nets' guides
-global_route -congestion_report_file $build_dir/reports/eco.congestion.rpt
+# Route the changed nets globally
+global_route -end_incremental -congestion_report_file $build_dir/reports/eco.congestion.rpt
 progress "routed globally"
 
 # Fill the rows again

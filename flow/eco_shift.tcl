@@ -2,6 +2,10 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
+# Run on one thread, as the eco stage does, for its incremental global
+# route
+set_thread_count 1
+
 load_stage eco both
 set block [ord::get_db_block]
 
@@ -31,10 +35,9 @@ record_eco_state
 
 # Time with the extracted parasitics
 # Nets that the eco stage changed keep their global-route estimates.
-# A whole global route, as in the eco stage
 remove_fillers
 set_global_routing_layer_adjustment $signal_layers 0.25
-global_route
+global_route -start_incremental
 estimate_parasitics -global_routing
 read_spef -corner slow $build_dir/eco.spef
 read_spef -corner fast $build_dir/eco.spef
@@ -59,7 +62,7 @@ set channel [open $build_dir/reports/eco_shift.nets.txt w]
 puts -nonewline $channel [join [lsort -unique [concat $eco_changed $changed]] \n]
 close $channel
 
-global_route -congestion_report_file $build_dir/reports/eco_shift.congestion.rpt
+global_route -end_incremental -congestion_report_file $build_dir/reports/eco_shift.congestion.rpt
 refill_rows
 connect_supplies
 save_stage eco_shift

@@ -17,11 +17,10 @@ global_route -congestion_report_file $build_dir/reports/global_route.congestion.
 # Repair with routed parasitics
 # Long routes that the placement estimate missed get their slew and setup
 # repaired, then hold at FF again, and the design is routed anew after
-# each repair. Each new route is a whole global route, not an incremental
-# one: in runs of this stage on one clock-tree database, three nets near
-# the point 21, 100 um that the first incremental route took again came
-# out with different guides from run to run (runs/repeatable_build.rst).
-# A whole route takes under half a minute here.
+# each repair. Each new route is a whole global route, which gives the
+# same guides from run to run on one database; incremental routes here,
+# on eight threads, did not (runs/repeatable_build.rst). A whole route
+# takes under half a minute.
 estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 10
 detailed_placement

@@ -334,7 +334,9 @@ grade in `build/dazaifu_mac_1g2/` (the default is `LEVEL=dazaifu_mac`), and
 The project needs these tools on the path: `signoff` (the project's sign-off,
 configured in `signoff/`), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`,
 with its ASAP7 platform), Yosys with `read_slang`, Verilator 5, Icarus Verilog,
-SymbiYosys with z3, KLayout with its Python module, Python 3 and Tcl. Only SIGNOFF PASS from `signoff` counts
+SymbiYosys with z3, KLayout with its Python module, Python 3, Tcl and
+`setarch` (util-linux), under which the flow runs with address-space
+randomization off. Only SIGNOFF PASS from `signoff` counts
 as signed off.
 
 ## Layout of the repository
