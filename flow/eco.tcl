@@ -2,16 +2,6 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-# Run the round's own session on one thread
-# The round routes globally by increments: a whole global route on the
-# routed database left one pin of net _020145_ without a route at 1.1 GHz
-# (EST-0026), and repair_design then stopped (RSZ-0074). With eight
-# threads, incremental routes of the global-route stage gave different
-# guides from run to run on one database (runs/repeatable_build.rst), so
-# this session runs on one. Extraction runs in a session of its own on the
-# flow's threads.
-set_thread_count 1
-
 # Report the time of each step
 set started [clock seconds]
 proc progress {step} {
@@ -37,17 +27,16 @@ set block [ord::get_db_block]
 # Record the nets and cells before the edits
 record_eco_state
 
-# Start the incremental global route
-# The global router takes its routes from the guides saved with the
-# database and routes again only the nets that change from here on.
-remove_fillers
-set_global_routing_layer_adjustment $signal_layers 0.25
-global_route -start_incremental
-
 # Time with the extracted parasitics
-# Global-route estimates come first, so that a net changed by the repairs
+# Placement estimates come first, so that a net changed by the repairs
 # gets one, and the SPEF then replaces them on every net it holds.
-estimate_parasitics -global_routing
+# Global-route estimates do not serve on the routed database: on the
+# 1.1 GHz layout the router's route of net _020145_ reached 9 of the 10
+# pins as the estimator placed them (EST-0026), both from the guides saved
+# with the database and from a new route, and repair_design stopped on
+# that net (RSZ-0074; runs/repeatable_build.rst).
+remove_fillers
+estimate_parasitics -placement
 read_spef -corner slow $build_dir/eco.spef
 read_spef -corner fast $build_dir/eco.spef
 report_worst_slack -max -digits 1 > $build_dir/reports/eco.before.wns.txt
@@ -97,8 +86,11 @@ set channel [open $build_dir/reports/eco.nets.txt w]
 puts -nonewline $channel [join [lsort $changed] \n]
 close $channel
 
-# Route the changed nets globally
-global_route -end_incremental -congestion_report_file $build_dir/reports/eco.congestion.rpt
+# Route the design globally, for the changed nets' guides
+# A whole global route, as in the global-route stage, which gives the same
+# guides from run to run on one database.
+set_global_routing_layer_adjustment $signal_layers 0.25
+global_route -congestion_report_file $build_dir/reports/eco.congestion.rpt
 progress "routed globally"
 
 # Fill the rows again

@@ -28,7 +28,7 @@ file mkdir $work_dir
 # in a scratch database read from this one's DEF, in which every other
 # routed net is a special net with its shapes as special wires, which the
 # router keeps as fixed shapes (flow/eco_held.py). The changed nets take
-# the guides that the incremental global route gave them here. Their new
+# the guides that the round's global route gave them. Their new
 # wires are then drawn into this database, whose other wires stay exactly
 # as routed, and each changed net is checked to join all its pins.
 if {[llength $changed] > 0} {

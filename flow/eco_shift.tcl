@@ -2,10 +2,6 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-# Run on one thread, as the eco stage does, for its incremental global
-# route
-set_thread_count 1
-
 load_stage eco both
 set block [ord::get_db_block]
 
@@ -34,11 +30,10 @@ set_propagated_clock [all_clocks]
 record_eco_state
 
 # Time with the extracted parasitics
-# Nets that the eco stage changed keep their global-route estimates.
+# Nets that the eco stage changed take placement estimates, as in the eco
+# stage.
 remove_fillers
-set_global_routing_layer_adjustment $signal_layers 0.25
-global_route -start_incremental
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 read_spef -corner slow $build_dir/eco.spef
 read_spef -corner fast $build_dir/eco.spef
 report_worst_slack -min -digits 1 > $build_dir/reports/eco_shift.before.hold.txt
@@ -62,7 +57,9 @@ set channel [open $build_dir/reports/eco_shift.nets.txt w]
 puts -nonewline $channel [join [lsort -unique [concat $eco_changed $changed]] \n]
 close $channel
 
-global_route -end_incremental -congestion_report_file $build_dir/reports/eco_shift.congestion.rpt
+# Route the design globally, as in the eco stage
+set_global_routing_layer_adjustment $signal_layers 0.25
+global_route -congestion_report_file $build_dir/reports/eco_shift.congestion.rpt
 refill_rows
 connect_supplies
 save_stage eco_shift
