@@ -375,6 +375,24 @@ the global route itself. DRC is the detailed router's count of markers.
      - 0
      - 0
      - 30,903 and 30,906
+   * - Clean builds of commit 9255f94, both grades (whole global routes; repeatable_build.rst)
+     - 3
+     - eco (1.1 GHz, stopped by RSZ-0074); eco_route (1.2 GHz, stopped)
+     - 7.6 and 0.6 (global route)
+     - 0.0
+     - 8.1 and 8.0 (global route)
+     - 0
+     - not run
+     - 30,900 and 30,902 (global route)
+   * - d0237d7 run, make signoff from a clean checkout, both grades (release_run.rst, ninth run; stopped in the round's routing)
+     - 3
+     - eco_shift
+     - 15.9 and 8.6 (extracted, changed nets estimated)
+     - 0.0
+     - 8.0 and 8.2
+     - 0
+     - not run
+     - 30,900 and 30,902 (global route)
 
 Area is the design area, standard cells, taps and macros together, at the
 last stage that the run reached. The records below give the cause and the
@@ -401,6 +419,9 @@ fix behind each change.
 * Power grid on M8 and M9: the grids tried against the static drop, and
   why the M8 straps are drawn by script.
 * Sign-off, first, second and third complete runs: every check's verdict.
+* Repeatable builds: where builds of one commit differed, the change
+  round's stop on the routed 1.1 GHz database, and the comparisons of two
+  builds of the current flow.
 * A routed repair stage (extraction, repair_design and repair_timing on the
   routed database, incremental global route, detailed route) was tried on
   the trial layout's routed database. Its detailed route, after 10 cells
@@ -423,6 +444,9 @@ netlist and DEF equal those of the engineering change round's first run on
 release 1.0's build byte for byte. Earlier runs of the same scripts had differed (the
 timing-driven placer once gave -169.2 ps after detailed placement where the
 run before gave -75.7 ps), and the cause of that difference was not found.
+Clean builds of commit 21a4099 gave different global routes from run to
+run, and so different layouts; ``repeatable_build.rst`` gives the cause
+and the comparisons of builds of the current flow.
 
 The pictures show the last run after detailed placement
 (``placement.png``) and after detailed routing (``routed.png``), without

@@ -3,8 +3,8 @@ Clean rebuilds
 
 ``make signoff`` was run from a fresh clone of the repository, with
 ``build/`` pointing at an empty folder, so that every stage from synthesis
-on was built from committed files. The eighth run is the exception: it
-read a layout that was built in steps (its section says how).
+on was built from committed files. The eighth run read a layout that was
+built in steps, and the ninth did not finish (their sections say how).
 
 First rebuild, commit 4982d07
 -----------------------------
@@ -589,3 +589,61 @@ antenna, levels, faults`` and the same for ``dazaifu_mac_1g2``, with
 ``edge_gaps`` failed at both grades on the four M1 items only
 (``runs/edge_gaps.rst``), and ``handoff_read_back`` at 1.1 GHz on
 ``sdc/shift/SS`` only (12 of 13 items; README, What is open).
+
+Ninth run, commit d0237d7
+-------------------------
+
+One ``make signoff`` of commit d0237d7 from a clean checkout, with
+``build/`` an empty folder, on a machine that also ran, at lower
+priority, the comparison runs of ``runs/repeatable_build.rst`` and, for
+28 minutes, a clean-checkout CI run. Both grades were built side by side
+from the RTL. The run did not finish: it was stopped in the change
+round's routing (below), so it built no hand-off view and ran no sign-off
+step, and the layouts were not handed over.
+
+Stage times, in seconds (8 threads each, the two grades side by side):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Stage
+     - 1.1 GHz grade
+     - 1.2 GHz grade
+   * - Synthesis, floorplan, scan, power grid
+     - 183, 12, 9, 163
+     - 185, 12, 10, 163
+   * - Global placement, stitching, detailed placement
+     - 806, 11, 69
+     - 794, 11, 69
+   * - Clock tree, global route, fill
+     - 968, 1,088, 17
+     - 929, 1,083, 17
+   * - Detailed route
+     - 4,108
+     - 4,106
+   * - Change round: eco, eco_shift
+     - 199 (26 cells added, 2 resized, 47 nets changed), 123 (3 cells
+       added, 6 nets changed)
+     - 215 (18 cells added, 2 resized, 39 nets changed), 119 (3 cells
+       added, 6 nets changed)
+   * - Change round's routing
+     - not finished: passes 1 and 2 left 2 and 2 markers (second pass's
+       route done at 4,372 s); stopped in pass 3
+     - 6,001 s, three passes (1 and 7 markers, then none); final stage
+       215 s
+
+The flow's own timing at SS and FF (worst setup and hold slack, ps):
+global route +7.6 and +8.1 at 1.1 GHz, +0.6 and +8.0 at 1.2 GHz; before
+the eco stage's repairs, on the extracted routed database, +15.9 and +4.9
+at 1.1 GHz and -2.3 and +5.0 at 1.2 GHz; after them +15.9 and +8.0, and
++8.6 and +8.2; shift hold before and after the eco_shift stage -10.9 and
++8.0 at 1.1 GHz, -3.2 and +8.2 at 1.2 GHz. The random-start testbench runs
+and the port-rule cases passed on the RTL (103 s each).
+
+The run was stopped after 14,073 s, while the 1.2 GHz grade built its
+hand-off views and the 1.1 GHz grade's routing was in its third pass, so no
+sign-off run, own check or hand-off view of either grade came out of it.
+Its 1.2 GHz final database, netlist and DEF equal those of a second build
+byte for byte (``runs/repeatable_build.rst``).
+

@@ -20,7 +20,10 @@ it found up to date by their content stamps; it was not a rebuild from an
 empty `build/`. In 2,911 s it built for each grade the hand-off views and
 ran `signoff run`, the own checks and simulations, and the tests that show
 each own check failing, and beside them the random-start testbench runs
-and the port-rule cases on the RTL. Every timing figure that crosses an SRAM rests on typical-only
+and the port-rule cases on the RTL. The layouts that the current flow
+builds differ from those of commit b92520c (Sign-off state, below), and
+no `make signoff` of the current flow has finished, so these figures are
+of the last run that finished, not of the current tree's layout. Every timing figure that crosses an SRAM rests on typical-only
 SRAM views, so it is an estimate.
 
 | Target | Specification | Measured | Run |
@@ -53,14 +56,52 @@ SRAM views, so it is an estimate.
 | Scan shift through all eight chains | every bit back at `scan_out` | every chain, no mismatch | own simulation, release 1.4 run |
 | Hand-off views read back | model within 5 ps of the netlist; port slacks with the hand-off SDC within 1 ps above sign-off's | model: func 2.2 ps SS, 1.6 ps TT, 1.3 ps FF; shift 0.0 ps. SDC: fails at shift SS, 117 port slacks 1.1 to 1.2 ps above sign-off's: **miss** (What is open) | own check, release 1.4 run |
 
-## Release 1.4
+## Sign-off state
 
-Release 1.4 is commit f5947fd. It holds both grades of the tile on the same
-die and pins, the 1.1 GHz grade `dazaifu_mac` and the 1.2 GHz grade
-`dazaifu_mac_1g2` (below), from the RTL of release 1.3. The `clk` pin is
-96 nm wide on M7 (`RECT 294.880 198.208 294.976 198.720` in both LEFs),
-three times the minimum, since the kit's M7.W.3 forbids an even multiple,
-and the floorplan stage stops on any pin on M4 to M7 of such a width. The
+The design is not signed off. The requirements count it signed off when
+one `make signoff` from a clean checkout gives SIGNOFF PASS at every level
+and the project's own steps pass; until then each miss stands in
+`signoff/pending` with its figure and cause. These rows stand there now:
+
+* `dazaifu_mac:rebuilt` and `dazaifu_mac_1g2:rebuilt`: the hand-off views
+  in `handoff/` and `handoff/dazaifu_mac_1g2/`, like the clock-tree
+  reports, the hold records and the routed picture in `runs/`, are those
+  of the layout run of commit b92520c, which the current flow no longer
+  builds, and no `make signoff` of the current flow has finished, so no
+  views of its layouts are committed.
+* `edge_gaps.dazaifu_mac` and `edge_gaps.dazaifu_mac_1g2`: gaps at short
+  M1 edges closer than the kit's rules (What is open), on the layouts of
+  commit b92520c in the release 1.4 run.
+* `handoff_read_back.dazaifu_mac`: the 1.1 GHz hand-off SDC in shift at SS
+  (What is open), in the release 1.4 run.
+
+Builds of one commit gave different layouts up to commit 21a4099
+(`runs/repeatable_build.rst`). The flow now runs under `setarch -R`, and
+the global-route stage and the change round route the whole design
+globally wherever they route again; the change round estimates the nets
+that its repairs change from placement, since estimates from global routes
+stopped it on the routed 1.1 GHz database. Two clean builds of the current flow (a
+clone of commit 9255f94, whose stage scripts up to the detailed route are
+the same, with the change round of commit d0237d7 run on its routed
+databases, and the d0237d7 run below) gave at 1.2 GHz byte-identical
+databases from synthesis to the final database, and equal final netlists,
+DEF and GDS apart from the GDS's dates. At 1.1 GHz they gave equal
+databases through the clock tree, equal DEF and guides through the
+detailed route, and an equal change round up to its routing, whose first
+two passes left the same markers; neither build finished that routing,
+so the 1.1 GHz layouts were not compared beyond it.
+
+One `make signoff` of commit d0237d7 from a clean checkout with an empty
+`build/` (`runs/release_run.rst`, ninth run) was stopped after 14,073 s, when the 1.2 GHz grade had reached its final
+database and was building its hand-off views and the 1.1 GHz grade was in
+the third pass of the change round's routing,
+before any sign-off step ran, so its layouts are not handed over and it
+gave no sign-off figure.
+
+Both grades share the die and pins of release 1.4: the `clk` pin is 96 nm
+wide on M7 (`RECT 294.880 198.208 294.976 198.720` in both LEFs), three
+times the minimum, since the kit's M7.W.3 forbids an even multiple, and
+the floorplan stage stops on any pin on M4 to M7 of such a width. The
 detailed router keeps its wires at least 25 nm from the power grid's M3
 via pads (the kit's M3.S.2) by routing obstructions that the final stage
 removes (`flow/README.rst`, Detailed routing). `make edge-gaps` measures
@@ -72,42 +113,25 @@ behind the port (*Dazaifu-MAC design review*, P1 to P4), and the tree
 stage balances the spines finely and hangs the SRAMs off the spines
 (specification, Clock distribution; `runs/clock_tree.rst`).
 
-The release 1.4 run signed it off: `SIGNOFF PASS dazaifu_mac: 30 passed;
-not applicable: frozen, antenna, levels, faults` (1,665 s) and `SIGNOFF
-PASS dazaifu_mac_1g2: 30 passed; not applicable: frozen, antenna, levels,
-faults` (2,147 s), with `rebuilt` holding the committed hand-off views to
-the ones just built and `record` holding the figures to `runs/signoff.csv`
-(not rewritten). Of the own steps, the 1.1 GHz grade passed 12 of 14 and
-the 1.2 GHz grade 13 of 14: `edge_gaps` fails at both grades on the M1
-pairs, and `handoff_read_back` fails at 1.1 GHz on the hand-off SDC in
-shift at SS (What is open). The random-start testbench runs and the
-port-rule cases passed with their damaged-input tests. `signoff run
---only drc --seed 91` on the same layouts, each in a folder of its own,
-passed at both grades (2,131 s and 2,130 s). `signoff run --release` on
-the same build, each level in a folder of its own (`-j 4`), gave `SIGNOFF
-PASS dazaifu_mac: 30 passed` and `SIGNOFF PASS dazaifu_mac_1g2: 30
-passed`, with frozen, antenna, levels and faults not applicable. The hand-off views in `handoff/` and
-`handoff/dazaifu_mac_1g2/`, the clock-tree reports, the hold records and
-the routed picture in `runs/` come from the layout run of commit b92520c,
-and there is no `signoff/pending`.
+Every script of the engineering change round runs in the layout's flow
+(`make layout`), so no change script or patch stands outside it.
 
-Every script of the engineering change round runs in this layout's flow
-(`make layout`), so no change script or patch of an earlier release stands
-outside it.
-
-Release 1.3 is commit 33e4e39 (`runs/release_run.rst`, seventh rebuild),
-signed off by one `make signoff` from a clean checkout. Its `clk` pin is
-64 nm wide on M7, which the kit's M7.W.3 forbids, outside the sign-off
-deck's sampled windows. The layouts of commit 1f5313b, routed by release
-1.3's routing scripts, have signal wires 19 nm from the ends of the grid's
-M3 pads (6,512 and 6,333 pairs at the two grades, `runs/edge_gaps.rst`);
-release 1.3's own GDS was not measured. Release 1.2 is commit 680cd21 (`runs/release_run.rst`, sixth rebuild).
-Its own clock check took the midpoint of each sink's early and late
-arrival, the delay without OCV; measured with the 5% OCV its 1.1 GHz grade
-missed the insertion limit (372.1 ps) and the skew limit at SS (98.2 ps),
-so that grade was not signed off on them. Release 1.1 is commit d709a0f
-and release 1.0 commit 9abe96d (`runs/release_run.rst`, fourth and third
-rebuilds).
+Earlier releases. Release 1.4 is commit f5947fd: its `make signoff` ran on
+the build of the layout run of commit b92520c, not from an empty `build/`,
+and gave SIGNOFF PASS at both levels, but its own steps `edge_gaps` (both
+grades) and `handoff_read_back` (1.1 GHz) failed, so by the requirements'
+definition it was not signed off; clean builds of its tree gave layouts
+other than its hand-off views (`runs/repeatable_build.rst`). Release 1.3
+is commit 33e4e39 (`runs/release_run.rst`, seventh rebuild), signed off by
+one `make signoff` from a clean checkout. Its `clk` pin is 64 nm wide on
+M7, which the kit's M7.W.3 forbids, outside the sign-off deck's sampled
+windows, and the layouts of commit 1f5313b, routed by its routing
+scripts, have signal wires 19 nm from the ends of the grid's M3 pads
+(`runs/edge_gaps.rst`). Release 1.2 is commit 680cd21 (sixth rebuild): its
+own clock check left out the OCV, and measured with the 5% OCV its 1.1 GHz
+grade missed the insertion limit (372.1 ps) and the skew limit at SS
+(98.2 ps). Release 1.1 is commit d709a0f and release 1.0 commit 9abe96d
+(fourth and third rebuilds).
 
 ## 1.2 GHz grade
 
@@ -147,6 +171,16 @@ layout run of commit 7ba20cf.
 
 ## What is open
 
+* No `make signoff` of the current flow has finished (Sign-off state), so
+  the current tree's layouts have no sign-off verdict, no own-check
+  figures and no hand-off views; `signoff/pending` lists the misses.
+* The change round's routing of changed nets runs on one core and takes
+  long: on the 1.1 GHz layout of the current flow one run needed more than
+  three passes (2, 2 and 1 markers) and over two hours, beside other runs
+  (`runs/repeatable_build.rst`).
+* The 1.1 GHz databases of two builds of the current flow differ in their
+  bytes from the global-route stage on, while their DEF, guides and the
+  round's changed nets are equal; what differs was not traced.
 * The round's scratch router does not check corner spacing against the
   held wires, so each pass can leave new markers that the check after the
   copy finds. In the layout run of commit b92520c the passes left 5 and 1
@@ -184,7 +218,9 @@ layout run of commit 7ba20cf.
   bc8c16e. With the random-start and port-rule runs added it took 1,094 s
   and 1,052 s at low priority beside layout runs (commits 66e8667 and
   2434e83), and 1,078 s at commit 996e649 beside a flow stage and its
-  checks.
+  checks. A clean checkout of commit d0237d7, with a first version of
+  `signoff/pending` added, passed 19 of 19 in 1,652 s at low priority
+  beside two detailed routes (stitching 1,252 s).
 * The hold repairs' logs of the 1.1 GHz layout add up to 569 buffers
   (552, 4, 10 and 3), while the own check counts 789 cells named
   `hold<N>` in the final database (`runs/hold_closure.rst`); the
@@ -221,10 +257,12 @@ layout run of commit 7ba20cf.
   the manual does not say whether 96 nm counts as wide. Nothing in the
   project or the sign-off deck measures it.
 * DRC ran on sampled windows only: on each grade, the draw of 120 of the
-  die's 600 windows of the release 1.4 run, and the draw of `--seed 91`,
-  which takes the window of the `clk` pin, both passing (whether runs
-  without `--seed` always take the same windows was not checked). The windows that no draw took have not been run
-  through the deck; the sign-off routing check reads the whole die.
+  die's 600 windows of the d0237d7 run's sign-off runs (whether runs
+  without `--seed` always take the same windows was not checked). The
+  draw of `--seed 91`, which takes the window of the `clk` pin, passed on
+  the layouts of commit b92520c and was not run on the d0237d7 run's
+  layouts. The windows that no draw took have not been run through the
+  deck; the sign-off routing check reads the whole die.
 * Every SRAM timing figure rests on typical-only views with a 10% derate.
 * The plan's double-width trunk is drawn at triple width, because the
   kit's rules M6.W.3 and M7.W.3 forbid a width that is an even multiple of
